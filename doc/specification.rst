@@ -1,0 +1,490 @@
+Ittiri-CFR specification
+========================
+
+Ittiri-CFR holds down the peak power of one transmit branch of a small-cell
+radio before the power amplifier. The radio sends the DFT-spread OFDM waveform
+of the 5G uplink on a 50 MHz carrier (30 kHz subcarriers, 133 resource blocks,
+1,596 subcarriers, 2,048-point transform) to up to 16 users per symbol. For
+every symbol the block spreads each user's QAM symbols with a DFT of that
+user's size, maps them to subcarriers and runs a 2,048-point IFFT. It then
+runs two iterations of: clip the sample magnitude to a programmed threshold,
+return the clipped signal through an FFT and each user's inverse DFT, limit
+each QAM symbol's error to that user's EVM allowance (outer constellation
+points may move outward freely), and spread again.
+
+One memory-based butterfly engine runs every transform. It works on two
+working sample sets of 2,048 samples, reads four samples a cycle from one set
+and writes four to the other. Every other step (loading, mapping, clipping,
+constraint) is a pass through the same memory pipeline with a different lane
+function.
+
+This document is the reference for the RTL, the Python model and the
+testbench. The register map and port behaviour are in the interface
+specification (doc/interface.rst); the floorplan and clocking in the last
+sections here. The model in ``model/`` implements every rule below bit for
+bit.
+
+Clocks and resets
+-----------------
+
+============  ==========================================================
+Clock         Use
+============  ==========================================================
+``clk``       core, 943.4 ps (1.06 GHz); every register but the AHB side
+``hclk``      AHB-Lite fabric, 2.5 ns (400 MHz), asynchronous to ``clk``
+============  ==========================================================
+
+``rst_n`` is asserted asynchronously and released through a three-flop
+synchronizer on ``clk``. Its output passes two further ``clk`` flops without
+asynchronous reset, and only that output is used as the core reset, so both
+assertion and release reach the core's synchronous-reset flops on a ``clk``
+edge. ``hresetn`` is released synchronously to ``hclk`` by the system and is
+used directly by the AHB side. The copy of ``hresetn`` sent to the core, and
+the copy of the core reset sent to the AHB side, each pass a two-flop
+synchronizer.
+
+Every core register other than the reset synchronizers has a synchronous
+reset or none. Every clock gate is forced on while the core reset is asserted,
+so registers behind a gate see their reset.
+
+The minimum reset lengths are:
+
+==========  =======================  =========================================
+Reset       Minimum asserted length  Reason
+==========  =======================  =========================================
+``rst_n``   16 ``clk`` cycles and    3 + 2 synchronizer flops, the longest
+            8 ``hclk`` cycles        pipeline flush (13), and the AHB side's
+                                     two-flop view of the core reset
+``hresetn`` 8 ``hclk`` cycles and    the core's two-flop view of the AHB reset
+            4 ``clk`` cycles         and the handshake's return path
+==========  =======================  =========================================
+
+Both resets may be asserted together, in any order, from any start state.
+Memory contents survive every reset.
+
+Sample formats
+--------------
+
+``SAMPLE_WIDTH`` (SW, 14 to 16, set in ``cfr_pkg``) is the number of bits per
+rail of a working sample, two's complement. A complex sample is stored in a
+32-bit half word with I in bits 31:16 and Q in bits 15:0, each sign-extended
+from SW bits. A 64-bit memory word holds two samples: slot 0 in bits 31:0 and
+slot 1 in bits 63:32.
+
+The output port carries 16 bits per rail: ``smp_data`` is
+``{I << (16 - SW), Q << (16 - SW)}``.
+
+Arithmetic helpers used below, on integers:
+
+* ``round14(v) = (v + 8192) >> 14`` with an arithmetic shift (round half up).
+* ``sat(v)`` limits v to the SW-bit range, −2^(SW−1) to 2^(SW−1)−1, and counts
+  one saturation event when it changes the value.
+
+Constellations and users
+------------------------
+
+User map
+~~~~~~~~
+
+A user map has one 32-bit entry per resource block (RB 0 to 132):
+
+=======  =============  ======================================================
+Bits     Field          Meaning
+=======  =============  ======================================================
+0        ``valid``      RB is allocated
+4:1      ``user``       user number 0 to 15
+6:5      ``mod``        0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
+14:7     ``evm``        error allowance in 1/64 of the user's unit step
+22:15    ``power``      amplitude gain, 128 is 1.0
+31:23                   reserved, written as zero, ignored
+=======  =============  ======================================================
+
+A map passes the swap check when every user number that appears has one
+contiguous run of valid entries, the run length n (the user's RB count) is
+2^a 3^b 5^c and at most 128, and ``mod``, ``evm`` and ``power`` are equal in
+every entry of the user. At least one RB must be allocated. These three
+values belong to the user, not to the RB. Entries 133 to 255 are ignored.
+
+Users are ordered by their first RB (``rb0``). User u has n_u RBs and
+M_u = 12 n_u QAM symbols. The symbol stream carries the users' symbols in
+that order: user u's symbol k is at stream position O_u + k with
+O_u = 12 · (sum of n over the users before u). N_RB is the number of
+allocated RBs.
+
+QAM mapping
+~~~~~~~~~~~
+
+A constellation index is 8 bits. For ``mod`` with b = 1, 2, 3, 4 bits per
+rail, the I bits are index[2b−1:b] and the Q bits index[b−1:0]; higher bits
+are ignored. Each rail's bits are Gray-decoded to an integer g (0 to 2^b−1),
+and the rail's level is ``2 g − (2^b − 1)``, an odd integer between
+−(2^b−1) and 2^b−1. Gray decoding: the top bit is kept and each lower bit is
+the XOR of itself with the decoded bit above it.
+
+The ideal point of a symbol is ``(level_I · U_u, level_Q · U_u)``, where the
+user's unit step is
+
+    U_u = (power_u · T(n_u) · N(mod_u) + 2^22) >> 23
+
+with T(n) from the size table and N(mod) = 2896, 1295, 632, 314 for QPSK,
+16QAM, 64QAM, 256QAM (round(4096 / sqrt(2 (4^b − 1) / 3))). T(n) is chosen so
+that every user's subcarriers carry the same power at the same ``power``
+setting, whatever the user's size: T(n) = round(2^16 · 2^s(n) / sqrt(M)),
+where s(n) is the total right shift of the user's DFT. At ``power`` 128 the
+occupied subcarriers then have an RMS level of about 4,096.
+
+The error allowance is E_u = min((evm_u · U_u + 32) >> 6, 65535).
+
+Transforms
+----------
+
+All transforms are in-place decimation-in-frequency transforms on one user's
+region (or on all 2,048 samples), computed as a sequence of stages. Each
+stage reads the region from one set and writes it to the same positions of
+the other set.
+
+Radix plans
+~~~~~~~~~~~
+
+For a user of n = 2^a 3^b 5^c RBs (M = 12 n = 2^(a+2) 3^(b+1) 5^c), the
+stages in processing order are:
+
+* c stages of radix 5, then
+* b + 1 stages of radix 3, then
+* floor((a+2)/2) stages of radix 4, then
+* one stage of radix 2 if a + 2 is odd.
+
+The last stage is the pairing stage (see below). K(n) is the number of
+stages (2 to 6). The 2,048-point IFFT uses the plan 4, 4, 4, 4, 4, 2 in the
+same form (called type A). The 2,048-point FFT uses type H, described
+separately below.
+
+For stage t of a plan r_1 ... r_K, the stride is S_t = r_(t+1) · ... · r_K
+(S_K = 1), the sub-transform size is n_t = r_t · S_t, and Q_t = r_1 · ... ·
+r_(t−1) (Q_1 = 1). A sample position i in the region is written in mixed
+radix as i = sum over t of d_t · S_t, with digit d_t < r_t.
+
+Stage t combines the r samples whose positions differ only in d_t. With
+p = i mod S_t of the butterfly (the position with d_t = 0), output k of the
+butterfly (k = 0 to r−1) is multiplied by the twiddle W^(p·k), where
+W = e^(−j 2π / n_t), and written to the position with d_t = k.
+
+After the last stage, frequency index f = sum over t of k_t · Q_t (k_t < r_t)
+sits at position P(f) = sum over t of k_t · S_t. The output is therefore in
+mixed-radix digit-reversed order.
+
+Each stage right-shifts its outputs by one bit for radix 3, 4 and 5 and by
+none for radix 2 (the user DFT and IDFT, and the IFFT). The FFT (type H)
+shifts one bit in every stage. A user's DFT then divides by 2^s(n), with
+s(n) = number of radix 3, 4 and 5 stages; the IFFT divides by 2^5 and the
+FFT by 2^6, so the IFFT and FFT together divide by 2,048.
+
+Memory words and banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Type A layout. A word holds two samples whose positions differ in the lowest
+position bit: word w holds positions 2w (slot 0) and 2w+1 (slot 1). Because
+the last stage has radix 2 or 4, that bit belongs to the last digit. The
+word's digits are the stage digits d_1 ... d_(K−1) with weights S_t / 2 and,
+for a radix-4 last stage, one more radix-2 digit h = d_K >> 1 of weight 1.
+The lowest word digit always has an even radix.
+
+Each set has four banks of 256 words. A word is placed as follows:
+
+* its group bit g is the XOR of the least significant bits of all its word
+  digits;
+* its in-group address is a = base_u + (w >> 1), where base_u is the sum of
+  M/4 over the users before u (0 for 2,048-point transforms);
+* bank = 2 · a[8] + g and row = a[7:0].
+
+Two words whose digits differ by one in a single digit, with no carry, fall
+in different groups and so in different banks. Every read pair and write pair
+below is of that kind, or is split over two cycles as stated.
+
+Type H layout (FFT only). Word v (0 to 1023) holds samples v (slot 0) and
+v + 1024 (slot 1). The word digits are the five base-4 digits of v; g is
+v[0] ^ v[2] ^ v[4] ^ v[6] ^ v[8], a = v >> 1.
+
+Pass structure
+~~~~~~~~~~~~~~
+
+Butterflies are issued in pairs, A and B, whose samples share the same words
+(A in slot 0, B in slot 1). A radix-r pair reads its r words over ceil(r/2)
+cycles, two words a cycle in the order (word 0, word 1), (word 2, word 3),
+(word 4): r = 2 or 4 take one or two cycles, r = 3 two cycles and r = 5 three.
+The outputs of A and B for the same k form one output word, written to the
+address of input word k.
+
+Type A, stage t < K: A is the butterfly at position i_A = 2w with d_t = 0,
+B at i_A + 1. The pair's words are w + j · S_t / 2 for j = 0 to r−1. Pairs
+are issued in increasing order of w. p_A = i_A mod S_t and p_B = p_A + 1.
+
+Type A, last stage of radix 4: words 2q and 2q+1 hold the four inputs of one
+butterfly (positions 4q to 4q+3) and are read in one cycle. Outputs y0, y1 go
+to word 2q and y2, y3 to word 2q+1. Twiddles are 1.
+
+Type A, last stage of radix 2: each word is one butterfly (slot 0 and slot 1
+are x0 and x1, outputs y0 and y1 go back to slots 0 and 1). Words w and w+1,
+w even, are read in one cycle. Twiddles are 1.
+
+Type H (FFT), stage 1: radix 2 on the top sample bit. Word v is one butterfly
+(x0 = sample v, x1 = sample v + 1024); words v and v+1, v even, are read in
+one cycle. Output y1 of butterfly v is multiplied by W_2048^v. Stages 2 to 6:
+radix 4 on the base-4 digits of v from the top (word strides 256, 64, 16, 4,
+1), with A = slot 0 and B = slot 1 of the same words, so A and B have the same
+p = v_A mod S and the same twiddles, with n_t = 4 S and Q_t = 2 · 4^(t−2).
+After the FFT, word v holds frequencies f and f + 1 with f = 2 · rev4(v),
+where rev4 reverses the five base-4 digits of a 10-bit number.
+
+After the IFFT (type A, plan 4, 4, 4, 4, 4, 2), word w holds time samples t
+(slot 0) and t + 1024 (slot 1), with t = rev4(w).
+
+Inverse transforms (the IFFT and each user's IDFT) swap I and Q of every
+sample read and of every sample written. Since swap(DFT(swap(x))) is the
+inverse DFT without scaling, the butterfly and twiddles are always those of
+the forward transform.
+
+Butterflies
+~~~~~~~~~~~
+
+Inputs x_j are complex integers; all sums are exact. For radix 3 and 5 the
+constant products are formed in Q14 and rounded once per output rail.
+
+Radix 2::
+
+    y0 = x0 + x1
+    y1 = x0 - x1
+
+Radix 4 (−j·(a + jb) = b − ja)::
+
+    y0 = x0 + x1 + x2 + x3
+    y1 = (x0 - x2) - j(x1 - x3)
+    y2 = (x0 + x2) - (x1 + x3)
+    y3 = (x0 - x2) + j(x1 - x3)
+
+Radix 3, with C3 = 14189::
+
+    t1 = x1 + x2,  t2 = x1 - x2,  m = (x0 << 14) - (t1 << 13)   (per rail)
+    y0 = x0 + t1
+    y1 = ( round14(m.re + C3*t2.im), round14(m.im - C3*t2.re) )
+    y2 = ( round14(m.re - C3*t2.im), round14(m.im + C3*t2.re) )
+
+Radix 5, with C1 = 5063, C2 = −13255, S1 = 15582, S2 = 9630::
+
+    t1 = x1 + x4,  t2 = x2 + x3,  t3 = x1 - x4,  t4 = x2 - x3
+    y0 = x0 + t1 + t2
+    a1 = (x0 << 14) + C1*t1 + C2*t2       a2 = (x0 << 14) + C2*t1 + C1*t2
+    b1 = S1*t3 + S2*t4                    b2 = S2*t3 - S1*t4
+    y1 = ( round14(a1.re + b1.im), round14(a1.im - b1.re) )
+    y4 = ( round14(a1.re - b1.im), round14(a1.im + b1.re) )
+    y2 = ( round14(a2.re + b2.im), round14(a2.im - b2.re) )
+    y3 = ( round14(a2.re - b2.im), round14(a2.im + b2.re) )
+
+Butterfly outputs need SW + 3 bits per rail.
+
+Twiddle multiply, shift and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each butterfly output y_k is multiplied by its twiddle w_k (Q14, 16 bits per
+rail; w_0 = 16384 + 0j), and the stage's shift s is applied with one
+rounding::
+
+    P.re = y.re*w.re - y.im*w.im       P.im = y.re*w.im + y.im*w.re
+    out  = ( sat((P.re + 2^(13+s)) >> (14+s)), sat((P.im + 2^(13+s)) >> (14+s)) )
+
+Twiddle generation
+~~~~~~~~~~~~~~~~~~
+
+The twiddle table holds the quarter wave T[m] = (round(cos(2πm/2048) ·
+16384), round(−sin(2πm/2048) · 16384)) for m = 0 to 511. A table word holds
+T[2e] in bits 31:0 and T[2e+1] in bits 63:32, each entry with the real part
+in bits 31:16 and the imaginary part in bits 15:0. The table is loaded over
+AHB; the values above are the ones the block is specified with.
+
+For 0 ≤ m < 2048, T(m) = T[m mod 512] rotated by −j (m >> 9) times, where
+(re, im) · (−j) = (im, −re).
+
+For a butterfly with p at stage t of a transform of size M (12 n or 2,048):
+
+1. phase = p · Q_t · R(M), a 24-bit fraction of a turn, with
+   R(M) = round(2^24 / M) (8192 for 2,048).
+2. m = (phase + 4096) >> 13 and ε = phase − (m << 13).
+3. δ = (ε · 51472 + 4096) >> 13 (2π ε in units of 2^−24 rad).
+4. W1 = (T(m).re + ((T(m).im · δ + 2^23) >> 24),
+   T(m).im − ((T(m).re · δ + 2^23) >> 24)).
+5. W2 = mul(W1, W1), W3 = mul(W2, W1), W4 = mul(W2, W2), with
+   mul(a, b) = (round14(a.re b.re − a.im b.im), round14(a.re b.im + a.im b.re)).
+
+Lane k of the butterfly gets W_k (W_0 = 1). For 2,048-point transforms ε is
+always 0, so W1 = T(m). In the type H first stage the two butterflies of a
+cycle get W1 = T(v) and T(v+1), which lie in one table word.
+
+Magnitude limit
+~~~~~~~~~~~~~~~
+
+The clipper and the constraint unit share one function, ML(x, A), which
+limits the magnitude of a complex integer x to A (16 bits, unsigned):
+
+1. P = x.re² + x.im². If P ≤ A², the result is x.
+2. Otherwise choose an even e such that P' = P >> e (or P << −e when e < 0)
+   lies in [64, 256): e = 2 · floor((L − 7) / 2) for P ≥ 64, where L is the
+   bit length of P, and e = −6, −4, −2 for P < 4, < 16, < 64.
+3. g = min((A · RS[P' − 64]) >> (e/2 + 4), 65535), where
+   RS[i] = round(2^20 / sqrt(64 + i)), i = 0 to 191.
+4. The result is ((x.re · g + 2^15) >> 16, (x.im · g + 2^15) >> 16).
+
+The table gives about 0.4% accuracy on the limited magnitude.
+
+Symbol processing
+-----------------
+
+Passes
+~~~~~~
+
+A pass reads one source (set A, set B or the incoming buffer) and writes one
+destination (set A, set B or the outgoing buffer) through the memory
+pipeline. A pass holds one segment per participating user, in ascending
+``rb0`` order, or one segment for 2,048-point work. A pass starts only after
+the previous pass's last write. For a symbol with two iterations:
+
+====  ===================  ==========  ==========  ============================
+No.   Pass                 Reads       Writes      Rate (samples per cycle)
+====  ===================  ==========  ==========  ============================
+1     load                 incoming    A or B      4
+2     DFT, K_max sweeps    A/B         B/A         4 (radix 3: 3, radix 5: 3.3)
+3     map                  A           B           2
+4     IFFT, 6 stages       B/A         A/B         4
+5     clip                 B           A           4
+6     FFT, 6 stages        A/B         B/A         4
+7     de-map               A           B           4
+8     IDFT, K_max sweeps   B/A         A/B         as 2
+9     constraint, odd K    A           B           2
+10    constraint, even K   B           A           2
+11    DFT, K_max sweeps    as 2
+12    map                  as 3
+13    IFFT                 as 4; the last iteration's stage 6 writes the
+                           outgoing buffer
+====  ===================  ==========  ==========  ============================
+
+Passes 5 to 13 run twice. K_max is the largest K(n) among the symbol's users.
+
+Load. For each user and k = 0, 4, ..., M−4, the four indices at stream
+positions O_u + k to O_u + k + 3 (one incoming word) are mapped to ideal
+points and written as words k/2 and k/2 + 1 of the user's region in set
+S_u = A if K(n_u) is even, B if odd. Indices beyond the symbol's received
+beats read as zero.
+
+DFT sweeps. Sweep t (1 to K_max) reads B when K_max − t is even and A when
+it is odd. User u takes part in sweeps K_max − K_u + 1 to K_max, running its
+stages in order, so every user ends in set A.
+
+Map. Subcarrier c (0 to 1,595) is IFFT bin b = (c + 1248) mod 2048, so DC is
+c = 800. For c = 0, 2, ..., 1594, the IFFT input word b/2 (type A layout,
+bins b and b+1) is written with user u's DFT outputs k = c − 12 · rb0_u and
+k + 1, read from positions P_u(k) and P_u(k+1), or with zeros when RB c/12 is
+not allocated. The two source words are read in one cycle unless they lie in
+one bank, in which case the pair takes two cycles.
+
+IFFT. Type A, plan 4, 4, 4, 4, 4, 2, from B. In stage 1 a read of word
+398 ≤ w ≤ 623 (bins 796 to 1247, outside the occupied band) returns zero
+without a memory access.
+
+Clip. For v = 0, 2, ..., 1022, the IFFT output words holding time samples
+(v, v+1024) and (v+1, v+1025), at w = rev4(v) and rev4(v+1) in set B, are
+read, each sample is limited with ML(x, clip threshold), and the results are
+written to words v and v+1 of set A in the type H layout.
+
+FFT. Type H, from A, ending in A.
+
+De-map. For each user and k = 0, 4, ..., M−4, with c = 12 · rb0_u + k and
+b = (c + 1248) mod 2048, the FFT output words at v = rev4(b/2) and
+rev4(b/2 + 1), which hold bins b to b+3, are copied to words k/2 and k/2 + 1
+of the user's region in set B.
+
+IDFT sweeps. Sweep t reads B when t is odd. User u takes part in sweeps 1 to
+K_u, so it ends in B when K_u is even and in A when K_u is odd.
+
+Constraint. First the users with odd K_u (read A, write B), then those with
+even K_u (read B, write A). For k = 0, 2, ..., M−2, the samples z at P_u(k)
+and P_u(k+1) and the indices at stream positions O_u + k and O_u + k + 1 are
+processed as below and written as word k/2 of the user's region (type A
+input layout). The source words are split over two cycles when they lie in
+one bank. Each user's result is then in S_u, ready for the next DFT.
+
+Per sample, with a = the ideal point, G(n) from the size table and
+b bits per rail::
+
+    x.r  = (z.r * G + 2^13) >> 14                    for r in (re, im)
+    d.r  = x.r - a.r
+    free = |level.r| == 2^b - 1 and d.r has the sign of level.r and d.r != 0
+    c.r  = 0 if free else d.r;   f.r = d.r if free else 0
+    c'   = ML(c, E_u)
+    out.r = sat(a.r + c'.r + f.r)
+
+The error vector that reaches the output is therefore at most E_u in
+magnitude, apart from the outward part of an outer point's error.
+
+Clip threshold and iterations. The clip threshold is read from its register
+when a symbol starts and held for the symbol. The number of iterations is
+two.
+
+Size table
+~~~~~~~~~~
+
+The 38 allowed sizes and their constants are produced by the model
+(``model/cfr_model.py``, function ``size_table``); the RTL holds the same
+values. For each n: the plan, K, s, R(M), T(n) and G(n) = round(2^(14 + 2s)
+/ M), which removes the gain M / 2^(2s) left between a user's DFT and IDFT.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Each pass costs its read cycles plus a fixed drain. With one user of 128 RBs
+the passes read 384 (load), 2,432 (DFT), 798 (map), 3,072 (IFFT), 512
+(clip), 3,072 (FFT), 384 (de-map), 2,432 (IDFT) and 768 (constraint)
+cycles, 33,700 in all for two iterations, with 72 passes. The measured figure
+(``FIGURE symbol_cycles``) is the mean interval between symbol completions in
+the testbench's workload run, and must be at most 37,800.
+
+Memory pipeline
+---------------
+
+A pair's first read is issued on edge 0. The pipeline is:
+
+=====  =========================================================
+Edge   Stage
+=====  =========================================================
+0      first word pair read (address registered at the macro row)
+1      second word pair read; first read data captured at the engine
+2      second read data captured; butterfly A selected (read crossbar)
+3-5    butterfly (A; B one edge later)
+6-8    twiddle multiply
+9      rounding, shift and saturation (A; B at 10)
+11     write crossbar output registered at the macro row
+12     first output word pair written; second at 13
+=====  =========================================================
+
+From a pair's first read to its last write is 13 cycles for radix 2, 3 and
+4 and for the element passes. A radix-5 pair reads over three cycles and
+writes over three, 15 cycles from its first read to its last write. No bank
+is read or written twice in one cycle; the testbench asserts this.
+
+Twiddles are generated ahead of the data and are not in the 13 cycles.
+
+Floorplan and clocking
+----------------------
+
+The block is flat. Macros stand in two rows along the north and south core
+edges, pin edges facing shared channels in pairs. The north row holds the
+user maps, the twiddle table, set A and the outgoing buffer; the south row
+holds the incoming buffers in the west and set B under set A, and leaves the
+south edge east of about 160 um free for the sample output pins of the next
+stepping. The engine, clipper and constraint unit sit in the middle band
+between set A and set B. The symbol input enters on the west edge, the sample
+output leaves on the east edge (lower half), and AHB-Lite enters on the north
+edge (west half). The outline is derived in the integration notes from the
+first synthesis at 52% utilization and an aspect ratio of about 1.6.
+
+``clk`` enters at the north centre and is built from a trunk in the middle
+band; SRAM clock pins hang on the register tree's leaves near their channel.
+``hclk`` has its own small tree next to the AHB logic.

@@ -1,0 +1,84 @@
+# Ittiri-CFR sign-off limits, from the block implementation specification
+kind = "block"
+kit = "asap7"
+cells = 100000                 # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+# SRAM models carry no power
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 1.0
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.9434
+uncertainty_ns = [0.008, 0.0283]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+# Symbol input, west edge
+[[timing.port]]
+name = ["sym_*"]
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Sample output, east edge
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# AHB-Lite, north edge
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan data, clocks and resets in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Throughput: two iterations within the symbol period
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 37800
