@@ -124,14 +124,16 @@ the XOR of itself with the decoded bit above it.
 The ideal point of a symbol is ``(level_I · U_u, level_Q · U_u)``, where the
 user's unit step is
 
-    U_u = (power_u · T(n_u) · N(mod_u) + 2^22) >> 23
+    U_u = (power_u · T(n_u) · N(mod_u) + 2^(38 − SW)) >> (39 − SW)
 
 with T(n) from the size table and N(mod) = 2896, 1295, 632, 314 for QPSK,
 16QAM, 64QAM, 256QAM (round(4096 / sqrt(2 (4^b − 1) / 3))). T(n) is chosen so
 that every user's subcarriers carry the same power at the same ``power``
 setting, whatever the user's size: T(n) = round(2^16 · 2^s(n) / sqrt(M)),
-where s(n) is the total right shift of the user's DFT. At ``power`` 128 the
-occupied subcarriers then have an RMS level of about 4,096.
+where s(n) is the total right shift of the user's DFT. At ``power`` 128 and
+SW = 16 the occupied subcarriers then have an RMS level of about 4,096; a
+narrower sample width scales the unit step down with it, so the signal keeps
+the same headroom.
 
 The error allowance is E_u = min((evm_u · U_u + 32) >> 6, 65535).
 
@@ -233,6 +235,7 @@ one cycle. Output y1 of butterfly v is multiplied by W_2048^v. Stages 2 to 6:
 radix 4 on the base-4 digits of v from the top (word strides 256, 64, 16, 4,
 1), with A = slot 0 and B = slot 1 of the same words, so A and B have the same
 p = v_A mod S and the same twiddles, with n_t = 4 S and Q_t = 2 · 4^(t−2).
+Pairs are issued in increasing order of v_A.
 After the FFT, word v holds frequencies f and f + 1 with f = 2 · rev4(v),
 where rev4 reverses the five base-4 digits of a 10-bit number.
 
@@ -367,12 +370,21 @@ No.   Pass                 Reads       Writes      Rate (samples per cycle)
 ====  ===================  ==========  ==========  ============================
 
 Passes 5 to 13 run twice. K_max is the largest K(n) among the symbol's users.
+A constraint pass with no user of its parity is skipped.
+
+Within a pass, writes happen in the order of the reads that produced them and
+never two in one write cycle per port. A radix-5 pair writes one cycle later
+than the pairs of the other radices, so when a segment follows a radix-5
+segment its first read is delayed until its first write comes after the
+previous segment's last write. Element passes write 12 cycles after the last
+read of each item (an item of a split pair has two reads).
 
 Load. For each user and k = 0, 4, ..., M−4, the four indices at stream
-positions O_u + k to O_u + k + 3 (one incoming word) are mapped to ideal
-points and written as words k/2 and k/2 + 1 of the user's region in set
-S_u = A if K(n_u) is even, B if odd. Indices beyond the symbol's received
-beats read as zero.
+positions O_u + k to O_u + k + 3 (one half of an incoming word, since O_u + k
+is a multiple of 4) are mapped to ideal points, saturated with sat(), and
+written as words k/2 and k/2 + 1 of the user's region in set S_u = A if
+K(n_u) is even, B if odd. Indices beyond the symbol's received beats read as
+zero.
 
 DFT sweeps. Sweep t (1 to K_max) reads B when K_max − t is even and A when
 it is odd. User u takes part in sweeps K_max − K_u + 1 to K_max, running its
@@ -439,12 +451,24 @@ values. For each n: the plan, K, s, R(M), T(n) and G(n) = round(2^(14 + 2s)
 Cycle budget
 ~~~~~~~~~~~~
 
-Each pass costs its read cycles plus a fixed drain. With one user of 128 RBs
-the passes read 384 (load), 2,432 (DFT), 798 (map), 3,072 (IFFT), 512
-(clip), 3,072 (FFT), 384 (de-map), 2,432 (IDFT) and 768 (constraint)
-cycles, 33,700 in all for two iterations, with 72 passes. The measured figure
-(``FIGURE symbol_cycles``) is the mean interval between symbol completions in
-the testbench's workload run, and must be at most 37,800.
+Each pass costs its read cycles plus a fixed drain of about 14 cycles. With
+one user of 128 RBs the passes read 384 (load), 2,432 (DFT), 798 (map),
+3,072 (IFFT), 512 (clip), 3,072 (FFT), 384 (de-map), 2,432 (IDFT) and 768
+(constraint) cycles, 33,626 in all for two iterations, and 72 passes bring
+the estimate to 34,634. The heaviest allocation the model found (users of
+54, 54, 24 and 1 RBs) is estimated at 36,544 cycles, and the workload case
+(16 users of 8 RBs) at 30,654. The measured figure (``FIGURE
+symbol_cycles``) is the mean interval between symbol completions in the
+testbench's workload run, and must be at most 37,800.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Round half up biases every rounding by half an LSB. The bias collects at DC
+of each transform, and the IDFT puts it on symbol k = 0 of each user, where
+it grows with each iteration (about 140 LSB after two iterations for one user
+of 128 RBs with clipping off, against a median of 1 to 3 LSB elsewhere). The
+error allowance E_u bounds it like any other error.
 
 Memory pipeline
 ---------------

@@ -1,0 +1,193 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second set of cases was found later
+by reading the plan and the requirements. Each case below failed on the plan
+as first written. The table gives the failing case, its severity, what the
+design does about it and the test or run that covers it. The specification
+(doc/specification.rst) is the plan after these fixes.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a fixed shift of log2(radix) per pass, 16 users of 8 RBs return
+       a QAM point at about 0.05 LSB and the IDFT output rounds to zero.
+     - serious
+     - Every stage shifts one bit for radix 3, 4 and 5 and none for radix 2
+       (the FFT one bit in every stage), so the IFFT and FFT together divide
+       by 2,048 and the constraint unit's gain G(n) takes out the M / 2^(2s)
+       left between a user's DFT and IDFT. Saturation is counted.
+     - model ``report`` (EVM and PAPR at 14 and 16 bits); every output
+       sample compared in the testbench
+   * - R2
+     - IFFT pass 2 needs samples from four words when words hold samples
+       512 apart, so the pass runs at half rate.
+     - serious
+     - Words pair two samples that differ in the lowest position bit, which
+       belongs to the last stage's digit; butterflies A and B share their
+       words, and a pair's words are read over two cycles into the pairing
+       register. In-place stages keep that layout throughout a transform.
+     - RTL bank-conflict assertion in every testbench run; ``FIGURE
+       symbol_cycles`` in the workload run; model ``banks``
+   * - R3
+     - A 64-RB user (five passes) and an 8-RB user (four passes) end their
+       DFTs in different sets.
+     - serious
+     - The load pass writes each user into set A or B by the parity of its
+       stage count, the DFT sweeps align the users' last stages, and the
+       constraint step runs as two passes, odd stage counts first.
+     - testbench run ``allocations`` (case ``corners`` mixes odd and even
+       stage counts)
+   * - R4
+     - The first IFFT pass for 16 users of 8 RBs needs bins of three users
+       and an empty bin in more words than two reads give.
+     - serious
+     - The map and de-map are passes of their own: the map gathers each
+       IFFT input word from the users' DFT outputs (two samples a cycle, a
+       pair split over two cycles when its source words share a bank), and
+       the de-map copies whole words (four samples a cycle). The bank
+       mapping is derived for every radix plan.
+     - model ``banks`` over all 38 sizes and the allocation corners; RTL
+       bank-conflict assertion
+   * - R5
+     - Without a symbol boundary, a core reset in mid-symbol or a swap that
+       changes the RB total shifts every later symbol.
+     - serious
+     - ``sym_first`` frames symbols; after a core reset beats are dropped
+       until one with ``sym_first``; each symbol is tagged with the map that
+       was active at its first beat.
+     - testbench runs ``core_reset``, ``swap`` and ``framing``
+   * - R6
+     - A gated engine never sees its synchronous reset, and stale beats write
+       random words after the gate opens.
+     - serious
+     - Every clock gate is enabled while the core reset is asserted.
+     - four-state simulation with no unknown control output after reset;
+       gate-level simulation from random starts
+   * - R7
+     - With ``hresetn`` synchronized, a write in the first cycle after reset
+       is answered OKAY and lost.
+     - serious
+     - The AHB side uses ``hresetn`` directly; only the core's copy is
+       synchronized.
+     - testbench run ``ahb_reset`` (transfer in the first cycle after reset)
+   * - R8
+     - The south row with nine macros did not fit beside the free south-east
+       edge, and the north row overran the core.
+     - serious
+     - North row: user maps, twiddle table, set A, outgoing buffer. South
+       row: incoming buffers and set B under set A. South edge free east of
+       about 160 um.
+     - floorplan check in CI
+   * - R9
+     - A write to the pending map during its check, or a reset with a
+       half-written map, makes an unchecked map active.
+     - moderate
+     - A swap request locks the pending map until the swap or refusal; after
+       a core reset no map is active until a swap passes.
+     - testbench run ``swap``
+   * - R10
+     - With one outgoing buffer, a sink that draws 2,048 samples evenly over
+       a symbol period falls behind.
+     - moderate
+     - The sink must take a symbol within about 37,200 cycles; the interface
+       specification states it.
+     - testbench run ``paced`` (one sample per 18 cycles)
+   * - R11
+     - A per-rail limit passes an error vector of up to 1.41 times the
+       allowance.
+     - moderate
+     - The constraint limits the magnitude of the error vector with the
+       clipper's magnitude-limit lanes; outward parts of outer points stay
+       free.
+     - model ``report`` checks every constrained error against E_u
+   * - R12
+     - South-row read pins faced the core edge, 24 to 42 um from the channel.
+     - minor
+     - South-row macros use MX or R180.
+     - floorplan check in CI
+   * - R13
+     - The kit's SRAM model ORs each write into the old word.
+     - minor
+     - Own simulation models write the word as given.
+     - every testbench run
+   * - R14
+     - The heaviest allocation takes about 34,500 cycles, above the planned
+       31,700.
+     - minor
+     - The budget in the specification is recounted for this pass structure.
+     - testbench run ``allocations`` (case ``worst`` prints its cycles)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Equal-power users of 1 and 2 RBs differ by 3 dB or more, because a
+       DFT of M points raises subcarrier power by M and shifts divide by
+       powers of four.
+     - serious
+     - The user's unit step includes T(n) = 2^s / sqrt(M), so every user's
+       subcarriers carry the same power at the same setting; the constraint
+       regenerates the ideal point with the same unit step.
+     - model ``report`` (subcarrier power per user); testbench sample
+       comparison
+   * - S2
+     - An asynchronous reset assertion reaches synchronous-reset flops
+       unaligned to ``clk`` and can corrupt a memory write in flight.
+     - serious
+     - The reset synchronizer's output passes two more plain flops, so the
+       core reset is asserted and released on ``clk`` edges and is timed as
+       an ordinary path.
+     - timing of the core reset net; testbench run ``core_reset``
+   * - S3
+     - Counting from the pair's second read hides two cycles; the real span
+       from first read to last write was 15.
+     - serious
+     - The span is counted from a pair's first read: captures feed the read
+       crossbar directly and the write crossbar is merged with the macro-row
+       register, giving 13 cycles for radix 2, 3 and 4. A radix-5 pair reads
+       and writes over three cycles each, 15 cycles in all; its passes are
+       few and their drain is inside the measured symbol cycles.
+     - ``FIGURE symbol_cycles``; placed timing of the pipeline
+   * - S4
+     - One user's second IDFT pass overwrites FFT bins that other users have
+       not yet read.
+     - serious
+     - The de-map copies every user's bins out of the FFT's set before any
+       IDFT stage, and the IDFT runs stage by stage across all users.
+     - testbench run ``workload`` (16 users)
+   * - S5
+     - A symbol arriving after a reset, before any map is active, has no
+       defined outcome and can deadlock.
+     - serious
+     - With no map active, beats without ``sym_first`` are dropped and a
+       beat with ``sym_first`` is held; the first checked swap takes effect
+       at once.
+     - testbench run ``framing``
+   * - S6
+     - Per-RB power, modulation and EVM limit are applied to QAM symbols
+       that the DFT spreads over all of the user's RBs.
+     - serious
+     - These values belong to the user; the swap check refuses a map whose
+       entries differ within a user.
+     - testbench run ``swap`` (refusal reasons)
