@@ -58,10 +58,11 @@ Situation                                 Outcome
 beat without ``sym_first``, no symbol     accepted and dropped; after a
 open                                      completed symbol this sets
                                           ``LONG_SYMBOL``
-beat with ``sym_first``, no map active    not accepted (``sym_ready`` low)
-                                          until a swap has passed its check
-beat with ``sym_first``, no free buffer   not accepted until the engine
-                                          releases a buffer
+beat with ``sym_first``, no map active    held in the input register
+                                          (``sym_ready`` low) until a swap has
+                                          passed its check
+beat with ``sym_first``, no free buffer   held in the input register until
+                                          the engine releases a buffer
 beat with ``sym_first``, map active and   accepted; opens a symbol tagged with
 buffer free                               the active map
 beat of an open symbol                    accepted and stored; the B-th beat
@@ -75,6 +76,12 @@ core reset                                ``sym_ready`` low; an open symbol is
                                           lost; after the reset, beats are
                                           dropped until one with ``sym_first``
 ========================================  ====================================
+
+``sym_ready`` is registered, so it cannot fall in the same cycle as a beat
+that must wait. A beat with ``sym_first`` that cannot open a symbol yet is
+therefore taken into the input register, and ``sym_ready`` then stays low
+until that beat has opened its symbol. ``sym_ready`` is also low for one cycle
+after every beat with ``sym_first``.
 
 A completed symbol is processed when the engine is idle and
 ``CONTROL.ENABLE`` is 1, in arrival order.
@@ -96,8 +103,9 @@ Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are
 accepted; any other NONSEQ or SEQ transfer gets an ERROR response. IDLE and
 BUSY transfers get a zero-wait OKAY. Every accepted transfer is carried to
 the core clock by a four-phase request and acknowledge handshake, and
-``ahb_hreadyout`` is low until the core side has served it, so an access
-takes about 4 ``hclk`` plus 3 ``clk`` cycles.
+``ahb_hreadyout`` is low until the core side has served it. An access takes
+7 ``hclk`` cycles from its address phase to its completion (about 17.5 ns).
+Writes to read-only registers are ignored with an OKAY response.
 
 ===========  ================  ====  =========================================
 Address      Name              Acc.  Description
@@ -157,8 +165,10 @@ Request                                 Outcome
 ``MAP_SWAP`` write, pending locked      ERROR
 ======================================  ======================================
 
-After a core reset no map is active, and both maps are unlocked; their
-contents survive.
+After a core reset no map is active, map 1 is the pending map, and both maps
+are unlocked; their contents survive. A ``MAP_SWAP`` write of 0 does nothing.
+``REFUSAL`` shows every reason found in the last refused check and is cleared
+by a core reset.
 
 Twiddle table
 ~~~~~~~~~~~~~

@@ -39,9 +39,10 @@ synchronizer on ``clk``. Its output passes two further ``clk`` flops without
 asynchronous reset, and only that output is used as the core reset, so both
 assertion and release reach the core's synchronous-reset flops on a ``clk``
 edge. ``hresetn`` is released synchronously to ``hclk`` by the system and is
-used directly by the AHB side. The copy of ``hresetn`` sent to the core, and
-the copy of the core reset sent to the AHB side, each pass a two-flop
-synchronizer.
+used directly by the AHB side. The AHB side sees the core reset through a
+two-flop synchronizer. The core side needs no copy of ``hresetn``: an AHB
+reset drops the request, and the core side finishes or drops its half of the
+handshake from that.
 
 Every core register other than the reset synchronizers has a synchronous
 reset or none. Every clock gate is forced on while the core reset is asserted,
