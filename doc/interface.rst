@@ -148,8 +148,10 @@ is pending (the one the ``MAP`` window reads and writes). A write of 1 to
 ``MAP_SWAP`` locks the pending map and checks it (about 140 ``clk`` cycles).
 A refused map sets ``SWAP_REFUSED`` and ``REFUSAL`` and is unlocked; the
 active map stays. An accepted map becomes active at the next symbol boundary
-of the input stream (the next beat with ``sym_first`` that is accepted opens
-the first symbol tagged with it), or at once when no map is active. The old
+of the input stream (the next beat with ``sym_first`` that opens a symbol
+opens the first symbol tagged with it; a beat held in the input register
+opens its symbol only when a buffer is free), or at once when no map is
+active. The old
 active map then becomes the pending map and stays locked until the engine has
 finished every symbol tagged with it. ``SWAP_DONE`` is set when the new map
 becomes active.
@@ -208,3 +210,10 @@ both resets                          both sides cleared; memories keep their
 
 Minimum lengths: ``rst_n`` 16 ``clk`` cycles and 8 ``hclk`` cycles;
 ``hresetn`` 8 ``hclk`` cycles and 4 ``clk`` cycles.
+
+``sym_ready`` and ``smp_valid`` are low from the third ``clk`` edge after
+``rst_n`` falls. After ``rst_n`` rises the core leaves reset on the fifth
+``clk`` edge, and the AHB side sees it two ``hclk`` edges later; a transfer
+before then gets an ERROR response, so software waits about 10 ns after
+``rst_n`` rises before its first access. After ``hresetn`` rises the first
+transfer is served.

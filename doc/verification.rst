@@ -1,0 +1,243 @@
+Ittiri-CFR verification
+=======================
+
+The top-level testbench drives ``ittiri_cfr`` at its ports and nowhere else.
+It programs the block over AHB-Lite the way the driver does, streams the
+symbols of a vector case into ``sym_*``, and compares every sample on
+``smp_*`` exactly and in order with the samples that the reference model
+computed for that case. Because it never looks inside the design, the same
+bench runs on the RTL and on the netlists.
+
+Testbench
+---------
+
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``tb/ittiri_cfr_tb.sv``         clocks, resets, the design as ``dut``, the
+                                programming sequences and the runs
+``tb/cfr_tb_ahb_master.sv``     AHB-Lite master: single and pipelined
+                                transfers, IDLE and BUSY, response checks
+``tb/cfr_tb_symbol_source.sv``  symbol stream, with random valid gaps on
+                                request
+``tb/cfr_tb_sample_sink.sv``    sample sink (always ready, paced or random
+                                ready) and the scoreboard
+``tb/cfr_tb_pkg.sv``            register map, failure count, random generator
+==============================  ==============================================
+
+``clk`` runs at the period given by ``+period_ns`` (943.4 ps by default) and
+``hclk`` at 2.5 ns, with a start phase drawn from the seed so that the two
+clocks meet at different offsets in different runs. The bench samples the
+outputs on a clock edge and changes its inputs 0.1 ns later. Driving inputs
+exactly on the edge would let flops behind the design's clock gates see the
+new values in one simulator and the old ones in another.
+
+The bench programs the block as the driver does:
+
+1. load the twiddle table, entries 0 to 511 in order (each even entry before
+   its odd partner);
+2. write entries 0 to 132 of the pending map;
+3. clear ``SWAP_DONE`` and ``SWAP_REFUSED``, write ``MAP_SWAP`` and poll
+   ``STATUS`` until the swap is done, refused, or waiting for a symbol
+   boundary;
+4. write ``CLIP``, then set ``CONTROL.ENABLE``;
+5. stream the symbols.
+
+Clearing the sticky bits first matters: a ``SWAP_DONE`` left over from the
+previous swap would otherwise be taken for the new one while its check is
+still running, and the next symbol would go out on the old map. A new map is
+requested only after every beat of the symbols before it has been accepted,
+and a new threshold is written only after the previous symbol has started
+(``SYMBOLS`` and ``BUSY``), so neither reaches a symbol it is not meant for.
+
+Vectors
+-------
+
+Each case folder ``tests/cases/NAME`` holds a ``case.json`` and the files that
+``python3 model/cfr_model.py case tests/cases/NAME`` writes from it. The bench
+reads them with ``$readmemh`` from the project root.
+
+===================  =========================================================
+File                 Contents
+===================  =========================================================
+``counts.hex``       number of symbols, beats and maps
+``jobs.hex``         one line per symbol: clip threshold (47:32), map index
+                     (31:24), beats sent (23:16), B (15:8), short (bit 0) and
+                     long (bit 1)
+``beats.hex``        one line per beat sent: ``sym_first`` in bit 64, the data
+                     in 63:0
+``maps.hex``         map 0 entries 0 to 255, then map 1
+``twiddle.hex``      the 512 table entries
+``expected.hex``     2,048 samples per symbol, in symbol order
+===================  =========================================================
+
+Checks in every run
+-------------------
+
+* Every sample is compared with ``expected.hex``. The first four mismatches of
+  a symbol are printed with the symbol, the sample index and both values.
+* ``smp_valid`` stays high and ``smp_data`` stays stable until the sample is
+  taken, except across a core reset.
+* ``sym_ready`` and ``smp_valid`` are low from the sixth ``clk`` edge after
+  ``rst_n`` falls until it rises. The core reset passes three synchronizer
+  flops and two more before it reaches the streams.
+* Every AHB transfer is answered within 400 ``hclk`` cycles, an ERROR response
+  takes exactly two cycles, and ``ahb_hreadyout`` and ``ahb_hresp`` are never
+  unknown after reset.
+* A watchdog ends the run when it exceeds its cycle limit, or when 100,000
+  ``clk`` cycles pass without a sample while symbols are outstanding.
+
+A run prints a short summary and passes when its last line is
+``BENCH PASS``.
+
+Runs
+----
+
+A symbol takes about 30,000 to 37,000 ``clk`` cycles, so each run holds only a
+few. The twelve runs take about 8 s together in Verilator on RTL. The last
+column names the section of the Ittiri-CFR specification or the Ittiri-CFR
+interface that a run checks, and the design review findings (R1 to R14) that
+it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - What it covers
+     - Rule or finding
+   * - ``+test=workload``
+     - Three back-to-back symbols of 16 users of 8 RBs, sink always ready.
+       Prints ``FIGURE symbol_cycles``, the mean interval between the first
+       samples of consecutive symbols. Checks that the first beat of the third
+       symbol waits for a free incoming buffer, the ``SYMBOLS`` count, and
+       that ``SAT_COUNT`` and ``SATURATED`` agree.
+     - specification, Cycle budget; interface, Symbol input; R2
+   * - ``+test=paced``
+     - Three symbols with the sink taking one sample per 18 cycles. Every
+       sample must be right and the symbols at most 37,800 cycles apart.
+     - interface, Sample output; R10
+   * - ``+test=backpressure +seed=3``
+     - Two workload symbols with random valid gaps on ``sym_*`` (30%) and
+       random ready on ``smp_*`` (40%).
+     - interface, Ports (valid/ready rules)
+   * - ``+test=backpressure +seed=11 +case=corners``
+     - The same on the corner allocation (radix 5, one RB, odd and even stage
+       counts, split read pairs).
+     - R3, R4
+   * - ``+test=allocations``
+     - Cases ``single128``, ``corners`` and ``worst`` in turn, each on its own
+       map swapped in while another map is active. Prints ``FIGURE
+       worst_symbol_cycles``, the time from the last beat of the worst
+       allocation's symbol to its first sample with the engine idle.
+     - specification, Radix plans and Cycle budget; R3, R4, R14
+   * - ``+test=swap``
+     - A refused map for each ``REFUSAL`` bit (with a valid entry above RB 132
+       that must be ignored), the old map staying active. A swap that changes
+       the RB total from 128 to 117 between symbols, with ``MAP`` written and
+       read during the check (ERROR), ``MAP`` written and ``MAP_SWAP``
+       requested while the swap waits (ERROR, entry unchanged on readback),
+       ``STATUS`` at the boundary, the old map locked until its symbols have
+       left the engine. Then a core reset with a half-written pending map: a
+       first beat must wait until a new swap has passed.
+     - interface, Map swap; R5, R9
+   * - ``+test=framing``
+     - Beats without ``sym_first`` before any map (accepted and dropped), a
+       first beat held until the first swap, then a short and a long symbol
+       with ``SHORT_SYMBOL`` and ``LONG_SYMBOL`` after each symbol and their
+       clearing.
+     - interface, Symbol input; R5
+   * - ``+test=threshold``
+     - Three thresholds, one of them 0xFFFF. ``CLIP`` is written while the
+       previous symbol is in the engine, once before the next symbol arrives
+       and once while it already waits in its incoming buffer.
+     - interface, Other conflicts; specification, Clip threshold and
+       iterations
+   * - ``+test=core_reset +seed=5``
+     - A core reset while one symbol is read out, one is in the engine and
+       one is half received. Register values after the reset, the rest of the
+       lost symbol dropped, the next symbol right. Then a core reset at each
+       of ten ``hclk`` offsets of a read and of a write, each followed by an
+       access in the first ``hclk`` cycle after ``rst_n`` rises.
+     - interface, Resets; R5, R7
+   * - ``+test=ahb_reset``
+     - An AHB reset at each of ten ``hclk`` offsets of a ``MAP`` write and of
+       an ``ID`` read, while two symbols are processed. The transfer in the
+       first cycle after ``hresetn`` rises must be served, an interrupted
+       write either completes or leaves the entry unchanged, and the sample
+       stream and core registers are not disturbed.
+     - interface, Resets; R7
+   * - ``+test=both_resets +seed=7``
+     - Both resets at their minimum lengths, from a random point in a symbol,
+       in four orders (core reset first, AHB reset first, together, and core
+       reset first with the AHB reset released first). After each, the
+       register values and a full symbol without reloading the twiddle table.
+     - specification, Clocks and resets; interface, Resets
+   * - ``+test=errors``
+     - Reset values and read/write behaviour of every register. ERROR for
+       unmapped addresses, every size but a word, unaligned words,
+       ``TWIDDLE`` while ``ENABLE`` is 1 and while ``BUSY``, ``MAP`` and
+       ``MAP_SWAP`` while locked, and any transfer during a core reset. IDLE
+       and BUSY transfers and pipelined transfers. A symbol that must finish
+       after ``ENABLE`` is cleared, and a next one that must not start.
+     - interface, AHB-Lite registers and Twiddle table
+
+Running the bench
+-----------------
+
+The bench files follow the RTL and the SRAM models in ``tb/models`` in the
+file list, package first::
+
+    tb/cfr_tb_pkg.sv tb/cfr_tb_ahb_master.sv tb/cfr_tb_symbol_source.sv
+    tb/cfr_tb_sample_sink.sv tb/ittiri_cfr_tb.sv
+
+With Verilator, from the project root::
+
+    verilator --binary --timing -Wno-fatal --top-module ittiri_cfr_tb \
+        -Mdir build/tb/obj -f FILES.f
+    build/tb/obj/Vittiri_cfr_tb +test=workload +period_ns=0.9434
+
+The sign-off command runs the same twelve runs (``signoff run
+signoff/ittiri_cfr.toml --only design,bench``). The project's simulator runs
+the same file list and plusargs, and its command line is kept with the other
+tool settings in ``tools/``.
+
+Other plusargs help when a run fails:
+
+==================  ==========================================================
+Plusarg             Effect
+==================  ==========================================================
+``+seed=N``         random gaps, ready pattern, reset points and ``hclk``
+                    phase
+``+cases=DIR``      read the case folders from DIR instead of ``tests/cases``
+``+test=case``      any case, symbols back to back (with ``+case=NAME``)
+``+trace_ahb``      print every AHB transfer
+``+trace_stream``   print the first and last beat of each symbol
+==================  ==========================================================
+
+Each check was seen to fail once on a bad input: a design wrapper that
+flipped one sample bit, dropped ``smp_valid`` or changed ``smp_data`` before
+the sample was taken, raised ``sym_ready`` or ``smp_valid`` during the core
+reset, held ``smp_valid`` low, stalled ``ahb_hreadyout``, shortened or
+suppressed ERROR responses, flipped a read data bit or accepted a first beat
+with no map active. A missing vector file and an unknown run name fail too.
+
+Not covered
+-----------
+
+* Bank conflicts are not visible at the ports. The RTL asserts that no bank
+  is read or written twice in a cycle, and the model's ``banks`` check covers
+  the address generation of every size (R2, R4).
+* The error vector limit (R11) and the EVM and PAPR figures (R1) are checked
+  by the model. The bench compares samples only.
+* The value of ``SAT_COUNT`` is not compared, because the vectors carry no
+  saturation count. Only its agreement with ``SATURATED`` is checked.
+* Scan ports are held at zero. The scan shift simulation is a separate
+  script.
+* The AHB reset is asserted on an ``hclk`` edge (plus the drive delay), not at
+  an arbitrary time.
+* A core reset during a map check, reserved bits of ``MAP`` entries, and a
+  ``TWIDDLE`` read of an even entry whose odd partner has not been written
+  are not exercised.
+* Only the stated ``clk`` period is run, and only unknown values at the
+  control outputs are caught in a four-state simulator.
