@@ -1,0 +1,38 @@
+# Synthesis of the core at the functional clock: gatesyn tools/synth.tcl OUT_DIR SDC FILE..
+lassign $argv out_dir sdc_file
+set sources [lrange $argv 2 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+# Libraries
+set cell_libs {}
+foreach vt {RVT LVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend cell_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend cell_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+read_liberty {*}$cell_libs
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x32.lef
+
+# Flip-flops must have a scan twin (SDFH), so the Q-output and falling-edge flops are barred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# Registers keep their names, polarity and count, so that the layout can be proved against the RTL.
+read_rtl -top ittiri_cfr {*}$sources
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_thread_count 8
+
+read_sdc -read_dir /opt/signoff $sdc_file
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt
+write_netlist $out_dir/ittiri_cfr.v

@@ -1,0 +1,13 @@
+# Tools of the flow. Every other file refers to them through these variables.
+
+# Layout: laypnr takes OpenROAD's commands and runs the flow's steps and hooks
+LAYOUT_EXE := $(shell command -v laypnr)
+
+# Synthesis: $(call synthesize,OUT_DIR,SDC,SOURCES)
+define synthesize
+gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synthesis.log 2>&1 || { tail -20 $(1)/synthesis.log; exit 1; }
+grep -E '^Note: \[FLOW-04[0-6]\]|^(Warning|Error)' $(1)/synthesis.log || true
+endef
+
+# Equivalence of a placed netlist with the RTL, scan held off: $(call prove_equal,WORK_DIR,NETLIST,SYNTH_DIR,SOURCES)
+prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) || { rm -f $(1)/report.json; exit 1; }
