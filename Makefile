@@ -1,0 +1,143 @@
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+ORFS_WORK = $(abspath $(BUILD))/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/ittiri_cfr/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE)
+STAMPS = $(BUILD)/stamps
+REPORTS = $(BUILD)/reports
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
+
+.PHONY: all synth floorplan global-place place timing-global-place timing-place congestion eqcheck early \
+	check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
+
+all: timing-place check-floorplan
+
+# Stage inputs
+# Each stamp holds a digest of its stage's inputs, the stamp of the stage before included, and is
+# rewritten only when that digest changes. A stage therefore runs again when the content of one of
+# its inputs changes, whatever the files' dates.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
+	$(call stamp,$(NUM_CORES),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stamp,$(NUM_CORES),$(STAMPS)/synth flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+		flow/blockages.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl)
+
+$(STAMPS)/global-place: $(STAMPS)/floorplan FORCE
+	$(call stamp,,$(STAMPS)/floorplan flow/scan_stitch.tcl)
+
+$(STAMPS)/place: $(STAMPS)/global-place FORCE
+	$(call stamp,,$(STAMPS)/global-place)
+
+$(STAMPS)/timing-%: $(STAMPS)/% FORCE
+	$(call stamp,,$(STAMPS)/$* constraints/func.sdc flow/report_place.tcl)
+
+$(STAMPS)/equivalence: $(STAMPS)/timing-place FORCE
+	$(call stamp,,$(STAMPS)/timing-place tools/equivalence.sh)
+
+# Synthesis
+synth: $(BUILD)/synth/ittiri_cfr.v
+
+$(BUILD)/synth/ittiri_cfr.v: $(STAMPS)/synth
+	rm -rf $(BUILD)/synth.new && mkdir -p $(BUILD)/synth.new
+	$(call synthesize,$(BUILD)/synth.new,constraints/func.sdc,$(RTL_FILES))
+	rm -rf $(BUILD)/synth && mv $(BUILD)/synth.new $(BUILD)/synth
+
+# Floorplan: outline, pins, scan flops, macros, keep-outs, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(BUILD)/synth/ittiri_cfr.v
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/ittiri_cfr.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Placement: a first global placement, the scan chains stitched by location, timing-driven global
+# placement, repair and detailed placement
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global-place $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing at the slow corner with derates and uncertainty, and the DEF and netlist for the checks
+timing-global-place: $(REPORTS)/global-place/summary.rpt
+timing-place: $(REPORTS)/place/summary.rpt
+
+$(REPORTS)/global-place/summary.rpt: $(STAMPS)/timing-global-place $(RESULTS)/3_3_place_gp.odb
+	$(call report_timing,3_3_place_gp)
+
+$(REPORTS)/place/summary.rpt: $(STAMPS)/timing-place $(RESULTS)/3_place.odb
+	$(call report_timing,3_place)
+
+# A name that the constraints give but the design lacks fails the report too.
+define report_timing
+mkdir -p $(@D)
+PLACED_ODB=$(RESULTS)/$(1).odb PLACED_DEF=$(RESULTS)/$(1).def PLACED_NETLIST=$(RESULTS)/$(1).v \
+	REPORT_DIR=$(@D) SDC_FILE=constraints/func.sdc \
+	$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/report_place.tcl > $(@D)/timing.log 2>&1 \
+	|| { tail -20 $(@D)/timing.log; exit 1; }
+if grep "not found" $(@D)/timing.log; then exit 1; fi
+cat $(@D)/summary.rpt
+endef
+
+# Global route of the placed design, for the congestion at the channel mouths and beside the M7 bands
+congestion: $(REPORTS)/place/congestion.log
+
+$(REPORTS)/place/congestion.log: $(REPORTS)/place/summary.rpt flow/congestion.tcl
+	PLACED_ODB=$(RESULTS)/3_place.odb REPORT_DIR=$(@D) \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/congestion.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	sed -n '/Final congestion report/,/Total wirelength/p' $@
+
+# Equivalence of the placed netlist with the RTL, scan held off
+eqcheck: $(BUILD)/equivalence/report.json
+
+$(BUILD)/equivalence/report.json: $(STAMPS)/equivalence $(REPORTS)/place/summary.rpt
+	$(call prove_equal,$(BUILD)/equivalence,$(RESULTS)/3_place.v,$(BUILD)/synth,$(RTL_FILES))
+
+# Early sign-off run on the placed DEF
+early: timing-place
+	signoff run signoff/ittiri_cfr.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early -j $(NUM_CORES)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: timing-place
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def
+
+# The check must fail on a floorplan with planted faults, and name each of them
+check-floorplan-bad:
+	mkdir -p $(REPORTS)
+	$(CHECK_FLOORPLAN) --floorplan tests/cases/bad_floorplan.def --placed tests/cases/bad_floorplan.def \
+		> $(REPORTS)/check_floorplan_bad.txt; test $$? -eq 1
+	for fault in "macro u_work_a0" "macro u_work_b3" "macro u_outgoing1" "ECO edge" "halos" "pins symbol input" \
+		"M7 bands" "scan chains"; do \
+		grep -q "^FAIL $$fault" $(REPORTS)/check_floorplan_bad.txt || { echo "missed: $$fault"; exit 1; }; \
+	done
+	@echo "the floorplan check failed on tests/cases/bad_floorplan.def, as it must"
+
+# CI: synthesis to global placement, then the checks, the early sign-off run and the proof on that layout
+ci-flow: timing-global-place check-floorplan-bad
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def --global-placement
+	signoff run signoff/ittiri_cfr.toml --early $(RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early_global_place -j $(NUM_CORES)
+	$(call prove_equal,$(BUILD)/equivalence_global_place,$(RESULTS)/3_3_place_gp.v,$(BUILD)/synth,$(RTL_FILES))
+
+clean-flow:
+	rm -rf $(BUILD)

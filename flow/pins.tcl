@@ -1,0 +1,57 @@
+# Pins by interface and edge, each interface kept together and in bit order
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die_width [expr {[[$block getDieArea] dx] / $dbu}]
+set die_height [expr {[[$block getDieArea] dy] / $dbu}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / $dbu}]
+set core_top [expr {[[$block getCoreArea] yMax] / $dbu}]
+set macro_height [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / $dbu}]
+set middle [expr {$die_width / 2}]
+
+# Symbol input: west edge, between the macro rows
+set sym_pins [concat sym_valid sym_ready sym_first [bus_bits sym_data 64]]
+set sym_low [expr {$core_bottom + $macro_height + 4}]
+set sym_high [expr {$core_top - $macro_height - 4}]
+set_io_pin_constraint -pin_names $sym_pins -region left:$sym_low-$sym_high
+set_io_pin_constraint -pin_names $sym_pins -group -order
+
+# Sample output: east edge, lower half, below the outgoing buffer's stack in the north-east corner
+set smp_pins [concat smp_valid smp_ready [bus_bits smp_data 32]]
+set smp_low [expr {$core_bottom + 4}]
+set smp_high [expr {min($die_height / 2 - 2, $core_top - 2 * $macro_height - 4)}]
+set_io_pin_constraint -pin_names $smp_pins -region right:$smp_low-$smp_high
+set_io_pin_constraint -pin_names $smp_pins -group -order
+
+# AHB-Lite: north edge, west half
+set ahb_pins [concat ahb_hsel [bus_bits ahb_haddr 16] [bus_bits ahb_htrans 2] ahb_hwrite [bus_bits ahb_hsize 3] \
+    ahb_hready ahb_hreadyout ahb_hresp [bus_bits ahb_hwdata 32] [bus_bits ahb_hrdata 32]]
+set_io_pin_constraint -pin_names $ahb_pins -region top:4-[expr {$middle - 12}]
+set_io_pin_constraint -pin_names $ahb_pins -group -order
+
+# Clocks and resets: north edge, centre
+set clock_pins {hclk hresetn clk rst_n}
+set_io_pin_constraint -pin_names $clock_pins -region top:[expr {$middle - 8}]-[expr {$middle + 8}]
+set_io_pin_constraint -pin_names $clock_pins -group -order
+
+# Test: north edge, east half
+set test_pins [concat test_mode scan_en [bus_bits scan_in 17] [bus_bits scan_out 17]]
+set_io_pin_constraint -pin_names $test_pins -region top:[expr {$middle + 12}]-[expr {$die_width - 4}]
+set_io_pin_constraint -pin_names $test_pins -group -order
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -corner_avoidance 4
+
+# Fixed, so that the flow's later pin placement leaves them where they are
+foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus FIRM
+    }
+}
