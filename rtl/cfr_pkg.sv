@@ -127,4 +127,139 @@ package cfr_pkg;
     endcase
   endfunction
 
+  // Butterfly radix codes
+  localparam logic [2:0] RADIX_TWO_PAIRS = 3'd0;
+  localparam logic [2:0] RADIX_THREE = 3'd1;
+  localparam logic [2:0] RADIX_FOUR = 3'd2;
+  localparam logic [2:0] RADIX_FIVE = 3'd3;
+  localparam logic [2:0] RADIX_PASS = 3'd4;
+
+  // Twiddle request modes
+  localparam logic [1:0] TWIDDLE_UNITY = 2'd0;
+  localparam logic [1:0] TWIDDLE_POWERS = 2'd1;
+  localparam logic [1:0] TWIDDLE_PAIRS = 2'd2;
+
+  // One segment of a pass, from the pass sequencer to the address generator
+  typedef enum logic [2:0] {
+    SEGMENT_PAIRS,
+    SEGMENT_LAST,
+    SEGMENT_LOAD,
+    SEGMENT_CLIP,
+    SEGMENT_DEMAP,
+    SEGMENT_MAP_GAP,
+    SEGMENT_MAP_USER,
+    SEGMENT_CONSTRAINT
+  } segment_kind_t;
+
+  typedef enum logic [1:0] {
+    WRITE_SET_A,
+    WRITE_SET_B,
+    WRITE_OUTGOING
+  } write_target_t;
+
+  typedef struct packed {
+    segment_kind_t   kind;
+    logic            new_pass;
+    logic            source_b;
+    write_target_t   target;
+    logic            inverse;
+    logic            full;
+    logic            twiddle_pairs;
+    logic            empty_band;
+    logic [2:0]      radix;
+    logic [1:0]      shift;
+    logic [2:0]      fives;
+    logic [2:0]      threes;
+    logic [2:0]      fours;
+    logic            last_radix2;
+    logic [3:0]      frozen_low;
+    logic [1:0]      frozen_count;
+    logic [9:0]      base;
+    logic [9:0]      stride;
+    logic [10:0]     stride3;
+    logic [11:0]     stride5;
+    logic [9:0]      jump;
+    logic [23:0]     phase_step;
+    logic [23:0]     phase_offset;
+    logic [10:0]     position;
+    logic [9:0]      count;
+    logic [10:0]     first_stride;
+    logic [4:0][11:0] carry_step;
+    logic [1:0]      modulation;
+    logic [15:0]     unit;
+    logic [15:0]     allowance;
+    logic [16:0]     gain;
+  } segment_t;
+
+  // One read slot, from the address generator into the butterfly engine
+  typedef enum logic [1:0] {
+    ISSUE_NONE,
+    ISSUE_A,
+    ISSUE_B,
+    ISSUE_SINGLE
+  } slot_issue_t;
+
+  typedef enum logic [1:0] {
+    LANES_PAIR,
+    LANES_PAIR5,
+    LANES_WORDS,
+    LANES_GATHER
+  } slot_lanes_t;
+
+  typedef enum logic [1:0] {
+    RESULT_MULTIPLY,
+    RESULT_CLIP,
+    RESULT_CONSTRAINT
+  } slot_result_t;
+
+  typedef struct packed {
+    logic            source_b;
+    logic [1:0]      read_ce;
+    logic [1:0][1:0] read_bank;
+    logic            index_ce;
+    logic            load;
+    logic [1:0]      index_select;
+    slot_issue_t     issue;
+    slot_lanes_t     lanes;
+    logic            gather_split;
+    logic [1:0]      gather_slot;
+    logic [2:0]      radix;
+    logic            swap;
+    logic [1:0]      shift;
+    slot_result_t    result;
+    logic [1:0]      modulation;
+    logic [15:0]     unit;
+    logic [15:0]     allowance;
+    logic [16:0]     gain;
+  } engine_slot_t;
+
+  // One write slot, from the address generator's delay line into the write assembly
+  typedef enum logic [2:0] {
+    ASSEMBLE_PAIR0,
+    ASSEMBLE_PAIR1,
+    ASSEMBLE_PAIR2,
+    ASSEMBLE_WORDS,
+    ASSEMBLE_GATHER
+  } write_assembly_t;
+
+  typedef struct packed {
+    logic            valid;
+    logic [1:0]      we;
+    logic [1:0][1:0] bank;
+    logic [1:0][7:0] row;
+    write_target_t   target;
+    write_assembly_t assembly;
+    logic            swap;
+  } write_slot_t;
+
+  // The part of a write slot that the write assembly uses
+  typedef struct packed {
+    logic            valid;
+    logic [1:0]      we;
+    logic [1:0][1:0] bank;
+    write_target_t   target;
+    write_assembly_t assembly;
+    logic            swap;
+  } engine_write_t;
+
 endpackage
