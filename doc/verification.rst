@@ -78,9 +78,14 @@ Checks in every run
   a symbol are printed with the symbol, the sample index and both values.
 * ``smp_valid`` stays high and ``smp_data`` stays stable until the sample is
   taken, except across a core reset.
-* ``sym_ready`` and ``smp_valid`` are low from the sixth ``clk`` edge after
-  ``rst_n`` falls until it rises. The core reset passes three synchronizer
-  flops and two more before it reaches the streams.
+* ``sym_ready`` is low in the cycle after every beat with ``sym_first``. A
+  first beat that cannot open its symbol yet is taken into the input register,
+  and the run that holds it checks that ``sym_ready`` stays low until the
+  symbol can open.
+* ``sym_ready`` and ``smp_valid`` are low from the third ``clk`` edge after
+  ``rst_n`` falls until the core leaves reset on the fifth ``clk`` edge after
+  ``rst_n`` rises. The bench samples on the edge, so it sees the values that
+  an edge leaves at the next one.
 * Every AHB transfer is answered within 400 ``hclk`` cycles, an ERROR response
   takes exactly two cycles, and ``ahb_hreadyout`` and ``ahb_hresp`` are never
   unknown after reset.
@@ -109,9 +114,11 @@ it covers.
    * - ``+test=workload``
      - Three back-to-back symbols of 16 users of 8 RBs, sink always ready.
        Prints ``FIGURE symbol_cycles``, the mean interval between the first
-       samples of consecutive symbols. Checks that the first beat of the third
-       symbol waits for a free incoming buffer, the ``SYMBOLS`` count, and
-       that ``SAT_COUNT`` and ``SATURATED`` agree.
+       samples of consecutive symbols. The first beat of the third symbol
+       arrives with both incoming buffers busy. It must be taken into the
+       input register, and ``sym_ready`` must stay low until the engine has
+       finished the first symbol (``SYMBOLS`` read at 1). Also the
+       ``SYMBOLS`` count, and that ``SAT_COUNT`` and ``SATURATED`` agree.
      - specification, Cycle budget; interface, Symbol input; R2
    * - ``+test=paced``
      - Three symbols with the sink taking one sample per 18 cycles. Every
@@ -136,16 +143,24 @@ it covers.
        that must be ignored), the old map staying active. A swap that changes
        the RB total from 128 to 117 between symbols, with ``MAP`` written and
        read during the check (ERROR), ``MAP`` written and ``MAP_SWAP``
-       requested while the swap waits (ERROR, entry unchanged on readback),
-       ``STATUS`` at the boundary, the old map locked until its symbols have
-       left the engine. Then a core reset with a half-written pending map: a
-       first beat must wait until a new swap has passed.
+       requested while the swap waits (ERROR, entry unchanged on readback).
+       The first beat on the new map is held for a free buffer while
+       ``STATUS``, ``MAP[5]`` and ``SYMBOLS`` are read in turn. The swap must
+       still wait after the beat is taken, and must be complete
+       (``SWAP_DONE``, the new ``ACTIVE_MAP``, the old map in the window) in
+       the first round that starts after ``sym_ready`` rises, but not before
+       the engine has finished the symbol whose buffer the beat takes. The
+       old map stays locked until its symbols have left the engine. Then a
+       core reset with a half-written pending map, after which a first beat is
+       held until a new swap has passed.
      - interface, Map swap; R5, R9
    * - ``+test=framing``
-     - Beats without ``sym_first`` before any map (accepted and dropped), a
-       first beat held until the first swap, then a short and a long symbol
-       with ``SHORT_SYMBOL`` and ``LONG_SYMBOL`` after each symbol and their
-       clearing.
+     - Beats without ``sym_first`` before any map (accepted and dropped). A
+       first beat is then taken into the input register and held, with no
+       further beat accepted, until the first swap has passed its check, and
+       its symbol must come out right on that map. Then a short and a long
+       symbol with ``SHORT_SYMBOL`` and ``LONG_SYMBOL`` after each symbol and
+       their clearing.
      - interface, Symbol input; R5
    * - ``+test=threshold``
      - Three thresholds, one of them 0xFFFF. ``CLIP`` is written while the
@@ -157,8 +172,12 @@ it covers.
      - A core reset while one symbol is read out, one is in the engine and
        one is half received. Register values after the reset, the rest of the
        lost symbol dropped, the next symbol right. Then a core reset at each
-       of ten ``hclk`` offsets of a read and of a write, each followed by an
-       access in the first ``hclk`` cycle after ``rst_n`` rises.
+       of ten ``hclk`` offsets of a read and of a write. Each is followed by
+       an access in the first ``hclk`` cycle after ``rst_n`` rises, repeated
+       until it is served. A transfer must get ERROR when it is taken on or
+       before the second ``hclk`` edge after the fifth ``clk`` edge after
+       ``rst_n`` rises, and must be served when it is taken later. Eight more
+       core resets put a transfer exactly on that edge and on the next.
      - interface, Resets; R5, R7
    * - ``+test=ahb_reset``
      - An AHB reset at each of ten ``hclk`` offsets of a ``MAP`` write and of
@@ -219,8 +238,16 @@ Each check was seen to fail once on a bad input: a design wrapper that
 flipped one sample bit, dropped ``smp_valid`` or changed ``smp_data`` before
 the sample was taken, raised ``sym_ready`` or ``smp_valid`` during the core
 reset, held ``smp_valid`` low, stalled ``ahb_hreadyout``, shortened or
-suppressed ERROR responses, flipped a read data bit or accepted a first beat
-with no map active. A missing vector file and an unknown run name fail too.
+suppressed ERROR responses or flipped a read data bit. A missing vector file
+and an unknown run name fail too. The checks of held first beats, of the swap
+at a held beat and of the reset timing were seen to fail on wrong
+expectations. These expected ``sym_ready`` low from the second edge of a core
+reset or until the seventh edge after ``rst_n`` rises, ``sym_ready`` low
+for two cycles after a first beat, a held beat that opens only after one more
+symbol, a swap complete at the first beat's handshake or still waiting after
+``sym_ready`` rose, the new map in the window after the swap, a first beat
+left untaken or opened during the map check with no map active, and
+transfers served one ``hclk`` edge earlier or later than stated.
 
 Not covered
 -----------
@@ -241,3 +268,7 @@ Not covered
   are not exercised.
 * Only the stated ``clk`` period is run, and only unknown values at the
   control outputs are caught in a four-state simulator.
+* The moment a held first beat opens its symbol is not visible at the ports.
+  The bench places it between the engine finishing the symbol before
+  (``SYMBOLS``) and ``sym_ready`` rising, and places the swap within one
+  round of register reads (about 60 ``clk`` cycles) of that.

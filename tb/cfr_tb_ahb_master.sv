@@ -25,6 +25,7 @@ module cfr_tb_ahb_master
   int error_responses = 0;
   int aborted_transfers = 0;
   int longest_wait = 0;
+  realtime address_edge = 0.0;
 
   initial begin
     hsel = 1'b0;
@@ -126,6 +127,7 @@ module cfr_tb_ahb_master
     forever begin
       next_edge();
       ready = hready;
+      address_edge = $realtime;
       to_slot();
       if (!hresetn) begin
         release_bus();

@@ -109,24 +109,118 @@ module ittiri_cfr_tb;
 
   // Port checks
 
-  // The core reset reaches the streams through 3 + 2 flops, so both ready and
-  // valid must be low from the sixth clk edge after rst_n falls
-  int reset_low_edges = 0;
+  // sym_ready and smp_valid are low from the third clk edge after rst_n
+  // falls until the core leaves reset on the fifth clk edge after it rises.
+  // Values are sampled on an edge, so the ones an edge leaves are seen at the
+  // next. An edge at the very time rst_n changes does not count.
   int reset_port_faults = 0;
   bit armed = 0;
 
+  task automatic check_reset_ports(input string when);
+    if (armed && (sym_ready !== 1'b0 || smp_valid !== 1'b0)) begin
+      reset_port_faults++;
+      if (reset_port_faults <= 4)
+        fail($sformatf("sym_ready %b, smp_valid %b %s", sym_ready, smp_valid, when));
+    end
+  endtask
+
+  initial begin
+    realtime change;
+    int edges;
+    forever begin
+      if (rst_n)
+        @(negedge rst_n);
+      change = $realtime;
+      edges = 0;
+      while (!rst_n) begin
+        @(posedge clk or posedge rst_n);
+        if (!rst_n && $realtime > change) begin
+          edges++;
+          if (edges >= 4)
+            check_reset_ports($sformatf("after clk edge %0d of the core reset", edges - 1));
+        end
+      end
+      change = $realtime;
+      edges = 0;
+      while (rst_n && edges < 5) begin
+        @(posedge clk or negedge rst_n);
+        if (rst_n && $realtime > change) begin
+          edges++;
+          check_reset_ports($sformatf("after clk edge %0d since rst_n rose", edges - 1));
+        end
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (rst_n && armed && ($isunknown(sym_ready) || $isunknown(smp_valid)))
+      fail("sym_ready or smp_valid unknown after reset");
+
+  // The core leaves reset on the fifth clk edge after rst_n rises, and the AHB
+  // side sees that on the second hclk edge after it (ahb_sees_core). An
+  // address phase is the hclk cycle that ends on the edge taking it, so a
+  // transfer taken on that edge or earlier gets ERROR and a later one is served.
+  localparam realtime NOT_YET = 1.0e15;
+  realtime rst_rise_time = 0.0;
+  realtime core_out_time = NOT_YET;
+  realtime ahb_sees_core = NOT_YET;
+  event core_left_reset;
+
+  initial begin
+    realtime rise;
+    int edges;
+    forever begin
+      @(posedge rst_n);
+      rise = $realtime;
+      rst_rise_time = rise;
+      core_out_time = NOT_YET;
+      ahb_sees_core = NOT_YET;
+      edges = 0;
+      while (rst_n && edges < 5) begin
+        @(posedge clk or negedge rst_n);
+        if (rst_n && $realtime > rise)
+          edges++;
+      end
+      if (!rst_n)
+        continue;
+      core_out_time = $realtime;
+      -> core_left_reset;
+      edges = 0;
+      while (rst_n && edges < 2) begin
+        @(posedge hclk or negedge rst_n);
+        if (rst_n && $realtime > core_out_time)
+          edges++;
+      end
+      if (rst_n)
+        ahb_sees_core = $realtime;
+    end
+  end
+
+  // Every beat with sym_first leaves sym_ready low for the next cycle, and a
+  // held one keeps it low until it has opened its symbol. first_beat_held
+  // stays set from the first beat until sym_ready is seen high again.
+  bit first_beat_after = 0;
+  bit first_beat_held = 0;
+  longint first_beat_cycle = 0;
+  longint ready_return_cycle = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      reset_low_edges++;
-      if (reset_low_edges >= 6 && (sym_ready !== 1'b0 || smp_valid !== 1'b0)) begin
-        reset_port_faults++;
-        if (reset_port_faults <= 4)
-          fail($sformatf("sym_ready %b, smp_valid %b during the core reset", sym_ready, smp_valid));
-      end
+      first_beat_after = 0;
+      first_beat_held = 0;
     end else begin
-      reset_low_edges = 0;
-      if (armed && ($isunknown(sym_ready) || $isunknown(smp_valid)))
-        fail("sym_ready or smp_valid unknown after reset");
+      if (first_beat_after && sym_ready !== 1'b0)
+        fail("sym_ready high in the cycle after a beat with sym_first");
+      else if (first_beat_held && sym_ready === 1'b1) begin
+        first_beat_held = 0;
+        ready_return_cycle = clk_cycles;
+      end
+      first_beat_after = 0;
+      if (armed && sym_valid === 1'b1 && sym_ready === 1'b1 && sym_first === 1'b1) begin
+        first_beat_after = 1;
+        first_beat_held = 1;
+        first_beat_cycle = clk_cycles;
+      end
     end
   end
 
@@ -506,15 +600,26 @@ module ittiri_cfr_tb;
            (last - first);
   endfunction
 
-  // Two incoming buffers: the first beat of symbol k of the epoch is taken
-  // only after the engine has finished symbol k-2
-  task automatic check_buffer_rule(input int k);
+  // Two incoming buffers: with symbols k-2 and k-1 of the epoch in them, the
+  // first beat of symbol k is taken into the input register and held there,
+  // and sym_ready stays low until the engine has finished symbol k-2
+  task automatic check_held_for_buffer(input int k);
     logic [31:0] symbols;
+    longint taken;
     wait (u_source.items_started >= k + 1);
+    taken = first_beat_cycle;
+    u_ahb.read(REG_SYMBOLS, symbols);
+    if (symbols >= k - 1) begin
+      fail($sformatf("first beat of symbol %0d taken with SYMBOLS at %0d, so no held beat was checked", k, symbols));
+      return;
+    end
+    wait (!first_beat_held);
     u_ahb.read(REG_SYMBOLS, symbols);
     if (symbols < k - 1)
-      fail($sformatf("first beat of symbol %0d accepted with %0d symbols finished, both incoming buffers busy", k,
-                     symbols));
+      fail($sformatf("held first beat of symbol %0d opened after %0d cycles with SYMBOLS at %0d, both buffers busy",
+                     k, ready_return_cycle - taken, symbols));
+    note($sformatf("first beat of symbol %0d held %0d clk cycles for a free incoming buffer", k,
+                   ready_return_cycle - taken));
   endtask
 
   task automatic check_flags(input bit short_flag, input bit long_flag);
@@ -544,7 +649,7 @@ module ittiri_cfr_tb;
     for (int s = 0; s < case_symbols; s++)
       run_symbol(s);
     if (case_symbols > 2)
-      check_buffer_rule(2);
+      check_held_for_buffer(2);
     wait_symbols_done(case_symbols);
     latency = u_sink.first_sample_cycle[0] - u_source.item_last_cycle[0];
     note($sformatf("first symbol: %0d clk cycles from its last beat to its first sample", latency));
@@ -660,6 +765,151 @@ module ittiri_cfr_tb;
     expect_refusal(REFUSE_NOT_CONTIGUOUS, active_map);
   endtask
 
+  // A swap waiting for a symbol boundary completes when the held first beat of
+  // symbol k opens, which it does once the engine has finished symbol k-2.
+  // STATUS, the MAP window and SYMBOLS are read in turn until a round has
+  // started after sym_ready rose. A read is sampled somewhere between its start
+  // and its end, so a read that starts after an earlier one saw the swap done,
+  // or after sym_ready rose, must see the swap done, the old map in the window
+  // and a free buffer.
+  task automatic watch_held_swap(input int k, input bit old_active, input logic [31:0] old_entry,
+                                 input logic [31:0] new_entry, input int probe);
+    logic [31:0] status;
+    logic [31:0] entry;
+    logic [31:0] symbols;
+    bit released;
+    bit window_late;
+    bit count_late;
+    bit done;
+    bit done_seen;
+    bit waiting_seen;
+    bit held_seen;
+    bit old_window;
+    bit early_swap;
+    longint taken;
+    longint start;
+    longint read_start;
+    longint waiting_until;
+    longint done_from;
+    wait (u_source.items_started >= k + 1);
+    taken = first_beat_cycle;
+    start = clk_cycles;
+    early_swap = 0;
+    done_seen = 0;
+    waiting_seen = 0;
+    held_seen = 0;
+    old_window = 0;
+    forever begin
+      released = !first_beat_held;
+      read_start = clk_cycles;
+      read_status(status);
+      done = status[SWAP_DONE];
+      if (done && !done_seen)
+        done_from = read_start;
+      if (!done)
+        waiting_until = clk_cycles;
+      if (!status[MAP_ACTIVE] || !status[PENDING_LOCKED] ||
+          (done && (status[ACTIVE_MAP] === old_active || status[5:4] != SWAP_IDLE)) ||
+          (!done && (status[ACTIVE_MAP] !== old_active || status[5:4] != SWAP_WAITING)))
+        fail($sformatf("STATUS 0x%08h while the first beat of symbol %0d is held or just opened", status, k));
+      if (!done) begin
+        if (done_seen)
+          fail($sformatf("STATUS 0x%08h: SWAP_DONE fell again", status));
+        if (released)
+          fail($sformatf("STATUS 0x%08h: swap still waiting after the held first beat of symbol %0d opened", status,
+                         k));
+        if (old_window)
+          fail($sformatf("MAP[%0d] showed the old map before the swap completed", probe));
+        waiting_seen = 1;
+      end
+      done_seen |= done;
+
+      window_late = !first_beat_held;
+      u_ahb.read(map_address(probe), entry);
+      if (entry !== old_entry && entry !== new_entry)
+        fail($sformatf("MAP[%0d] reads 0x%08h during the swap, neither map's entry", probe, entry));
+      else if (entry === new_entry && (done_seen || window_late))
+        fail($sformatf("MAP[%0d] still shows the new map after the swap completed", probe));
+      old_window = entry === old_entry;
+
+      count_late = !first_beat_held;
+      u_ahb.read(REG_SYMBOLS, symbols);
+      if (symbols < k - 1) begin
+        held_seen = 1;
+        if (done_seen && !early_swap) begin
+          early_swap = 1;
+          fail($sformatf("swap completed with SYMBOLS at %0d, before symbol %0d was done", symbols, k - 2));
+        end
+        if (count_late)
+          fail($sformatf("held first beat of symbol %0d opened after %0d cycles with SYMBOLS at %0d, both buffers busy",
+                         k, ready_return_cycle - taken, symbols));
+      end
+      if (released)
+        break;
+      if (clk_cycles - start > 80000) begin
+        fail($sformatf("first beat of symbol %0d still held after 80,000 clk cycles", k));
+        break;
+      end
+    end
+    if (!held_seen || !waiting_seen || !done_seen)
+      fail($sformatf("first beat of symbol %0d not seen held with the swap waiting, so the swap was not checked", k));
+    else
+      note($sformatf("first beat of symbol %0d held %0d clk cycles, swap waiting at %0d and done at %0d from the rise",
+                     k, ready_return_cycle - taken, waiting_until - ready_return_cycle,
+                     done_from - ready_return_cycle));
+  endtask
+
+  // With no map active a first beat is taken into the input register and held
+  // until a swap has passed its check, then opens its symbol on that map
+  task automatic open_held_with_first_map(input int symbol, input int accepted, input int hold_cycles);
+    logic [31:0] status;
+    bit released;
+    longint start;
+    wait_clk(hold_cycles);
+    if (u_source.beats_accepted == accepted)
+      fail($sformatf("first beat of %s not taken into the input register with no map active",
+                     symbol_label(symbol)));
+    else if (u_source.beats_accepted > accepted + 1)
+      fail($sformatf("%0d beats of %s accepted with no map active", u_source.beats_accepted - accepted,
+                     symbol_label(symbol)));
+    else if (!first_beat_held)
+      fail("sym_ready rose while a first beat was held with no map active");
+    read_status(status);
+    if (status[MAP_ACTIVE])
+      fail($sformatf("STATUS 0x%08h: a map is active before the first swap", status));
+
+    wait_pending_unlocked();
+    write_map(job_map(symbol));
+    u_ahb.write(REG_STATUS, 32'h1 << SWAP_DONE | 32'h1 << SWAP_REFUSED);
+    u_ahb.write(REG_MAP_SWAP, 32'h1);
+    start = clk_cycles;
+    forever begin
+      released = !first_beat_held;
+      read_status(status);
+      if (status[MAP_ACTIVE])
+        break;
+      if (released)
+        fail($sformatf("STATUS 0x%08h: sym_ready rose before the first swap passed its check", status));
+      if (status[SWAP_REFUSED] || clk_cycles - start > 2000) begin
+        fail($sformatf("STATUS 0x%08h: first map not active within 2,000 clk cycles", status));
+        break;
+      end
+    end
+    if (!status[SWAP_DONE] || status[5:4] != SWAP_IDLE)
+      fail($sformatf("STATUS 0x%08h when the first map became active", status));
+    u_ahb.write(REG_STATUS, 32'h1 << SWAP_DONE);
+    current_map = job_map(symbol);
+
+    start = clk_cycles;
+    while (first_beat_held && clk_cycles - start < 20000)
+      @(posedge clk);
+    if (first_beat_held)
+      fail($sformatf("held first beat of %s not opened within 20,000 clk cycles of the swap", symbol_label(symbol)));
+    else
+      note($sformatf("first beat of %s held %0d clk cycles until the first swap", symbol_label(symbol),
+                     ready_return_cycle - first_beat_cycle));
+  endtask
+
   task automatic test_swap();
     logic [31:0] status;
     bit old_active;
@@ -667,6 +917,7 @@ module ittiri_cfr_tb;
     int new_map;
     int first_new;
     int probe;
+    int accepted;
     bring_up("swap");
     probe = 5;
 
@@ -686,6 +937,8 @@ module ittiri_cfr_tb;
     end
     if (first_new >= case_symbols)
       abort_run("case swap has no symbol with a second map");
+    if (first_new < 2)
+      abort_run("case swap needs two symbols on its first map, so that the next first beat waits for a buffer");
     new_map = job_map(first_new);
     wait_source_idle();
 
@@ -705,14 +958,10 @@ module ittiri_cfr_tb;
     u_ahb.expect_error(1'b1, REG_MAP_SWAP, 32'h1);
     u_ahb.check(map_address(probe), maps[256 * new_map + probe]);
 
-    // The next first beat opens the first symbol on the new map
+    // The next first beat waits for a buffer and opens the first symbol on the new map
     queue_symbol(first_new);
-    wait (u_source.items_started >= queued_symbols);
+    watch_held_swap(first_new, old_active, maps[256 * old_map + probe], maps[256 * new_map + probe], probe);
     read_status(status);
-    if (first_new >= 2)
-      check_buffer_rule(first_new);
-    if (!status[SWAP_DONE] || status[ACTIVE_MAP] === old_active || status[5:4] != SWAP_IDLE)
-      fail($sformatf("STATUS 0x%08h after the first beat on the new map", status));
     if (!status[PENDING_LOCKED])
       fail($sformatf("STATUS 0x%08h: old map unlocked while the engine still has its symbols", status));
     u_ahb.write(REG_STATUS, 32'h1 << SWAP_DONE);
@@ -734,13 +983,9 @@ module ittiri_cfr_tb;
     wait_core_ready();
     check_core_reset_values();
     if (first_new + 1 < case_symbols) begin
+      accepted = u_source.beats_accepted;
       queue_symbol(first_new + 1);
-      wait_clk(2000);
-      if (u_source.beats_accepted != beat_offset[first_new + 1])
-        fail("a first beat was accepted with no map active");
-      read_status(status);
-      if (status[MAP_ACTIVE])
-        fail($sformatf("STATUS 0x%08h: a map is active after a core reset", status));
+      open_held_with_first_map(first_new + 1, accepted, 2000);
       program_for(first_new + 1);
       wait_symbols_done(first_new + 2);
       u_ahb.check(REG_SYMBOLS, 32'h1);
@@ -753,15 +998,13 @@ module ittiri_cfr_tb;
     int accepted;
     bring_up("framing");
 
-    // Before any map: beats without sym_first are dropped, a first beat waits
+    // Before any map: beats without sym_first are dropped, a first beat is held
     u_source.send(-1, 6);
     wait_source_idle();
     check_flags(1'b0, 1'b0);
     accepted = u_source.beats_accepted;
     queue_symbol(0);
-    wait_clk(1500);
-    if (u_source.beats_accepted != accepted)
-      fail("a first beat was accepted with no map active");
+    open_held_with_first_map(0, accepted, 1500);
     program_for(0);
     wait_source_idle();
 
@@ -835,27 +1078,80 @@ module ittiri_cfr_tb;
     u_ahb.check(REG_CONTROL, 32'h0);
   endtask
 
-  // Access in the first hclk cycle after rst_n rises, then retry until served
+  // Transfers while the core leaves reset, judged against ahb_sees_core
+  int exit_probes_last_error = 0;
+  int exit_probes_first_served = 0;
+
+  task automatic judge_reset_exit(input int outcome, input logic [31:0] rdata, output bit due);
+    realtime taken_at;
+    string when;
+    taken_at = u_ahb.address_edge;
+    due = taken_at > ahb_sees_core + 0.001;
+    if (ahb_sees_core >= NOT_YET)
+      when = "before the core left reset";
+    else
+      when = $sformatf("%0d hclk edges after the AHB side saw the core out of reset",
+                       $rtoi($floor((taken_at - ahb_sees_core) / HCLK_PERIOD_NS + 0.5)));
+    if (outcome != OKAY && outcome != ERROR)
+      fail($sformatf("ID read %0.3f ns after rst_n rose: %s", taken_at - rst_rise_time, outcome_name(outcome)));
+    else if (due && outcome != OKAY)
+      fail($sformatf("ID read taken %0.3f ns after rst_n rose, %s: ERROR, expected OKAY", taken_at - rst_rise_time,
+                     when));
+    else if (!due && outcome != ERROR)
+      fail($sformatf("ID read taken %0.3f ns after rst_n rose, %s: OKAY, expected ERROR", taken_at - rst_rise_time,
+                     when));
+    if (outcome == OKAY && rdata !== ID_VALUE)
+      fail($sformatf("ID read after a core reset: 0x%08h", rdata));
+    if (ahb_sees_core < NOT_YET) begin
+      if (taken_at > ahb_sees_core - 0.001 && taken_at < ahb_sees_core + 0.001)
+        exit_probes_last_error++;
+      if (taken_at > ahb_sees_core + HCLK_PERIOD_NS - 0.001 && taken_at < ahb_sees_core + HCLK_PERIOD_NS + 0.001)
+        exit_probes_first_served++;
+    end
+  endtask
+
+  // Access in the first hclk cycle after rst_n rises, then again until the
+  // AHB side has seen the core out of reset, about 10 ns later
   task automatic access_after_core_reset();
     logic [31:0] rdata;
     int outcome;
-    int attempts;
-    attempts = 0;
+    bit due;
     u_ahb.claim_slot();
-    do begin
+    for (int attempt = 0; attempt < 8; attempt++) begin
       u_ahb.transfer(1'b0, REG_ID, 3'd2, 32'h0, rdata, outcome);
-      attempts++;
-      if (outcome == OKAY && rdata !== ID_VALUE)
-        fail($sformatf("ID read after a core reset: 0x%08h", rdata));
-      if (outcome != OKAY && outcome != ERROR)
-        fail($sformatf("ID read after a core reset: %s", outcome_name(outcome)));
-    end while (outcome == ERROR && attempts < 24);
-    if (outcome != OKAY)
-      fail("no ID read served within 24 attempts after a core reset");
+      judge_reset_exit(outcome, rdata, due);
+      if (due || outcome != ERROR)
+        return;
+    end
+    fail($sformatf("AHB side not out of reset %0.3f ns after rst_n rose", $realtime - rst_rise_time));
+  endtask
+
+  // A transfer taken on the hclk edge where the AHB side sees the core out of
+  // reset (the last to get ERROR), or on the edge after it (the first served)
+  task automatic probe_reset_exit(input bit last_error, input int unsigned draw);
+    logic [31:0] rdata;
+    int outcome;
+    bit due;
+    wait_clk(3 + int'(draw % 50));
+    #(real'(draw % 900) / 1000.0);
+    core_reset_pulse();
+    @(core_left_reset);
+    @(posedge hclk);
+    if (!last_error)
+      @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    u_ahb.claim_slot();
+    u_ahb.transfer(1'b0, REG_ID, 3'd2, 32'h0, rdata, outcome);
+    judge_reset_exit(outcome, rdata, due);
+    if (!due) begin
+      u_ahb.transfer(1'b0, REG_ID, 3'd2, 32'h0, rdata, outcome);
+      judge_reset_exit(outcome, rdata, due);
+    end
   endtask
 
   task automatic test_core_reset();
     int partial;
+    int unsigned state;
     bring_up("workload");
     if (case_symbols < 3)
       abort_run("core_reset needs three symbols");
@@ -888,6 +1184,17 @@ module ittiri_cfr_tb;
       core_reset_during_transfer(1'b0, offset);
       core_reset_during_transfer(1'b1, offset);
     end
+
+    // Transfers on either side of the edge where the AHB side sees the core out of reset
+    state = seed_state(seed, 11);
+    for (int probe = 0; probe < 8; probe++) begin
+      state = next_random(state);
+      probe_reset_exit(probe % 2 == 0, state);
+    end
+    note($sformatf("reset exit: %0d transfers taken on the edge where the AHB side sees the core, %0d on the next",
+                   exit_probes_last_error, exit_probes_first_served));
+    if (exit_probes_last_error == 0 || exit_probes_first_served == 0)
+      fail("no transfer was taken on the edge where the AHB side sees the core out of reset, or on the next");
   endtask
 
   // Transfer with an AHB reset asserted a given number of hclk cycles after its start
