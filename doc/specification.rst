@@ -78,8 +78,8 @@ The output port carries 16 bits per rail: ``smp_data`` is
 Arithmetic helpers used below, on integers:
 
 * ``round14(v) = (v + 8192) >> 14`` with an arithmetic shift (round half up).
-* ``sat(v)`` limits v to the SW-bit range, −2^(SW−1) to 2^(SW−1)−1, and counts
-  one saturation event when it changes the value.
+* ``sat(v)`` limits v to the SW-bit range, −2^(SW−1) to 2^(SW−1)−1. A sample
+  whose I or Q rail (or both) is changed counts as one saturation event.
 
 Constellations and users
 ------------------------
@@ -378,14 +378,20 @@ never two in one write cycle per port. A radix-5 pair writes one cycle later
 than the pairs of the other radices, so when a segment follows a radix-5
 segment its first read is delayed until its first write comes after the
 previous segment's last write. Element passes write 12 cycles after the last
-read of each item (an item of a split pair has two reads).
+read of each item (an item of a split pair has two reads), except the load,
+which writes 13 cycles after its read because the QAM mapping takes two
+stages.
+
+Incoming buffer word j holds beat j of the symbol. The outgoing buffer has the
+layout of the IFFT's last stage.
 
 Load. For each user and k = 0, 4, ..., M−4, the four indices at stream
 positions O_u + k to O_u + k + 3 (one half of an incoming word, since O_u + k
-is a multiple of 4) are mapped to ideal points, saturated with sat(), and
+is a multiple of 4) are mapped to ideal points and
 written as words k/2 and k/2 + 1 of the user's region in set S_u = A if
 K(n_u) is even, B if odd. Indices beyond the symbol's received beats read as
-zero.
+zero. An ideal point always fits the SW-bit range (the largest, 15 · U_u, is
+below 19,300 · 2^(SW−16)), so the load needs no saturation.
 
 DFT sweeps. Sweep t (1 to K_max) reads B when K_max − t is even and A when
 it is odd. User u takes part in sweeps K_max − K_u + 1 to K_max, running its

@@ -605,7 +605,8 @@ class CfrEngine:
         low = -(1 << (self.sample_width - 1))
         high = (1 << (self.sample_width - 1)) - 1
         limited = np.clip(value, low, high)
-        self.saturations += int(np.count_nonzero(limited != value))
+        # One event per sample whose I or Q rail saturates (the last axis holds the rails)
+        self.saturations += int(np.count_nonzero(np.any(limited != value, axis=-1)))
         return limited
 
     def scale(self, y, w, shift):
@@ -613,8 +614,7 @@ class CfrEngine:
         real = y[..., 0] * w[..., 0] - y[..., 1] * w[..., 1]
         imag = y[..., 0] * w[..., 1] + y[..., 1] * w[..., 0]
         half = 1 << (13 + shift)
-        return np.stack([self.saturate((real + half) >> (14 + shift)),
-                         self.saturate((imag + half) >> (14 + shift))], axis=-1)
+        return self.saturate(np.stack([(real + half) >> (14 + shift), (imag + half) >> (14 + shift)], axis=-1))
 
     # pass bookkeeping
 

@@ -1,7 +1,7 @@
 // Ittiri-CFR shared parameters and types
 package cfr_pkg;
 
-  parameter int SAMPLE_WIDTH = 16;
+  parameter int SAMPLE_WIDTH = 14;
 
   localparam int USERS = 16;
   localparam int RESOURCE_BLOCKS = 133;
