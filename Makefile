@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 
 .PHONY: all synth floorplan global-place place timing-global-place timing-place congestion eqcheck early \
-	check-floorplan check-floorplan-bad ci-flow clean-flow FORCE
+	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units signoff-function ci FORCE
 
 all: timing-place check-floorplan
 
@@ -141,3 +141,26 @@ ci-flow: timing-global-place check-floorplan-bad
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Placement picture for the run records
+picture: $(REPORTS)/place/summary.rpt
+	PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_PNG=$(abspath $(REPORTS))/place/placement.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(REPORTS)/place/picture.log 2>&1 || { tail -5 $(REPORTS)/place/picture.log; exit 1; }
+	test -s $(REPORTS)/place/placement.png
+
+# Tests outside the sign-off command: the model and the unit testbenches
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/cfr_model.py check-pkg rtl/cfr_pkg.sv
+	$(PYTHON) model/cfr_model.py banks
+
+test-units:
+	$(MAKE) -C tb/unit_periphery
+	$(MAKE) -C tb/unit
+
+# Function checks of the sign-off command: lock, design, testbench, coverage and mutants
+signoff-function:
+	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
+
+# The test command of continuous integration
+ci: test-model test-units signoff-function ci-flow

@@ -72,7 +72,7 @@
    "+test=workload",
    "+test=paced",
    "+test=backpressure +seed=3",
-   "+test=backpressure +seed=11 +case=corners",
+   "+test=backpressure +seed=11 +case=extremes",
    "+test=allocations",
    "+test=swap",
    "+test=framing",

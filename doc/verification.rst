@@ -128,10 +128,11 @@ it covers.
      - Two workload symbols with random valid gaps on ``sym_*`` (30%) and
        random ready on ``smp_*`` (40%).
      - interface, Ports (valid/ready rules)
-   * - ``+test=backpressure +seed=11 +case=corners``
-     - The same on the corner allocation (radix 5, one RB, odd and even stage
-       counts, split read pairs).
-     - R3, R4
+   * - ``+test=backpressure +seed=11 +case=extremes``
+     - The same on case ``extremes``: heavy clipping with the largest error
+       allowances (above 2,048 LSB), then a clip threshold of 8 LSB, so the
+       magnitude limit works on large allowances and on powers below 256.
+     - specification, Magnitude limit; R11
    * - ``+test=allocations``
      - Cases ``single128``, ``corners`` and ``worst`` in turn, each on its own
        map swapped in while another map is active. Prints ``FIGURE

@@ -1184,6 +1184,7 @@ def generate_case(folder, sample_width=None):
                     f"{sum(log.bubbles for log in timing.logs)} write-port bubbles")
         info.append("  user  rb0  RBs  M     K  plan          mod  evm  power  U     E_u")
         for user in users:
+            user.sample_width = engine.sample_width
             info.append(f"  {user.number:4d}  {user.rb0:3d}  {user.rbs:3d}  {user.size:4d}  {user.stages}  "
                         f"{'-'.join(map(str, user.entry.plan)):12s}  {user.modulation:3d}  {user.evm:3d}  "
                         f"{user.power:5d}  {user.unit:4d}  {user.allowance:5d}")
