@@ -25,6 +25,7 @@ all: $(addprefix run-,$(BENCHES))
 
 define BENCH_RULES
 $(BUILD)/make_$(1)/sim: $(1)_tb.sv unit_vectors_pkg.sv $(FILES_$(1))
+	mkdir -p $(BUILD)
 	verilator --binary --timing --build-jobs $(THREADS) --top-module $(1)_tb \
 		$(if $(filter $(1),$(SIZED)),-GWIDTH=$(WIDTH)) --Mdir $(BUILD)/make_$(1) -o sim \
 		$(FILES_$(1)) unit_vectors_pkg.sv $(1)_tb.sv > $(BUILD)/make_$(1).build.log 2>&1 \

@@ -21,6 +21,7 @@ all: $(addprefix run-,$(BENCHES))
 
 define BENCH_RULES
 $(BUILD)/$(1)/V$(1): $(1).sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module $(1) --Mdir $(BUILD)/$(1) -o V$(1) $(RTL) $(MODELS) $(1).sv
 
 run-$(1): $(BUILD)/$(1)/V$(1)
