@@ -70,6 +70,15 @@ module tb_output_reorder;
     return 32'(t * 32'h9E37_79B1) ^ 32'(symbol << 28) ^ 32'(t);
   endfunction
 
+  // Port form of a stored sample: each rail's low SAMPLE_WIDTH bits moved to the top of 16
+  function automatic logic [31:0] port_value(input logic [31:0] stored);
+    logic [15:0] rail_i;
+    logic [15:0] rail_q;
+    rail_i = stored[31:16] << (16 - cfr_pkg::SAMPLE_WIDTH);
+    rail_q = stored[15:0] << (16 - cfr_pkg::SAMPLE_WIDTH);
+    return {rail_i, rail_q};
+  endfunction
+
   // Place sample t where the IFFT leaves it
   task automatic preload(input int symbol, output bit bijective);
     int used [4][256][2];
@@ -125,11 +134,11 @@ module tb_output_reorder;
     end
     smp_ready = ($urandom_range(99) < ready_percent);
     if (!core_reset && smp_valid && smp_ready) begin
-      if (smp_data != sample_value(current_symbol, received)) begin
+      if (smp_data != port_value(sample_value(current_symbol, received))) begin
         mismatches++;
         if (mismatches < 5) begin
           $display("  sample %0d: 0x%08h, expected 0x%08h", received, smp_data,
-                   sample_value(current_symbol, received));
+                   port_value(sample_value(current_symbol, received)));
         end
       end
       received++;
