@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with
+5% OCV and the specification's uncertainty; before the clock tree, clocks are
+ideal. Area is the placed design area with the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis and SAMPLE_WIDTH <first_synthesis.rst>`_
+     - ff09267
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,542 (16 bits), 20,821 (14 bits)
+   * - `First placement, 16 bits <placement_16bit.rst>`_
+     - ff09267 (RTL of 23:22)
+     - placement
+     - -20.3
+     - -189.6
+     - +36.0
+     - 0.0998 (placement), 3 edges (global route)
+     - 
+     - 22,923
+   * - `Placement, 14 bits <placement_14bit.rst>`_
+     - 5cef424
+     - placement
+     - +2.5
+     - 0
+     - +39.2
+     - 0.0994 (placement)
+     - 
+     - 22,103
+   * - `CI, global placement <placement_14bit.rst>`_
+     - a1011c9
+     - global placement
+     - -5.0
+     - -20.1
+     - +39.1
+     - 0.0994
+     - 
+     - 22,099
+   * - `Mutants and the extremes case <mutants.rst>`_
+     - 78685e2
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
