@@ -11,3 +11,8 @@ endef
 
 # Equivalence of a placed netlist with the RTL, scan held off: $(call prove_equal,WORK_DIR,NETLIST,SYNTH_DIR,SOURCES)
 prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) || { rm -f $(1)/report.json; exit 1; }
+
+# Four-state simulation of a testbench: $(call simulate_four_state,FILE_LIST,TOP,LOG)
+define simulate_four_state
+poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
