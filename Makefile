@@ -16,7 +16,8 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 
 .PHONY: all synth floorplan global-place place timing-global-place timing-place congestion eqcheck early \
-	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units signoff-function ci FORCE
+	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci FORCE \
+	cts route final gds
 
 all: timing-place check-floorplan
 
@@ -46,6 +47,15 @@ $(STAMPS)/place: $(STAMPS)/global-place FORCE
 
 $(STAMPS)/timing-%: $(STAMPS)/% FORCE
 	$(call stamp,,$(STAMPS)/$* constraints/func.sdc flow/report_place.tcl)
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_layout.tcl)
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stamp,,$(STAMPS)/cts flow/decap.tcl)
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stamp,,$(STAMPS)/route flow/report_layout.tcl)
 
 $(STAMPS)/equivalence: $(STAMPS)/timing-place FORCE
 	$(call stamp,,$(STAMPS)/timing-place tools/equivalence.sh)
@@ -108,6 +118,50 @@ $(REPORTS)/place/congestion.log: $(REPORTS)/place/summary.rpt flow/congestion.tc
 	mv $@.new $@
 	sed -n '/Final congestion report/,/Total wirelength/p' $@
 
+# Clock tree: trees for clk and hclk, the SRAMs hung on the clk tree, setup and hold repair at both corners
+cts: $(REPORTS)/cts/summary_slow.rpt
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+$(REPORTS)/cts/summary_slow.rpt: $(RESULTS)/4_cts.odb
+	$(call report_layout,4_cts,placement)
+
+# Routing: global route with repair, decap, detailed route, fillers
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+	grep -E 'GRT-9038|Final congestion|^Total ' $(ORFS_WORK)/logs/asap7/ittiri_cfr/base/5_1_grt.log | tail -3
+	grep -E 'DRT-0198|violations' $(ORFS_WORK)/logs/asap7/ittiri_cfr/base/5_2_route.log | tail -3
+
+# Final views: DEF, database and netlist, then timing on extracted wires at both corners
+final: $(REPORTS)/final/summary_slow.rpt
+
+$(RESULTS)/6_final.def: $(STAMPS)/final $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(REPORTS)/final/summary_slow.rpt: $(RESULTS)/6_final.def
+	$(call report_layout,6_final,extracted)
+
+# GDS: the final DEF streamed with the platform's layer map, cells kept as instances
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+# Timing of a layout at both corners, one session each: $(call report_layout,STAGE,PARASITICS)
+define report_layout
+mkdir -p $(@D)
+for corner in fast slow; do \
+	LAYOUT_ODB=$(RESULTS)/$(1).odb CORNER=$$corner PARASITICS=$(2) REPORT_DIR=$(@D) SDC_FILE=constraints/func.sdc \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/report_layout.tcl > $(@D)/timing_$$corner.log 2>&1 \
+		|| { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
+	if grep "not found" $(@D)/timing_$$corner.log; then exit 1; fi; \
+	echo "$$corner:"; cat $(@D)/summary_$$corner.rpt; \
+done
+endef
+
 # Equivalence of the placed netlist with the RTL, scan held off
 eqcheck: $(BUILD)/equivalence/report.json
 
@@ -158,9 +212,19 @@ test-units:
 	$(MAKE) -C tb/unit_periphery
 	$(MAKE) -C tb/unit
 
+# Four-state reset check: no control output unknown once the resets have acted, through one symbol
+FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+fourstate:
+	mkdir -p build/fourstate
+	printf '%s\n' $(RTL_FILES) $(FOURSTATE_MODELS) tb/fourstate/cfr_fourstate_tb.sv > build/fourstate/files.f
+	$(call simulate_four_state,build/fourstate/files.f,cfr_fourstate_tb,build/fourstate/run.log)
+	tail -n 1 build/fourstate/run.log
+	tail -n 1 build/fourstate/run.log | grep -qE "^[0-9]+ passed, 0 failed$$"
+
 # Function checks of the sign-off command: lock, design, testbench, coverage and mutants
 signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-ci: test-model test-units signoff-function ci-flow
+ci: test-model test-units fourstate signoff-function ci-flow

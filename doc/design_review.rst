@@ -73,8 +73,9 @@ Plan review
        random words after the gate opens.
      - serious
      - Every clock gate is enabled while the core reset is asserted.
-     - four-state simulation with no unknown control output after reset;
-       gate-level simulation from random starts
+     - ``make fourstate``: four-state simulation from an unknown start, in
+       which no control output and no sample of one symbol is unknown after
+       the resets
    * - R7
      - With ``hresetn`` synchronized, a write in the first cycle after reset
        is answered OKAY and lost.

@@ -50,8 +50,11 @@ Closed in this revision:
   swap and stitching, and placement within the placement timing target, with
   the placed netlist proved equal to the RTL.
 
+* the four-state reset check (`make fourstate`): from an unknown start, no
+  control output and no sample of one symbol is unknown after the resets.
+
 Open: clock trees, routing, GDS, the full sign-off run in both modes, the
-scan shift simulation, the four-state reset simulation, and RTL freeze.
+scan shift simulation, and RTL freeze.
 `signoff/pending` lists what the sign-off command still fails.
 
 ## Use
@@ -61,7 +64,8 @@ The test command, run by continuous integration:
     make ci
 
 It runs the model's tests (`pytest`), the bank check and the size-table check,
-the unit testbenches, the sign-off command's function checks (`lock`,
+the unit testbenches, the four-state reset check, the sign-off command's
+function checks (`lock`,
 `design`, `bench`, `coverage`, `mutants`), and the flow from synthesis to
 global placement with the floorplan check, the early sign-off run and the
 equivalence proof of the placed netlist. Other targets: `make synth`,
