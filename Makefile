@@ -15,7 +15,7 @@ STAMPS = $(BUILD)/stamps
 REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 
-.PHONY: all synth floorplan global-place place timing-global-place timing-place congestion eqcheck early \
+.PHONY: all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
 	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci FORCE \
 	cts route final gds
 
@@ -163,7 +163,7 @@ done
 endef
 
 # Equivalence of the placed netlist with the RTL, scan held off
-eqcheck: $(BUILD)/equivalence/report.json
+equivalence: $(BUILD)/equivalence/report.json
 
 $(BUILD)/equivalence/report.json: $(STAMPS)/equivalence $(REPORTS)/place/summary.rpt
 	$(call prove_equal,$(BUILD)/equivalence,$(RESULTS)/3_place.v,$(BUILD)/synth,$(RTL_FILES))

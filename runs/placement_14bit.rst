@@ -6,7 +6,7 @@ the clock tree.
 
 ::
 
-    make timing-place check-floorplan eqcheck early     # commit 5cef424
+    make timing-place check-floorplan equivalence early     # commit 5cef424
     make ci                                             # commit a1011c9, on a clean checkout
 
 ==============================  ===================  ===================

@@ -7,7 +7,7 @@ needed for timing.
 
 ::
 
-    make timing-place congestion check-floorplan eqcheck
+    make timing-place congestion check-floorplan equivalence
 
 =====================  ===========================================
 Figure                 Value

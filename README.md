@@ -69,7 +69,7 @@ function checks (`lock`,
 `design`, `bench`, `coverage`, `mutants`), and the flow from synthesis to
 global placement with the floorplan check, the early sign-off run and the
 equivalence proof of the placed netlist. Other targets: `make synth`,
-`floorplan`, `place`, `timing-place`, `congestion`, `eqcheck`, `early`,
+`floorplan`, `place`, `timing-place`, `congestion`, `equivalence`, `early`,
 `check-floorplan`, `picture`. Each stage restarts only when the content of
 one of its inputs changes.
 
