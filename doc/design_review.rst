@@ -150,8 +150,9 @@ Second review
      - The user's unit step includes T(n) = 2^s / sqrt(M), so every user's
        subcarriers carry the same power at the same setting; the constraint
        regenerates the ideal point with the same unit step.
-     - model ``report`` (subcarrier power per user); testbench sample
-       comparison
+     - model test of equal subcarrier power for 1 to 128 RBs (within 0.5
+       dB), next to a test that shows the 3 dB step without T(n);
+       testbench sample comparison
    * - S2
      - An asynchronous reset assertion reaches synchronous-reset flops
        unaligned to ``clk`` and can corrupt a memory write in flight.

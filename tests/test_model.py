@@ -392,3 +392,36 @@ def test_case_file_formats(name):
         value = int(job, 16)
         sent, full, flags = (value >> 16) & 0xFF, (value >> 8) & 0xFF, value & 0xFF
         assert flags == int(sent < full) | (int(sent > full) << 1)
+
+
+# Equal power per subcarrier for users of any size (second review, S1)
+
+def subcarrier_power(rbs, power, modulation, seed):
+    size = 12 * rbs
+    unit = model.unit_step(power, rbs, modulation, 14)
+    indices = np.random.default_rng(seed).integers(0, 256, size=size)
+    points = model.qam_point(indices, modulation, unit)
+    spread, _ = model.run_user_transform(rbs, points, sample_width=14)
+    return float(np.mean(spread[:, 0].astype(float) ** 2 + spread[:, 1].astype(float) ** 2))
+
+
+@pytest.mark.parametrize("modulation", [0, 3])
+def test_equal_power_users_get_equal_subcarrier_power(modulation):
+    powers = {rbs: np.mean([subcarrier_power(rbs, 128, modulation, seed) for seed in range(8)])
+              for rbs in (1, 2, 5, 27, 128)}
+    reference = powers[128]
+    for rbs, value in powers.items():
+        assert abs(10 * math.log10(value / reference)) < 0.5, (rbs, value, reference)
+
+
+def test_unscaled_level_breaks_equal_power():
+    # Without T(n) a 1-RB and a 2-RB user differ by 3 dB or more, as the review case says
+    def unscaled(rbs, seed):
+        size = 12 * rbs
+        indices = np.random.default_rng(seed).integers(0, 256, size=size)
+        points = model.qam_point(indices, 0, 1000)
+        spread, _ = model.run_user_transform(rbs, points, sample_width=16)
+        return float(np.mean(spread[:, 0].astype(float) ** 2 + spread[:, 1].astype(float) ** 2))
+    one = np.mean([unscaled(1, seed) for seed in range(8)])
+    two = np.mean([unscaled(2, seed) for seed in range(8)])
+    assert abs(10 * math.log10(two / one)) >= 2.9
