@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 
 .PHONY: all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
-	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci FORCE \
+	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad FORCE \
 	cts route final gds
 
 all: timing-place check-floorplan
@@ -227,4 +227,16 @@ signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-ci: test-model test-units fourstate signoff-function ci-flow
+ci: test-model test-units fourstate signoff-function ci-flow check-targets-global-place check-targets-bad
+
+# Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
+check-targets: $(REPORTS)/place/summary.rpt
+	$(PYTHON) flow/check_targets.py $(RESULTS)/3_place.def
+
+check-targets-global-place: $(REPORTS)/global-place/summary.rpt
+	$(PYTHON) flow/check_targets.py $(RESULTS)/3_3_place_gp.def
+
+# The same check must fail on a layout with too many SLVT cells
+check-targets-bad:
+	! $(PYTHON) flow/check_targets.py tests/cases/targets_bad/slvt_heavy.def
+	@echo "the target check failed on tests/cases/targets_bad/slvt_heavy.def, as it must"
