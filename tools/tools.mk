@@ -16,3 +16,8 @@ prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) || { rm -f $(1)/report.js
 define simulate_four_state
 poppy sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# One run of a testbench in the four-state simulator: $(call simulate_run,FILE_LIST,TOP,PLUSARGS,LOG)
+define simulate_run
+poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
