@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 
 .PHONY: all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
-	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad FORCE \
+	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state FORCE \
 	cts route final gds
 
 all: timing-place check-floorplan
@@ -227,7 +227,7 @@ signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-ci: test-model test-units fourstate signoff-function ci-flow check-targets-global-place check-targets-bad
+ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -240,3 +240,17 @@ check-targets-global-place: $(REPORTS)/global-place/summary.rpt
 check-targets-bad:
 	! $(PYTHON) flow/check_targets.py tests/cases/targets_bad/slvt_heavy.def
 	@echo "the target check failed on tests/cases/targets_bad/slvt_heavy.def, as it must"
+
+# The testbench's runs in the project's four-state simulator (the sign-off command runs them in Verilator)
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+
+bench-four-state:
+	mkdir -p build/bench_four_state
+	printf '%s\n' $(BENCH_FILES) tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv > build/bench_four_state/files.f
+	for run in $(BENCH_RUNS); do \
+		log=build/bench_four_state/$$run.log; \
+		$(call simulate_run,build/bench_four_state/files.f,ittiri_cfr_tb,$$(echo $$run | tr ',' ' ') +period_ns=0.9434,$$log); \
+		tail -n 1 $$log | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
+		echo "$$run: BENCH PASS"; \
+	done
