@@ -254,3 +254,68 @@ bench-four-state:
 		tail -n 1 $$log | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
 		echo "$$run: BENCH PASS"; \
 	done
+
+# Scan shift: every chain of NETLIST shifted in shift mode at 100 MHz and checked against CHAINS
+NETLIST ?= $(RESULTS)/3_place.v
+CHAINS ?= $(RESULTS)/scan_chains.txt
+SCAN_BUILD = build/scan
+SCAN_CELLS = tb/scan/cells/asap7_cells.v
+SCAN_THREADS = 4
+
+.PHONY: scan-shift scan-shift-bad
+
+# Simulation of a netlist: $(call scan_build,WORK_DIR,NETLIST)
+define scan_build
+mkdir -p $(1)
+verilator --binary --timing --build-jobs $(SCAN_THREADS) --verilate-jobs $(SCAN_THREADS) --threads 1 \
+	-Wno-fatal -Wno-lint -Wno-style -fno-dfg --x-initial unique --x-assign unique \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module scan_shift_tb --Mdir $(1)/obj -o scan_shift \
+	$(SCAN_CELLS) $(2) tb/scan/scan_shift_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# Expected chains from a chains file and the netlist: $(call scan_expect,WORK_DIR,NETLIST,CHAINS)
+define scan_expect
+mkdir -p $(1)
+$(PYTHON) tb/scan/make_chains.py --netlist $(2) --chains $(3) --cells $(SCAN_CELLS) --output $(1)/expected.txt \
+	> $(1)/chains.log || { cat $(1)/chains.log; exit 1; }
+endef
+
+# One run from a random start state: $(call scan_run,WORK_DIR,BINARY)
+scan_run = $(2) +verilator+rand+reset+2 +verilator+seed+1 +chains=$(1)/expected.txt > $(1)/run.log
+
+# A run that must fail, by the streams of the chains listed: $(call scan_run_bad,WORK_DIR,BINARY,FAILED_COUNT,CHAINS)
+define scan_run_bad
+! $(call scan_run,$(1),$(2))
+cat $(1)/run.log
+tail -n 1 $(1)/run.log | grep -qE "^[0-9]+ passed, $(3) failed$$"
+for chain in $(4); do \
+	grep -qE "^chain $$chain .*: FAIL, [0-9]+ of [0-9]+ bits wrong" $(1)/run.log || { echo "chain $$chain did not fail"; exit 1; }; \
+done
+endef
+
+$(SCAN_BUILD)/stamps/netlist: FORCE
+	$(call stamp,$(abspath $(NETLIST)),$(NETLIST) $(SCAN_CELLS) tb/scan/scan_shift_tb.sv)
+
+$(SCAN_BUILD)/netlist/obj/scan_shift: $(SCAN_BUILD)/stamps/netlist
+	$(call scan_build,$(SCAN_BUILD)/netlist,$(NETLIST))
+
+scan-shift: $(SCAN_BUILD)/netlist/obj/scan_shift
+	$(call scan_expect,$(SCAN_BUILD)/netlist,$(NETLIST),$(CHAINS))
+	$(call scan_run,$(SCAN_BUILD)/netlist,$<); status=$$?; cat $(SCAN_BUILD)/netlist/run.log; exit $$status
+
+# Bad inputs: a chains file that miscounts chains 1 and 16, and a netlist copy with chain 5 cut in the middle
+$(SCAN_BUILD)/cut/netlist.v: $(SCAN_BUILD)/stamps/netlist tests/cases/scan_shift/make_bad_inputs.py
+	$(PYTHON) tests/cases/scan_shift/make_bad_inputs.py netlist --netlist $(NETLIST) --cells $(SCAN_CELLS) --chain 5 --output $@
+
+$(SCAN_BUILD)/cut/obj/scan_shift: $(SCAN_BUILD)/cut/netlist.v
+	$(call scan_build,$(SCAN_BUILD)/cut,$<)
+
+scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_shift
+	mkdir -p $(SCAN_BUILD)/miscounted
+	$(PYTHON) tests/cases/scan_shift/make_bad_inputs.py chains --chains $(CHAINS) --longer 1 --shorter 16 \
+		--output $(SCAN_BUILD)/miscounted/scan_chains.txt
+	$(call scan_expect,$(SCAN_BUILD)/miscounted,$(NETLIST),$(SCAN_BUILD)/miscounted/scan_chains.txt)
+	$(call scan_run_bad,$(SCAN_BUILD)/miscounted,$(SCAN_BUILD)/netlist/obj/scan_shift,2,1 16)
+	$(call scan_expect,$(SCAN_BUILD)/cut,$(SCAN_BUILD)/cut/netlist.v,$(CHAINS))
+	$(call scan_run_bad,$(SCAN_BUILD)/cut,$(SCAN_BUILD)/cut/obj/scan_shift,1,5)
+	@echo "the scan shift simulation failed on both bad inputs, as it must"
