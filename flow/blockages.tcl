@@ -70,20 +70,46 @@ if {[$core xMax] > $x} {
     lappend free [list $x [$core xMax]]
 }
 
-# M7 bands, widest stretches first, until the reserved share of the core width is covered
+# M7 bands, one between each pair of M7 supply straps where the stretch is clear of the mouths.
+# Narrow bands between straps keep every point of the grid within a few um of an M7 strap, where
+# wide bands left the outgoing stack 4% down on static IR drop.
 set needed [expr {round($::env(M7_RESERVED_SHARE) * [$core dx])}]
 set m7 [[ord::get_db_tech] findLayer M7]
-foreach stretch [lsort -integer -decreasing -index 2 [lmap s $free {list {*}$s [expr {[lindex $s 1] - [lindex $s 0]}]}]] {
-    if {$needed <= 0} {
-        break
+set strap_pitch [expr {round($::env(M7_STRAP_PITCH) * $dbu)}]
+set strap_width [expr {round($::env(M7_STRAP_WIDTH) * $dbu)}]
+set band_margin [expr {round($::env(M7_BAND_MARGIN) * $dbu)}]
+set pair_west [expr {[$core xMin] + round($::env(M7_STRAP_OFFSET) * $dbu) - $strap_width / 2}]
+set pair_width [expr {2 * $strap_width + round($::env(M7_STRAP_SPACING) * $dbu)}]
+
+# Windows between one strap pair and the next, less the margin on both sides
+set windows {}
+for {set pair $pair_west} {$pair < [$core xMax]} {incr pair $strap_pitch} {
+    set low [expr {$pair + $pair_width + $band_margin}]
+    set high [expr {min($pair + $strap_pitch - $band_margin, [$core xMax])}]
+    foreach stretch $free {
+        lassign $stretch free_low free_high
+        set window_low [expr {max($low, $free_low)}]
+        set window_high [expr {min($high, $free_high)}]
+        if {$window_high > $window_low} {
+            lappend windows [list $window_low $window_high]
+        }
     }
-    lassign $stretch low high width
-    set taken [expr {min($width, $needed)}]
+}
+set usable 0
+foreach window $windows {
+    incr usable [expr {[lindex $window 1] - [lindex $window 0]}]
+}
+if {$usable < $needed} {
+    error "M7 bands fall short of the reserved share: [expr {$usable / $dbu}] um clear of straps and mouths, [expr {$needed / $dbu}] um needed"
+}
+
+# Every window gives the same fraction of its width, centred in the window
+set fraction [expr {double($needed) / $usable}]
+foreach window $windows {
+    lassign $window low high
+    set width [expr {$high - $low}]
+    set taken [expr {int(ceil($fraction * $width))}]
     set low [expr {$low + ($width - $taken) / 2}]
     odb::dbObstruction_create $block $m7 $low [$die yMin] [expr {$low + $taken}] [$die yMax]
     puts "M7 reserved band: [expr {$low / $dbu}] to [expr {($low + $taken) / $dbu}] um"
-    set needed [expr {$needed - $taken}]
-}
-if {$needed > 0} {
-    error "M7 bands fall short of the reserved share by [expr {$needed / $dbu}] um"
 }

@@ -33,6 +33,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/blockages.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export MACRO_STACK_GAP = 2.112
 export POST_TAPCELL_TCL = $(FLOW_DIR)/regions.tcl
 export MACRO_CHANNEL = 16
 
@@ -50,3 +51,28 @@ export SCAN_CHAINS_HCLK = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export M7_RESERVED_SHARE = 0.334
+# M7 supply straps, a VSS and VDD pair every pitch (the offset is the first VSS strap's centre from
+# the core's west edge), and the bands' margin to a pair
+export M7_STRAP_OFFSET = 2.0
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAP_SPACING = 0.8
+export M7_STRAP_PITCH = 10.8
+export M7_BAND_MARGIN = 0.5
+
+# Clock tree: the SRAMs off the tree builder and on its leaves afterwards, then the constraints read again
+# with the tree built (they place the port budgets at the registers' mean clock arrival), and repair at
+# both corners. Skew is bounded, so that no register on a port path lies over 30 ps from the mean.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_SETUP_MARGIN = 0
+# Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
+export CTS_HOLD_MARGIN = 10
+
+# Routing: decap before detailed routing, plain fillers after it
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_SHARE = 0.2
+# Fillers of all three thresholds, because a gap beside an LVT or SLVT cell needs a filler of that implant.
+override export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

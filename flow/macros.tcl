@@ -65,7 +65,10 @@ set north_end [place_row $macros {
 set stack_width [macro_width [dict get $macros u_outgoing1]]
 set stack_east [expr {$core_right - $stack_width}]
 set stack_west [expr {$stack_east - $channel - $stack_width}]
-set lower_y [expr {$north_y - $macro_height}]
+# The stack's rows stand apart by two halos, on the M4 track grid, because a read-data pin at the
+# upper macro's bottom edge cannot be reached with no room below it.
+set stack_gap $::env(MACRO_STACK_GAP)
+set lower_y [expr {$north_y - $macro_height - $stack_gap}]
 place_wrapper [dict get $macros u_outgoing0] $stack_west $north_y MY
 place_wrapper [dict get $macros u_outgoing1] $stack_east $north_y R0
 place_wrapper [dict get $macros u_outgoing2] $stack_west $lower_y MY
