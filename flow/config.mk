@@ -47,6 +47,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_HCLK = 1
 
+# Repair of slew and capacitance keeps a quarter of the limit in hand: detailed routing lengthened
+# some scan-enable nets beside the M7 bands by about a fifth over the global-route estimate.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
+
 # Routing: signals on M2 to M7 (M1 carries the cell pins), a third of M7 reserved by blockages
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

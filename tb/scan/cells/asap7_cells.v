@@ -61,10 +61,6 @@ module AND3x2_ASAP7_75t_SL (output wire Y, input wire A, input wire B, input wir
   assign Y = (A & B & C);
 endmodule
 
-module AND3x4_ASAP7_75t_R (output wire Y, input wire A, input wire B, input wire C);
-  assign Y = (A & B & C);
-endmodule
-
 module AND3x4_ASAP7_75t_SL (output wire Y, input wire A, input wire B, input wire C);
   assign Y = (A & B & C);
 endmodule
@@ -81,7 +77,7 @@ module AND4x1_ASAP7_75t_SL (output wire Y, input wire A, input wire B, input wir
   assign Y = (A & B & C & D);
 endmodule
 
-module AND4x2_ASAP7_75t_R (output wire Y, input wire A, input wire B, input wire C, input wire D);
+module AND4x2_ASAP7_75t_L (output wire Y, input wire A, input wire B, input wire C, input wire D);
   assign Y = (A & B & C & D);
 endmodule
 
@@ -149,6 +145,10 @@ module AO221x1_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input 
   assign Y = (A1 & A2) | (B1 & B2) | (C);
 endmodule
 
+module AO221x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2, input wire C);
+  assign Y = (A1 & A2) | (B1 & B2) | (C);
+endmodule
+
 module AO221x2_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2, input wire C);
   assign Y = (A1 & A2) | (B1 & B2) | (C);
 endmodule
@@ -185,15 +185,15 @@ module AO22x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wi
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 
+module AO22x2_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
 module AO22x2_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 
 module AO31x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire A3, input wire B);
-  assign Y = (A1 & A2 & A3) | (B);
-endmodule
-
-module AO31x2_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input wire A3, input wire B);
   assign Y = (A1 & A2 & A3) | (B);
 endmodule
 
@@ -234,10 +234,6 @@ module AO331x1_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input w
 endmodule
 
 module AO331x1_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1, input wire B2, input wire B3, input wire C);
-  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C);
-endmodule
-
-module AO331x2_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1, input wire B2, input wire B3, input wire C);
   assign Y = (A1 & A2 & A3) | (B1 & B2 & B3) | (C);
 endmodule
 
@@ -337,10 +333,6 @@ module BUFx10_ASAP7_75t_R (output wire Y, input wire A);
   assign Y = A;
 endmodule
 
-module BUFx10_ASAP7_75t_SL (output wire Y, input wire A);
-  assign Y = A;
-endmodule
-
 module BUFx12_ASAP7_75t_R (output wire Y, input wire A);
   assign Y = A;
 endmodule
@@ -357,11 +349,11 @@ module BUFx12f_ASAP7_75t_SL (output wire Y, input wire A);
   assign Y = A;
 endmodule
 
-module BUFx16f_ASAP7_75t_R (output wire Y, input wire A);
+module BUFx16f_ASAP7_75t_L (output wire Y, input wire A);
   assign Y = A;
 endmodule
 
-module BUFx16f_ASAP7_75t_SL (output wire Y, input wire A);
+module BUFx16f_ASAP7_75t_R (output wire Y, input wire A);
   assign Y = A;
 endmodule
 
@@ -453,11 +445,11 @@ module BUFx8_ASAP7_75t_SL (output wire Y, input wire A);
   assign Y = A;
 endmodule
 
-module CKINVDCx16_ASAP7_75t_L (output wire Y, input wire A);
+module CKINVDCx20_ASAP7_75t_L (output wire Y, input wire A);
   assign Y = ~A;
 endmodule
 
-module CKINVDCx16_ASAP7_75t_R (output wire Y, input wire A);
+module CKINVDCx20_ASAP7_75t_R (output wire Y, input wire A);
   assign Y = ~A;
 endmodule
 
@@ -504,7 +496,7 @@ module INVx11_ASAP7_75t_R (output wire Y, input wire A);
   assign Y = ~A;
 endmodule
 
-module INVx11_ASAP7_75t_SL (output wire Y, input wire A);
+module INVx13_ASAP7_75t_L (output wire Y, input wire A);
   assign Y = ~A;
 endmodule
 
@@ -624,7 +616,7 @@ module NAND2x1_ASAP7_75t_SL (output wire Y, input wire A, input wire B);
   assign Y = (~A) | (~B);
 endmodule
 
-module NAND2x2_ASAP7_75t_L (output wire Y, input wire A, input wire B);
+module NAND2x2_ASAP7_75t_R (output wire Y, input wire A, input wire B);
   assign Y = (~A) | (~B);
 endmodule
 
@@ -653,6 +645,10 @@ module NOR2x1_ASAP7_75t_R (output wire Y, input wire A, input wire B);
 endmodule
 
 module NOR2x1_ASAP7_75t_SL (output wire Y, input wire A, input wire B);
+  assign Y = (~A & ~B);
+endmodule
+
+module NOR2x2_ASAP7_75t_R (output wire Y, input wire A, input wire B);
   assign Y = (~A & ~B);
 endmodule
 
@@ -724,7 +720,7 @@ module OA22x2_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input w
   assign Y = (A1 & B1) | (A1 & B2) | (A2 & B1) | (A2 & B2);
 endmodule
 
-module OA31x2_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1);
+module OA31x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1);
   assign Y = (A1 & B1) | (A2 & B1) | (A3 & B1);
 endmodule
 
@@ -737,6 +733,14 @@ module OA331x1_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input w
 endmodule
 
 module OA331x1_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1, input wire B2, input wire B3, input wire C1);
+  assign Y = (A1 & B1 & C1) | (A1 & B2 & C1) | (A1 & B3 & C1) | (A2 & B1 & C1) | (A2 & B2 & C1) | (A2 & B3 & C1) | (A3 & B1 & C1) | (A3 & B2 & C1) | (A3 & B3 & C1);
+endmodule
+
+module OA331x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1, input wire B2, input wire B3, input wire C1);
+  assign Y = (A1 & B1 & C1) | (A1 & B2 & C1) | (A1 & B3 & C1) | (A2 & B1 & C1) | (A2 & B2 & C1) | (A2 & B3 & C1) | (A3 & B1 & C1) | (A3 & B2 & C1) | (A3 & B3 & C1);
+endmodule
+
+module OA331x2_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input wire A3, input wire B1, input wire B2, input wire B3, input wire C1);
   assign Y = (A1 & B1 & C1) | (A1 & B2 & C1) | (A1 & B3 & C1) | (A2 & B1 & C1) | (A2 & B2 & C1) | (A2 & B3 & C1) | (A3 & B1 & C1) | (A3 & B2 & C1) | (A3 & B3 & C1);
 endmodule
 
@@ -812,6 +816,10 @@ module OR2x2_ASAP7_75t_SL (output wire Y, input wire A, input wire B);
   assign Y = (A) | (B);
 endmodule
 
+module OR2x4_ASAP7_75t_L (output wire Y, input wire A, input wire B);
+  assign Y = (A) | (B);
+endmodule
+
 module OR2x4_ASAP7_75t_R (output wire Y, input wire A, input wire B);
   assign Y = (A) | (B);
 endmodule
@@ -844,7 +852,15 @@ module OR3x2_ASAP7_75t_L (output wire Y, input wire A, input wire B, input wire 
   assign Y = (A) | (B) | (C);
 endmodule
 
+module OR3x2_ASAP7_75t_R (output wire Y, input wire A, input wire B, input wire C);
+  assign Y = (A) | (B) | (C);
+endmodule
+
 module OR3x2_ASAP7_75t_SL (output wire Y, input wire A, input wire B, input wire C);
+  assign Y = (A) | (B) | (C);
+endmodule
+
+module OR3x4_ASAP7_75t_SL (output wire Y, input wire A, input wire B, input wire C);
   assign Y = (A) | (B) | (C);
 endmodule
 
@@ -857,10 +873,6 @@ module OR4x1_ASAP7_75t_R (output wire Y, input wire A, input wire B, input wire 
 endmodule
 
 module OR4x1_ASAP7_75t_SL (output wire Y, input wire A, input wire B, input wire C, input wire D);
-  assign Y = (A) | (B) | (C) | (D);
-endmodule
-
-module OR4x2_ASAP7_75t_L (output wire Y, input wire A, input wire B, input wire C, input wire D);
   assign Y = (A) | (B) | (C) | (D);
 endmodule
 
