@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 
 .PHONY: all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
-	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state FORCE \
+	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state signoff FORCE \
 	cts route final gds
 
 all: timing-place check-floorplan
@@ -319,3 +319,10 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 	$(call scan_expect,$(SCAN_BUILD)/cut,$(SCAN_BUILD)/cut/netlist.v,$(CHAINS))
 	$(call scan_run_bad,$(SCAN_BUILD)/cut,$(SCAN_BUILD)/cut/obj/scan_shift,1,5)
 	@echo "the scan shift simulation failed on both bad inputs, as it must"
+
+# Sign-off of the level: layout to GDS, the sign-off command, and the project's own checks on the final layout
+signoff: final gds check-floorplan
+	signoff run signoff/ittiri_cfr.toml --out build/signoff -j $(NUM_CORES)
+	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def
+	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) fourstate bench-four-state

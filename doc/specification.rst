@@ -502,6 +502,21 @@ is read or written twice in one cycle; the testbench asserts this.
 
 Twiddles are generated ahead of the data and are not in the 13 cycles.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5cef424, the last change to ``rtl/``
+(``SAMPLE_WIDTH`` set to 14). Every later layout and the signed-off base
+revision use it. A later RTL change needs a reason from a report, a review or
+a failing test.
+
+The frozen netlist has 10,306 um2 of standard cells after synthesis, about
+700 um2 more once the flops become scan flops, and 11,236 um2 of SRAMs:
+21,734 um2 at the floorplan. At 52% that asks for 41,796 um2 of core, which at
+1.6:1 is 258.6 x 161.6 um. The layout keeps the core of 260.01 x 162.00 um
+(42,122 um2, 51.6%) that the first estimate gave, because it lies within half
+a point of the target and the signed-off layout was built on it.
+
 Floorplan and clocking
 ----------------------
 

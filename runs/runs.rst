@@ -62,3 +62,30 @@ ideal. Area is the placed design area with the SRAMs.
      - 
      - 
      - 
+   * - `First full sign-off <signoff_full.rst>`_
+     - 19cc697 and the first layout scripts
+     - GDS, sign-off
+     - +29.0
+     - 0
+     - +6.2 (FF)
+     - 0 (global route)
+     - 2
+     - 22,571
+   * - `Second full sign-off <signoff_full.rst>`_
+     - 1d50fda
+     - GDS, sign-off
+     - +33.4
+     - 0
+     - +9.5 (FF)
+     - 5 edges (global route)
+     - 0
+     - 22,609
+   * - `Third full sign-off, PASS <signoff_full.rst>`_
+     - db4b23a
+     - GDS, sign-off
+     - +31.1
+     - 0
+     - +9.4 (FF)
+     - 2 edges (global route)
+     - 0
+     - 22,571

@@ -11,51 +11,61 @@ every transform at four samples a cycle over 17 SRAM macros. The block is
 flat, in ASAP7, clocked at 1.06 GHz, with an AMBA AHB-Lite register port on
 a 400 MHz clock.
 
-![Placement with the SRAM rows, the M7 bands kept for the branch buses and the placement density](runs/placement.png)
+![Routed layout: the SRAM rows, the outgoing buffer's stack in the north-east corner, and the placement density](runs/layout.png)
 
-The block is **not signed off**. This revision has the specification, the
-model, the RTL, the testbench and the flow through placement; the clock tree,
-routing, GDS and the full sign-off run are the next work (see Status).
+The base revision is **signed off**: the full run of the sign-off command on
+the routed layout of commit db4b23a ends with SIGNOFF PASS (28 checks
+passed, six not applicable), and the project's own checks pass on the same
+layout. The ECO revision (the sample output moved to the south edge at a 52%
+budget) is not started.
 
 ## Targets and results
 
-Figures are from the runs named in the last column; `runs/` keeps the
-records. Placement figures are at the slow corner (SS, 0.63 V, 100 C) with
-5% OCV and the specification's uncertainty, before the clock tree.
+Figures are from the full sign-off run on commit db4b23a (`make final gds`,
+then `signoff run signoff/ittiri_cfr.toml`), unless the last column names
+another run; `runs/` keeps the records and `runs/signoff.csv` the recorded
+figures.
 
-| Target (specification) | Limit | Measured | Run, commit |
+| Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | WNS >= 0 at sign-off; >= -47 ps at placement | +2.5 ps after placement | `make timing-place`, 5cef424 |
-| Hold at SS | >= 0 | +39.2 ps after placement (ideal clocks) | `make timing-place`, 5cef424 |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | `signoff run --only bench`, 78685e2 |
-| Cell count | about 50,000 | 56,293 without buffers, inverters and ties (73,184 in all) at SAMPLE_WIDTH 14 | synthesis, 5cef424 |
-| Utilization at the floorplan | 52% | 52% (core 260.0 x 162.0 um, 1.60:1) | `make timing-place`, 5cef424 |
-| SLVT share | <= 28% of cells | 8.0% after placement | `make timing-place`, 5cef424 |
-| Port budgets, derates, exceptions | limits file | early sign-off run passes | `signoff run --early`, 5cef424 |
-| Static IR drop | <= 3% per rail | not measured yet | |
-| Setup and hold in both modes, SS and FF, extracted | >= 0 | not measured yet (no routed layout) | |
+| Setup, both modes, SS with 5% OCV, extracted | >= 0 | +31.1 ps (func, SS) | sign-off |
+| Hold, both modes, SS, TT and FF | >= 0 | +9.4 ps (FF) | sign-off |
+| Port budgets, drivers, loads, derates | limits file | sdc, constrained and exceptions pass | sign-off |
+| Port registers near the mean clock arrival | 30 ps | 29.0 ps | sign-off |
+| Clock skew, insertion, slew (`clk`) | | 36.2 ps, 300 ps, 26.8 ps | sign-off |
+| Slew, capacitance | Liberty | no violation | sign-off |
+| Static IR drop | <= 3% per rail | 1.82% VDD, 1.80% VSS | sign-off |
+| DRC, LVS, routing | clean | 0 markers beyond the stock blocks' rules, 0 router violations | sign-off |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | sign-off |
+| Coverage | 90% | 98.4% lines, 97.9% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off |
+| SLVT share | <= 28% of cells | 11.7% | `flow/check_targets.py` on the final DEF |
+| Cell count | about 50,000 | 56,293 without buffers, inverters and ties at synthesis; 80,846 placed cells after repair and the clock tree | synthesis, `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | 51.6% at the floorplan, core 260.0 x 162.0 um | `make check-floorplan` |
+| M7 third kept free | 1/3 of the core width | 86.9 of 260.0 um in 15 bands | `make check-floorplan` |
+| Scan chains | 16 on `clk`, 1 on `hclk`, balanced | 581 or 582 flops, 88 on `hclk`; all 17 shift correctly on the routed netlist | `make scan-shift` |
+| No unknown control output after reset | | none | `make fourstate` |
+| Power at the workload | | 110.6 mW (82.9 mW SRAMs, an estimate) | sign-off |
 
 ## Status
 
-Closed in this revision:
+Closed: the specification (`doc/specification.rst`), interface
+(`doc/interface.rst`), design review (`doc/design_review.rst`), verification
+plan (`doc/verification.rst`) and integration notes (`doc/integration.rst`);
+the bit-exact model; the RTL at `SAMPLE_WIDTH` 14; the testbench; constraints
+for `func` and `shift`; synthesis, floorplan, power grid, scan, placement,
+clock trees, routing and GDS; the full sign-off.
 
-* the specification (`doc/specification.rst`), the interface specification
-  (`doc/interface.rst`) and the design review table (`doc/design_review.rst`);
-* the bit-exact model (`model/cfr_model.py`), which also checks the bank
-  mapping of every size and reports EVM and PAPR;
-* the RTL at full size, `SAMPLE_WIDTH` set to 14 from the first synthesis;
-* the testbench (twelve runs, every output sample compared with the model),
-  coverage and mutants;
-* constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
-  swap and stitching, and placement within the placement timing target, with
-  the placed netlist proved equal to the RTL.
+Open:
 
-* the four-state reset check (`make fourstate`): from an unknown start, no
-  control output and no sample of one symbol is unknown after the resets.
+* the RTL is frozen at commit db4b23a (see the specification), but the
+  outline was not derived again from it: the frozen netlist gives 51.6% in
+  the 260.0 x 162.0 um core, and an exact 52% would be 258.6 x 161.6 um;
+* five mutants survive the testbench (one of them not yet explained), listed
+  in `runs/mutants.rst`;
+* the ECO revision.
 
-Open: clock trees, routing, GDS, the full sign-off run in both modes, the
-scan shift simulation, and RTL freeze.
-`signoff/pending` lists what the sign-off command still fails.
+The level is flat, so no separate flat-timing script is needed.
 
 ## Use
 
@@ -68,9 +78,12 @@ the unit testbenches, the four-state reset check, the sign-off command's
 function checks (`lock`,
 `design`, `bench`, `coverage`, `mutants`), and the flow from synthesis to
 global placement with the floorplan check, the early sign-off run and the
-equivalence proof of the placed netlist. Other targets: `make synth`,
-`floorplan`, `place`, `timing-place`, `congestion`, `equivalence`, `early`,
-`check-floorplan`, `picture`. Each stage restarts only when the content of
+equivalence proof of the placed netlist. `make signoff` builds the layout to
+GDS from a clean checkout, runs the full sign-off and the project's own checks
+on the final layout. Other targets: `make synth`, `floorplan`, `place`,
+`timing-place`, `cts`, `route`, `final`, `gds`, `congestion`, `equivalence`,
+`early`, `check-floorplan`, `check-targets`, `scan-shift`, `fourstate`,
+`bench-four-state`, `picture`. Each stage restarts only when the content of
 one of its inputs changes.
 
 The model writes the testbench's vectors:
