@@ -82,3 +82,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 37800
+
+# Outline at RTL freeze: 21,734 um2 of cells after scan and SRAMs at 52% utilization gives a core of
+# 41,796 um2, 258.6 x 161.6 um at 1.6:1; with a 2.16 um ring that is a die of 43,630 um2, and the
+# bound leaves room to snap to the site and row grid.
+[[goal]]
+figure = "die_area_um2"
+max = 43700
