@@ -326,3 +326,7 @@ signoff: final gds check-floorplan
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) fourstate bench-four-state
+
+# Revisions beside the base: the ECO and the hand-off views
+-include eco/eco.mk
+-include flow/views.mk

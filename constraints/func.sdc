@@ -16,13 +16,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Functional mode: scan muxes pass functional data and the test bypasses are off.
+# test_mode is reserved and nothing reads it. The top ties it low in every mode.
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan enable held low.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with the clock ports undriven, so that their arcs carry no
+# driver delay that the top would count a second time.
+if {[info exists ::timing_view] && $::timing_view} {
+    set driven_inputs [all_inputs -no_clocks]
+} else {
+    set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 10 [all_outputs]
 
 # On-chip variation
@@ -46,11 +53,16 @@ set_input_delay {*}$clk_outside -min 0 $sym_inputs
 set_output_delay {*}$clk_outside -max [expr {0.45 * $clk_period}] [get_ports sym_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports sym_ready]
 
-# clk: sample output, 40%
+# clk: sample output, 40% of the period
+# The ECO revision sets the share to 52% before this file is read. smp_ready comes from the same
+# block at the far end of the interface, so it takes the same share.
+if {![info exists ::sample_share]} {
+    set ::sample_share 0.40
+}
 set smp_outputs [get_ports {smp_valid smp_data[*]}]
-set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $smp_outputs
+set_output_delay {*}$clk_outside -max [expr {$::sample_share * $clk_period}] $smp_outputs
 set_output_delay {*}$clk_outside -min 0 $smp_outputs
-set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] [get_ports smp_ready]
+set_input_delay {*}$clk_outside -max [expr {$::sample_share * $clk_period}] [get_ports smp_ready]
 set_input_delay {*}$clk_outside -min 0 [get_ports smp_ready]
 
 # clk: scan chains 0 to 15 and test controls, 50%

@@ -12,8 +12,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Mode
-# Shift mode: test bypasses on, so the core reset synchronizer is held out of reset.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is reserved and nothing reads it. The top ties it low in every mode.
+set_case_analysis 0 [get_ports test_mode]
 # Shift mode: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the tester holds the core reset released.

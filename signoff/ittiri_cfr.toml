@@ -119,4 +119,4 @@ reason = "the slave serves NONSEQ and SEQ transfers alike, so only bit 1 of the 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "test_mode is a static scan-test input, and the RTL has no test bypass that reads it yet"
+reason = "test_mode is reserved: the interface specification leaves it unread, and the top ties it low"

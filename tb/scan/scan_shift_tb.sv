@@ -14,7 +14,7 @@ module scan_shift_tb;
   logic        hclk = 1'b1;
   logic        rst_n = 1'b1;
   logic        hresetn = 1'b1;
-  logic        test_mode = 1'b1;
+  logic        test_mode = 1'b0;
   logic        scan_en = 1'b1;
   wire  [16:0] scan_in;
   wire  [16:0] scan_out;
