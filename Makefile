@@ -330,3 +330,4 @@ signoff: final gds check-floorplan
 # Revisions beside the base: the ECO and the hand-off views
 -include eco/eco.mk
 -include flow/views.mk
+-include flow/picture.mk
