@@ -36,7 +36,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(NUM_CORES),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stamp,$(NUM_CORES),$(STAMPS)/synth flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	$(call stamp,$(NUM_CORES),$(STAMPS)/synth flow/config.mk flow/outline.py flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 		flow/blockages.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl)
 
 $(STAMPS)/global-place: $(STAMPS)/floorplan FORCE
@@ -227,7 +227,8 @@ signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad
+ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
+	check-supply-sources check-supply-sources-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -326,6 +327,22 @@ signoff: final gds check-floorplan
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v
 	$(MAKE) fourstate bench-four-state
+
+# Supply feed points of the sign-off configurations, generated from the flow's settings
+SUPPLY_SOURCES = $(PYTHON) flow/supply_sources.py --config flow/config.mk
+
+.PHONY: supply-sources check-supply-sources check-supply-sources-bad
+
+supply-sources:
+	$(SUPPLY_SOURCES) --output signoff/ittiri_cfr.supply.toml
+
+check-supply-sources:
+	$(SUPPLY_SOURCES) --output signoff/ittiri_cfr.supply.toml --check
+
+# A file with one point moved must be refused
+check-supply-sources-bad:
+	! $(SUPPLY_SOURCES) --output tests/cases/supply/stale.toml --check
+	@echo "the feed-point check refused tests/cases/supply/stale.toml, as it must"
 
 # Revisions beside the base: the ECO and the hand-off views
 -include eco/eco.mk

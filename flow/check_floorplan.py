@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict, deque
 
+from outline import outline
+
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.6
@@ -138,10 +140,12 @@ def main():
     checks = Checks()
 
     # Outline
-    core = [float(value) for value in settings["CORE_AREA"].split()]
+    core, expected_die = outline(float(settings["OUTLINE_CELL_AREA"]), float(settings["OUTLINE_UTILIZATION"]),
+                                 float(settings["OUTLINE_ASPECT"]), float(settings["OUTLINE_MARGIN"]))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     die = placed["die"]
-    checks.judge("die", die == [float(value) for value in settings["DIE_AREA"].split()], "%s um" % die)
+    checks.judge("die", all(abs(a - b) < 0.0005 for a, b in zip(die, expected_die)),
+                 "%s um, %.0f um2" % (die, (die[2] - die[0]) * (die[3] - die[1])))
     aspect = core_width / core_height
     checks.judge("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "core %.2f x %.2f um, %.2f:1" % (core_width, core_height, aspect))
     area = 0.0

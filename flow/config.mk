@@ -22,9 +22,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: 260.01 x 162 um core, from 52% utilization of the first synthesis at 1.6:1
-export DIE_AREA = 0 0 264.33 166.32
-export CORE_AREA = 2.16 2.16 262.17 164.16
+# Floorplan: the outline from the frozen netlist, 21,734 um2 of cells and SRAMs at 52% utilization and
+# 1.6:1, snapped to the site and row grid inside a 2.16 um ring
+export OUTLINE_CELL_AREA = 21734
+export OUTLINE_UTILIZATION = 0.52
+export OUTLINE_ASPECT = 1.6
+export OUTLINE_MARGIN = 2.16
+OUTLINE = python3 $(FLOW_DIR)/outline.py --cell-area $(OUTLINE_CELL_AREA) --utilization $(OUTLINE_UTILIZATION) \
+	--aspect $(OUTLINE_ASPECT) --margin $(OUTLINE_MARGIN)
+export DIE_AREA := $(shell $(OUTLINE) die)
+export CORE_AREA := $(shell $(OUTLINE) core)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 

@@ -1,4 +1,4 @@
-include = "signoff/ittiri_cfr.limits.toml"
+include = ["signoff/ittiri_cfr.limits.toml", "signoff/ittiri_cfr.supply.toml"]
 design = "design.json"
 
 [vars]
@@ -30,57 +30,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
-
-# Supply feed points: the chip's M8 straps are taken at a 50 um pitch, VDD and VSS alternating 25 um apart,
-# and each crossing with one of the block's M7 straps of the same net is a via stack from above. The M7
-# bands reserved for signal routing lie between the strap pairs, so every pair carries points.
-[power]
-sources.VDD = [
-    ["M7", 5.504, 33.2], ["M7", 16.304, 33.2], ["M7", 27.104, 33.2], ["M7", 37.904, 33.2],
-    ["M7", 48.704, 33.2], ["M7", 59.504, 33.2], ["M7", 70.304, 33.2], ["M7", 81.104, 33.2],
-    ["M7", 91.904, 33.2], ["M7", 102.704, 33.2], ["M7", 113.504, 33.2], ["M7", 124.304, 33.2],
-    ["M7", 135.104, 33.2], ["M7", 145.904, 33.2], ["M7", 156.704, 33.2], ["M7", 167.504, 33.2],
-    ["M7", 178.304, 33.2], ["M7", 189.104, 33.2], ["M7", 199.904, 33.2], ["M7", 210.704, 33.2],
-    ["M7", 221.504, 33.2], ["M7", 232.304, 33.2], ["M7", 243.104, 33.2], ["M7", 253.904, 33.2],
-    ["M7", 5.504, 83.2], ["M7", 16.304, 83.2], ["M7", 27.104, 83.2], ["M7", 37.904, 83.2],
-    ["M7", 48.704, 83.2], ["M7", 59.504, 83.2], ["M7", 70.304, 83.2], ["M7", 81.104, 83.2],
-    ["M7", 91.904, 83.2], ["M7", 102.704, 83.2], ["M7", 113.504, 83.2], ["M7", 124.304, 83.2],
-    ["M7", 135.104, 83.2], ["M7", 145.904, 83.2], ["M7", 156.704, 83.2], ["M7", 167.504, 83.2],
-    ["M7", 178.304, 83.2], ["M7", 189.104, 83.2], ["M7", 199.904, 83.2], ["M7", 210.704, 83.2],
-    ["M7", 221.504, 83.2], ["M7", 232.304, 83.2], ["M7", 243.104, 83.2], ["M7", 253.904, 83.2],
-    ["M7", 5.504, 133.2], ["M7", 16.304, 133.2], ["M7", 27.104, 133.2], ["M7", 37.904, 133.2],
-    ["M7", 48.704, 133.2], ["M7", 59.504, 133.2], ["M7", 70.304, 133.2], ["M7", 81.104, 133.2],
-    ["M7", 91.904, 133.2], ["M7", 102.704, 133.2], ["M7", 113.504, 133.2], ["M7", 124.304, 133.2],
-    ["M7", 135.104, 133.2], ["M7", 145.904, 133.2], ["M7", 156.704, 133.2], ["M7", 167.504, 133.2],
-    ["M7", 178.304, 133.2], ["M7", 189.104, 133.2], ["M7", 199.904, 133.2], ["M7", 210.704, 133.2],
-    ["M7", 221.504, 133.2], ["M7", 232.304, 133.2], ["M7", 243.104, 133.2], ["M7", 253.904, 133.2],
-]
-sources.VSS = [
-    ["M7", 4.160, 8.2], ["M7", 14.960, 8.2], ["M7", 25.760, 8.2], ["M7", 36.560, 8.2],
-    ["M7", 47.360, 8.2], ["M7", 58.160, 8.2], ["M7", 68.960, 8.2], ["M7", 79.760, 8.2],
-    ["M7", 90.560, 8.2], ["M7", 101.360, 8.2], ["M7", 112.160, 8.2], ["M7", 122.960, 8.2],
-    ["M7", 133.760, 8.2], ["M7", 144.560, 8.2], ["M7", 155.360, 8.2], ["M7", 166.160, 8.2],
-    ["M7", 176.960, 8.2], ["M7", 187.760, 8.2], ["M7", 198.560, 8.2], ["M7", 209.360, 8.2],
-    ["M7", 220.160, 8.2], ["M7", 230.960, 8.2], ["M7", 241.760, 8.2], ["M7", 252.560, 8.2],
-    ["M7", 4.160, 58.2], ["M7", 14.960, 58.2], ["M7", 25.760, 58.2], ["M7", 36.560, 58.2],
-    ["M7", 47.360, 58.2], ["M7", 58.160, 58.2], ["M7", 68.960, 58.2], ["M7", 79.760, 58.2],
-    ["M7", 90.560, 58.2], ["M7", 101.360, 58.2], ["M7", 112.160, 58.2], ["M7", 122.960, 58.2],
-    ["M7", 133.760, 58.2], ["M7", 144.560, 58.2], ["M7", 155.360, 58.2], ["M7", 166.160, 58.2],
-    ["M7", 176.960, 58.2], ["M7", 187.760, 58.2], ["M7", 198.560, 58.2], ["M7", 209.360, 58.2],
-    ["M7", 220.160, 58.2], ["M7", 230.960, 58.2], ["M7", 241.760, 58.2], ["M7", 252.560, 58.2],
-    ["M7", 4.160, 108.2], ["M7", 14.960, 108.2], ["M7", 25.760, 108.2], ["M7", 36.560, 108.2],
-    ["M7", 47.360, 108.2], ["M7", 58.160, 108.2], ["M7", 68.960, 108.2], ["M7", 79.760, 108.2],
-    ["M7", 90.560, 108.2], ["M7", 101.360, 108.2], ["M7", 112.160, 108.2], ["M7", 122.960, 108.2],
-    ["M7", 133.760, 108.2], ["M7", 144.560, 108.2], ["M7", 155.360, 108.2], ["M7", 166.160, 108.2],
-    ["M7", 176.960, 108.2], ["M7", 187.760, 108.2], ["M7", 198.560, 108.2], ["M7", 209.360, 108.2],
-    ["M7", 220.160, 108.2], ["M7", 230.960, 108.2], ["M7", 241.760, 108.2], ["M7", 252.560, 108.2],
-    ["M7", 4.160, 158.2], ["M7", 14.960, 158.2], ["M7", 25.760, 158.2], ["M7", 36.560, 158.2],
-    ["M7", 47.360, 158.2], ["M7", 58.160, 158.2], ["M7", 68.960, 158.2], ["M7", 79.760, 158.2],
-    ["M7", 90.560, 158.2], ["M7", 101.360, 158.2], ["M7", 112.160, 158.2], ["M7", 122.960, 158.2],
-    ["M7", 133.760, 158.2], ["M7", 144.560, 158.2], ["M7", 155.360, 158.2], ["M7", 166.160, 158.2],
-    ["M7", 176.960, 158.2], ["M7", 187.760, 158.2], ["M7", 198.560, 158.2], ["M7", 209.360, 158.2],
-    ["M7", 220.160, 158.2], ["M7", 230.960, 158.2], ["M7", 241.760, 158.2], ["M7", 252.560, 158.2],
-]
 
 # Crossings, as the interface specification describes them under Resets and the register mailbox
 [[crossing]]
