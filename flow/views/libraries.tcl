@@ -1,0 +1,18 @@
+# Liberty of one corner (VIEW_CORNER: ss, tt or ff), and the constraints of VIEW_SDC
+# The SRAMs have a typical view only, which is read at every corner.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(VIEW_CORNER)
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
+set srams [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib]
+foreach lib [concat [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner_tag}_nldm_2*] $srams] {
+    read_liberty $lib
+}
+
+# Constraint files in order, with the clock trees built
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    foreach sdc $::env(VIEW_SDC) {
+        read_sdc $sdc
+    }
+}
