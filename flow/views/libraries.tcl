@@ -5,7 +5,16 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 set srams [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib]
-foreach lib [concat [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner_tag}_nldm_2*] $srams] {
+
+# Some of the platform's files are links to another version of the same library, read once.
+set libs {}
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner_tag}_nldm_2*] {
+    if {[file type $lib] eq "link"} {
+        set lib [file join [file dirname $lib] [file readlink $lib]]
+    }
+    lappend libs $lib
+}
+foreach lib [concat [lsort -unique $libs] $srams] {
     read_liberty $lib
 }
 
