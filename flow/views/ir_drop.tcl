@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(VIEW_DATABASE)
+read_spef $::env(VIEW_SPEF)
 read_constraints
 read_spef $::env(VIEW_SPEF)
 set out $::env(VIEW_OUT)

@@ -18,7 +18,8 @@ foreach lib [concat [lsort -unique $libs] $srams] {
     read_liberty $lib
 }
 
-# Constraint files in order, with the clock trees built
+# Constraint files in order, with the clock trees built. The port budgets count from the mean clock
+# arrival, so the wires must be read before them.
 proc read_constraints {} {
     set ::clock_tree_built 1
     foreach sdc $::env(VIEW_SDC) {

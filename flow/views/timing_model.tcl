@@ -7,7 +7,10 @@ read_db $::env(VIEW_DATABASE)
 
 # The clock ports are left undriven, because the top counts its own driver into the clock arrival.
 set ::timing_view 1
+read_spef $::env(VIEW_SPEF)
 read_constraints
+
+# The port loads that the constraints set are timed right only once the wires are read again.
 read_spef $::env(VIEW_SPEF)
 
 report_wns

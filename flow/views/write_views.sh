@@ -57,8 +57,10 @@ for corner in ss tt ff; do
 done
 step check_models "$PYTHON" "$scripts/check_models.py" ss="$work/lib/ittiri_cfr_ss.lib" \
     tt="$work/lib/ittiri_cfr_tt.lib" ff="$work/lib/ittiri_cfr_ff.lib"
-step sdc_func layout mode_sdc.tcl VIEW_CORNER=ss VIEW_SDC="$FUNC_SDC" VIEW_OUT="$work/sdc/ittiri_cfr_func.sdc"
-step sdc_shift layout mode_sdc.tcl VIEW_CORNER=ss VIEW_SDC="$SHIFT_SDC" VIEW_OUT="$work/sdc/ittiri_cfr_shift.sdc"
+step sdc_func layout mode_sdc.tcl VIEW_CORNER=ss VIEW_SDC="$FUNC_SDC" VIEW_SPEF="$work/spef/ittiri_cfr.spef" \
+    VIEW_OUT="$work/sdc/ittiri_cfr_func.sdc"
+step sdc_shift layout mode_sdc.tcl VIEW_CORNER=ss VIEW_SDC="$SHIFT_SDC" VIEW_SPEF="$work/spef/ittiri_cfr.spef" \
+    VIEW_OUT="$work/sdc/ittiri_cfr_shift.sdc"
 
 # IR drop at the typical corner
 step supply "$PYTHON" "$scripts/supply_points.py" --configuration signoff/ittiri_cfr.toml \
