@@ -11,7 +11,7 @@ from pathlib import Path
 
 
 def git(*args):
-    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.rstrip()
 
 
 def table(rows):
@@ -33,7 +33,9 @@ def main():
     views = args.views
 
     commit = git("rev-parse", "--short", "HEAD")
-    changed = git("status", "--porcelain", "--", "flow/views", "flow/views.mk", "constraints", "signoff", "eco")
+    inputs = ["flow/views", "flow/views.mk", "signoff/ittiri_cfr.toml", "signoff/ittiri_cfr.supply.toml",
+              "signoff/ittiri_cfr.limits.toml", *args.func_sdc.split(), *args.shift_sdc.split()]
+    changed = git("status", "--porcelain", "--", *inputs)
     if changed:
         commit += " with local changes to " + ", ".join(sorted({line[3:] for line in changed.splitlines()}))
 
