@@ -14,6 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 STAMPS = $(BUILD)/stamps
 REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
+CLOCK_ESTIMATE_LAYERS = $(shell sed -n 's/^export CLOCK_ESTIMATE_LAYERS = //p' flow/config.mk)
 
 .PHONY: all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
 	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state signoff FORCE \
@@ -52,7 +53,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_layout.tcl)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,,$(STAMPS)/cts flow/decap.tcl)
+	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/decap.tcl)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stamp,,$(STAMPS)/route flow/report_layout.tcl)
@@ -155,6 +156,7 @@ define report_layout
 mkdir -p $(@D)
 for corner in fast slow; do \
 	LAYOUT_ODB=$(RESULTS)/$(1).odb CORNER=$$corner PARASITICS=$(2) REPORT_DIR=$(@D) SDC_FILE=constraints/func.sdc \
+		CLOCK_ESTIMATE_LAYERS="$(CLOCK_ESTIMATE_LAYERS)" \
 		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/report_layout.tcl > $(@D)/timing_$$corner.log 2>&1 \
 		|| { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
 	if grep "not found" $(@D)/timing_$$corner.log; then exit 1; fi; \

@@ -77,13 +77,21 @@ export M7_BAND_MARGIN = 0.5
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20
+# The trees are built of plain buffers, a BUFx24 at each root beside its clock pin on the north edge, and
+# get no rule of the builder's own: cts_finish.tcl gives the trunk levels theirs.
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -root_buf $(CLOCK_ROOT_BUFFER) \
+	-buf_list {$(CLOCK_BUFFERS)} -apply_ndr none
+export CLOCK_TRUNK_LAYERS = M5-M6
+export CLOCK_ESTIMATE_LAYERS = M5 M6
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_SETUP_MARGIN = 0
 # Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
 export CTS_HOLD_MARGIN = 10
 
-# Routing: decap before detailed routing, plain fillers after it
+# Routing: the clock trunk layers before global routing, decap before detailed routing, plain fillers after it
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_SHARE = 0.2
 # Fillers of all three thresholds, because a gap beside an LVT or SLVT cell needs a filler of that implant.

@@ -85,6 +85,28 @@ foreach {name source} $::sram_clock_nets {
 }
 detailed_placement
 
+# Trunk levels, the clock nets that reach no register or SRAM, get double width and spacing: they
+# carry the longest wires, and the extra spacing keeps crosstalk off them.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "Clock trunk nets with double width and spacing: $trunk_nets"
+
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

@@ -12,5 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "SRAM clock pins taken off the clock nets: [expr {[llength $::sram_clock_nets] / 2}]"
 
-# Clock wires on M5, whose resistance is under half of the platform's estimate for clock nets
-set_wire_rc -clock -layer M5
+# Clock wires: the estimate takes its values from M5 and M6, where route_prepare.tcl keeps the trunk
+# levels. Their resistance is under half of the platform's figure for clock nets.
+set_wire_rc -clock -layers $::env(CLOCK_ESTIMATE_LAYERS)

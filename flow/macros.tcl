@@ -28,8 +28,24 @@ proc macro_height {inst} {
     expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# The placer snaps a macro's pins onto the routing tracks, which can lift it past the core's top or
+# east edge by a fraction of a track; it then steps back by one M4 pitch at a time.
 proc place_wrapper {inst x y orientation} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    for {set step 0} {$step < 4} {incr step} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        set box [$inst getBBox]
+        if {[$box yMax] > [$core yMax]} {
+            set y [expr {$y - 0.048}]
+        } elseif {[$box xMax] > [$core xMax]} {
+            set x [expr {$x - 0.048}]
+        } else {
+            break
+        }
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -68,9 +84,10 @@ set stack_west [expr {$stack_east - $channel - $stack_width}]
 # The stack's rows stand apart by two halos, on the M4 track grid, because a read-data pin at the
 # upper macro's bottom edge cannot be reached with no room below it.
 set stack_gap $::env(MACRO_STACK_GAP)
-set lower_y [expr {$north_y - $macro_height - $stack_gap}]
 place_wrapper [dict get $macros u_outgoing0] $stack_west $north_y MY
 place_wrapper [dict get $macros u_outgoing1] $stack_east $north_y R0
+set upper_y [expr {[[[dict get $macros u_outgoing0] getBBox] yMin] / $dbu}]
+set lower_y [expr {$upper_y - $macro_height - $stack_gap}]
 place_wrapper [dict get $macros u_outgoing2] $stack_west $lower_y MY
 place_wrapper [dict get $macros u_outgoing3] $stack_east $lower_y R0
 if {$north_end > $stack_west} {

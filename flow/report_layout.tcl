@@ -14,7 +14,7 @@ source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "extracted"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layers $::env(CLOCK_ESTIMATE_LAYERS)
     estimate_parasitics -placement
 }
 
@@ -34,3 +34,81 @@ report_clock_skew -hold >> $reports/clocks_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_$corner.rpt
 report_design_area >> $reports/summary_$corner.rpt
 report_cell_usage -verbose > $reports/cells.rpt
+
+# Port registers against the mean clock arrival of their clock, which the port budgets count from
+proc port_registers {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [get_ports $ports] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list [$bterm getNet]]
+        set seen {}
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen $net]} {
+                    continue
+                }
+                dict set seen $net 1
+                foreach iterm [$net getITerms] {
+                    if {$forward == [$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isSequential] || [$master isBlock]} {
+                        foreach pin [$inst getITerms] {
+                            if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] in {CLK clk}} {
+                                lappend found [string map {\\ {}} [$inst getName]/[[$pin getMTerm] getName]]
+                            }
+                        }
+                        continue
+                    }
+                    foreach pin [$inst getITerms] {
+                        if {$forward == [$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                            set net_type [[$pin getNet] getSigType]
+                            if {$net_type ni {POWER GROUND}} {
+                                lappend next [$pin getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set port_report [open $reports/port_registers_$corner.rpt w]
+# Every timed port counts, scan data and rst_n included; scan_en and test_mode are held by case analysis.
+# A register counts under the clock that it is a sink of, and the SRAMs are no sinks.
+foreach clock {clk hclk} {
+    set ports {sym_* smp_* ahb_* rst_n hresetn scan_in* scan_out*}
+    set sinks {}
+    dict for {pin arrival} [lindex [::clock_arrival::sinks $clock] 1] {
+        set name [string map {\\ {}} [get_full_name $pin]]
+        if {![string match *.u_macro/clk $name]} {
+            dict set sinks $name $arrival
+        }
+    }
+    set mean [::clock_arrival::mean $sinks]
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach pin [port_registers $ports] {
+        if {![dict exists $sinks $pin]} {
+            continue
+        }
+        incr count
+        set offset [expr {[dict get $sinks $pin] - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_pin $pin
+        }
+    }
+    puts $port_report [format "%s: mean arrival %.1f ps over %d registers, %d port registers, farthest %+.1f ps (%s)" \
+        $clock $mean [dict size $sinks] $count $worst $worst_pin]
+}
+close $port_report
