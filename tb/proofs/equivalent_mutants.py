@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Exhaustive proofs that two arithmetic mutants change no output of the block.
 
-rounding: bit 12 of the partial product sum of a twiddle-multiply lane stuck at 0.
+rounding: bit 12 of the partial product sum of a twiddle-multiply lane stuck at 0. The
+          carry argument is enumerated, then the mutated module is proved equal to the RTL
+          by Yosys's equivalence passes.
 limit:    bit 11 of the limit stuck at 0 at one operand of the squared limit.
 
 Constants and tables are read from the RTL. Each proof exits 1 when it finds an input
@@ -12,11 +14,14 @@ equivalent, which must fail.
 import argparse
 import pathlib
 import re
+import shutil
+import subprocess
 import sys
 
 import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+WORK = ROOT / "build" / "proofs"
 
 
 def read_rtl(name):
@@ -93,7 +98,56 @@ def prove_rounding(bit, width):
                     value_faults += 1
     cases = len(highs) * 4 << 14
     print(f"rounding: {value_faults} of {cases} whole partial sums change the rounded product")
-    return carry_faults == 0 and value_faults == 0
+    rtl_equal = prove_rounding_rtl(bit, product_bits)
+    return carry_faults == 0 and value_faults == 0 and rtl_equal
+
+
+# The sum is the $add that takes lane 3's low imaginary byte product, and the product itself
+# is left out of the matching because its low bits do differ.
+ROUNDING_SCRIPT = """read_slang rtl/cfr_pkg.sv rtl/cfr_twiddle_multiply.sv --top cfr_twiddle_multiply
+proc
+opt_clean
+copy cfr_twiddle_multiply mutated
+cd mutated
+select -set sum_add w:g_lane[3].low_im_1 %co1:+[A,B] t:$add %i
+select -assert-count 1 @sum_add
+select -set sum_wire @sum_add %co1:+[Y] w:* %i
+rename -enumerate -pattern mutated_add% @sum_add
+rename -enumerate -pattern mutated_sum% @sum_wire
+add -wire stuck_sum {width}
+connect -port mutated_add0 Y stuck_sum
+{connections}
+cd ..
+equiv_make -blacklist {blacklist} cfr_twiddle_multiply mutated equiv
+equiv_simple -seq 1
+equiv_status -assert
+"""
+
+
+def prove_rounding_rtl(bit, product_bits):
+    if shutil.which("yosys") is None:
+        print("rounding: yosys not found, so the RTL was not compared")
+        return False
+    WORK.mkdir(parents=True, exist_ok=True)
+    blacklist = WORK / "rounding_blacklist.txt"
+    blacklist.write_text("g_lane[3].product_im\n")
+    pieces = []
+    if bit < product_bits - 1:
+        pieces.append(f"connect -set mutated_sum0[{product_bits - 1}:{bit + 1}] stuck_sum[{product_bits - 1}:{bit + 1}]")
+    pieces.append(f"connect -set mutated_sum0[{bit}] 1'b0")
+    if bit > 0:
+        pieces.append(f"connect -set mutated_sum0[{bit - 1}:0] stuck_sum[{bit - 1}:0]")
+    script = WORK / f"rounding_bit{bit}.ys"
+    script.write_text(ROUNDING_SCRIPT.format(width=product_bits, connections="\n".join(pieces), blacklist=blacklist))
+    log = WORK / f"rounding_bit{bit}.log"
+    run = subprocess.run(["yosys", "-q", "-l", str(log), str(script)], cwd=ROOT, capture_output=True, text=True)
+    text = log.read_text() if log.exists() else ""
+    proved = run.returncode == 0 and "Equivalence successfully proven!" in text
+    status = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
+    summary = f"{status.group(1)} proven, {status.group(2)} unproven" if status else "no status"
+    print(f"rounding: RTL with bit {bit} of lane 3's sum stuck at 0 against the RTL: {summary}, "
+          f"{'equal' if proved else 'not proved equal'} (log {log.relative_to(ROOT)})")
+    return proved
 
 
 # Magnitude limit
