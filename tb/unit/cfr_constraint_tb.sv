@@ -137,6 +137,18 @@ module cfr_constraint_tb;
     end
   endtask
 
+  // The gate must be shut exactly while the unit is idle in functional mode, because it sets
+  // the unit's power, which no output shows
+  always @(posedge clk) begin
+    #1;
+    if (!$isunknown({clock_enable, core_reset, test_enable}) && rows > 0
+        && dut.gated_clk !== (clock_enable || core_reset || test_enable)) begin
+      result.check(next_vector > 0 ? next_vector - 1 : 0, 1'b0,
+                   $sformatf("gated clock %b with clock_enable %b, core_reset %b, test_enable %b", dut.gated_clk,
+                             clock_enable, core_reset, test_enable));
+    end
+  end
+
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
       path = $sformatf("tests/cases/unit_cfr_constraint/width%0d.txt", WIDTH);
