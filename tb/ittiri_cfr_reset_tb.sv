@@ -1,0 +1,358 @@
+// Ittiri-CFR testbench of core resets: short pulses, and restarts from any point of a symbol
+`timescale 1ns/1ps
+module ittiri_cfr_reset_tb;
+  import cfr_tb_pkg::*;
+
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real SHORT_PULSE_NS = 1.0;
+  localparam logic [31:0] CLIP_WRITTEN = 32'h0000_1357;
+
+  // One user of one RB at RB 0: QPSK, evm 16, power 128
+  localparam logic [31:0] USER_ENTRY = 32'h0040_0801;
+
+  string test_name = "short_reset";
+  int seed = 1;
+  real clk_period_ns = 0.9434;
+  real hclk_phase_ns = 0.613;
+  real rst_min_ns;
+  longint cycle_limit = 200000;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  longint clk_cycles = 0;
+
+  always @(posedge clk)
+    clk_cycles <= clk_cycles + 1;
+
+  // Design under test
+  logic        sym_valid = 1'b0;
+  logic        sym_ready;
+  logic        sym_first = 1'b0;
+  logic [63:0] sym_data = '0;
+  logic        smp_valid;
+  logic        smp_ready = 1'b1;
+  logic [31:0] smp_data;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic [16:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  ittiri_cfr dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (17'h0),
+    .scan_out      (scan_out),
+    .sym_valid     (sym_valid),
+    .sym_ready     (sym_ready),
+    .sym_first     (sym_first),
+    .sym_data      (sym_data),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_data      (smp_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  cfr_tb_ahb_master u_ahb (
+    .hclk    (hclk),
+    .hresetn (hresetn),
+    .hsel    (ahb_hsel),
+    .haddr   (ahb_haddr),
+    .htrans  (ahb_htrans),
+    .hwrite  (ahb_hwrite),
+    .hsize   (ahb_hsize),
+    .hwdata  (ahb_hwdata),
+    .hready  (ahb_hready),
+    .hrdata  (ahb_hrdata),
+    .hresp   (ahb_hresp)
+  );
+
+  // Stream events
+  longint last_beat_cycle = -1;
+  longint first_sample_cycle = -1;
+  int samples_seen = 0;
+
+  always @(posedge clk) begin
+    if (sym_valid && sym_ready && !sym_first)
+      last_beat_cycle <= clk_cycles;
+    if (smp_valid && smp_ready) begin
+      if (samples_seen == 0)
+        first_sample_cycle <= clk_cycles;
+      samples_seen <= samples_seen + 1;
+    end
+  end
+
+  // Run end
+  bit finished = 0;
+  bit never = 0;
+
+  task automatic finish_run();
+    if (finished)
+      wait (never);
+    finished = 1;
+    note($sformatf("summary: test %s, seed %0d, %0d clk cycles, %0d AHB transfers, %0d ERROR responses",
+                   test_name, seed, clk_cycles, u_ahb.transfers, u_ahb.error_responses));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks", failures);
+    $finish;
+    wait (never);
+  endtask
+
+  task automatic abort_run(input string message);
+    fail(message);
+    finish_run();
+  endtask
+
+  always @(posedge clk)
+    if (clk_cycles > cycle_limit)
+      abort_run($sformatf("watchdog: %0d clk cycles", cycle_limit));
+
+  // Resets
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_hclk(12);
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b1;
+    #(0.37);
+    rst_n = 1'b1;
+    wait_clk(8);
+    wait_hclk(4);
+  endtask
+
+  task automatic core_reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Reads ID until the AHB side serves it, about 10 ns after rst_n rises
+  task automatic wait_ahb_sees_core();
+    logic [31:0] rdata;
+    int outcome;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      u_ahb.transfer(1'b0, REG_ID, 3'd2, 32'h0, rdata, outcome);
+      if (outcome == OKAY) begin
+        if (rdata !== ID_VALUE)
+          fail($sformatf("ID read after a core reset: 0x%08h", rdata));
+        return;
+      end
+      if (outcome != ERROR)
+        fail($sformatf("ID read after a core reset: %s", outcome_name(outcome)));
+    end
+    fail("AHB side still refuses transfers 12 attempts after a core reset");
+  endtask
+
+  // Short core reset during a write
+
+  // The transfer starts in the drive slot after an hclk edge, and rst_n falls offset hclk
+  // cycles and phase ns later. Whatever the response, the reset leaves CLIP at its reset value.
+  task automatic short_reset_during_write(input int offset, input real phase);
+    logic [31:0] rdata;
+    int outcome;
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    u_ahb.claim_slot();
+    fork
+      u_ahb.transfer(1'b1, REG_CLIP, 3'd2, CLIP_WRITTEN, rdata, outcome);
+      begin
+        wait_hclk(offset);
+        #(phase);
+        core_reset_pulse(SHORT_PULSE_NS);
+      end
+    join
+    if (outcome != OKAY && outcome != ERROR)
+      fail($sformatf("short core reset %0d hclk + %0.2f ns into a CLIP write: %s", offset, phase,
+                     outcome_name(outcome)));
+    wait_ahb_sees_core();
+    u_ahb.read(REG_CLIP, rdata);
+    if (rdata !== 32'h0000_FFFF)
+      fail($sformatf("short core reset %0d hclk + %0.2f ns into a CLIP write (%s): CLIP 0x%08h, not 0x0000FFFF",
+                     offset, phase, outcome_name(outcome), rdata));
+  endtask
+
+  // rst_n is low for about one clk cycle, far below the minimum length, so that the core reset
+  // ends while the AHB side still holds the request up. The request rises on the second hclk
+  // edge of the transfer, so from offset 2 on the reset starts with it up. A reset that starts
+  // before the request rises can let the write land after it and still answer ERROR, which the
+  // minimum length rules out, so those offsets are not judged.
+  task automatic test_short_reset();
+    int unsigned state;
+    real phase;
+    power_on_reset();
+    u_ahb.check(REG_ID, ID_VALUE);
+    state = seed_state(seed, 3);
+    for (int offset = 2; offset < 5; offset++) begin
+      for (int step = 0; step < 8; step++) begin
+        state = next_random(state);
+        phase = 0.3 * real'(step) + real'(state % 300) / 1000.0;
+        short_reset_during_write(offset, phase);
+      end
+    end
+  endtask
+
+  // Restart after a core reset
+
+  task automatic write_map();
+    u_ahb.write(MAP_BASE, USER_ENTRY);
+    for (int rb = 1; rb < 133; rb++)
+      u_ahb.write(MAP_BASE + 16'(4 * rb), 32'h0);
+  endtask
+
+  // The first beat waits in the input register until the swap has passed its check
+  task automatic send_symbol();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    sym_valid = 1'b1;
+    sym_first = 1'b1;
+    sym_data = 64'h0706_0504_0302_0100;
+    do @(posedge clk); while (!sym_ready);
+    #(DRIVE_DELAY_NS);
+    sym_first = 1'b0;
+    sym_data = 64'h0F0E_0D0C_0B0A_0908;
+    do @(posedge clk); while (!sym_ready);
+    #(DRIVE_DELAY_NS);
+    sym_valid = 1'b0;
+  endtask
+
+  // Map 1 is written once and kept over core resets, which leave it pending
+  task automatic start_symbol(input bit bring_up);
+    last_beat_cycle = -1;
+    first_sample_cycle = -1;
+    samples_seen = 0;
+    if (bring_up) begin
+      u_ahb.write(REG_CONTROL, 32'h1);
+      u_ahb.write(REG_MAP_SWAP, 32'h1);
+    end
+    send_symbol();
+  endtask
+
+  task automatic measure_latency(output longint latency);
+    longint start;
+    start = clk_cycles;
+    while (first_sample_cycle < 0) begin
+      @(posedge clk);
+      if (clk_cycles - start > 40000) begin
+        abort_run("no output sample within 40,000 clk cycles of the last beat");
+        return;
+      end
+    end
+    latency = first_sample_cycle - last_beat_cycle;
+  endtask
+
+  // The core is reset at points spread over a one-RB symbol and after it, then brought up again
+  // to send the same symbol. Its latency must equal the one after power-on, which holds only if
+  // the engine is idle from the reset on.
+  task automatic test_restart();
+    longint reference;
+    longint latency;
+    longint point;
+    power_on_reset();
+    u_ahb.check(REG_ID, ID_VALUE);
+    write_map();
+    start_symbol(1'b1);
+    measure_latency(reference);
+    wait (samples_seen == SYMBOL_SAMPLES);
+    note($sformatf("one-RB symbol after power-on: %0d clk cycles from the last beat to the first sample", reference));
+
+    // Reset points from the last beat to well after the last sample
+    for (int k = 0; k <= 15; k++) begin
+      start_symbol(1'b0);
+      point = reference * k / 14;
+      wait_clk(int'(point));
+      core_reset_pulse(rst_min_ns);
+      wait_ahb_sees_core();
+      start_symbol(1'b1);
+      measure_latency(latency);
+      if (latency != reference)
+        fail($sformatf("core reset %0d clk cycles after a last beat: next latency %0d clk cycles, %0d after power-on",
+                       point, latency, reference));
+      wait (samples_seen == SYMBOL_SAMPLES);
+      wait_clk(20);
+    end
+  endtask
+
+  // Main
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    hclk_phase_ns = 0.2 + real'(seed_state(seed, 5) % 2100) / 1000.0;
+    u_ahb.trace = $test$plusargs("trace_ahb");
+    if (clk_period_ns < 0.1 || clk_period_ns > 100.0)
+      abort_run($sformatf("period_ns %f out of range", clk_period_ns));
+    rst_min_ns = 16.0 * clk_period_ns > 8.0 * HCLK_PERIOD_NS ? 16.0 * clk_period_ns : 8.0 * HCLK_PERIOD_NS;
+    rst_min_ns += 0.05;
+    note($sformatf("test %s, seed %0d, clk %0.4f ns, hclk %0.1f ns from %0.3f ns", test_name, seed, clk_period_ns,
+                   HCLK_PERIOD_NS, hclk_phase_ns));
+
+    high_ns = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
+    fork
+      forever begin
+        clk = 1'b1;
+        #(high_ns);
+        clk = 1'b0;
+        #(clk_period_ns - high_ns);
+      end
+      begin
+        #(hclk_phase_ns);
+        forever begin
+          hclk = 1'b1;
+          #(HCLK_PERIOD_NS / 2.0);
+          hclk = 1'b0;
+          #(HCLK_PERIOD_NS / 2.0);
+        end
+      end
+    join_none
+
+    case (test_name)
+      "short_reset": begin
+        cycle_limit = 20000;
+        test_short_reset();
+      end
+      "restart": begin
+        cycle_limit = 800000;
+        test_restart();
+      end
+      default: abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
