@@ -250,6 +250,62 @@ symbol, a swap complete at the first beat's handshake or still waiting after
 left untaken or opened during the map check with no map active, and
 transfers served one ``hclk`` edge earlier or later than stated.
 
+Mutants
+-------
+
+The sign-off command's mutant check changes one bit of the RTL at a time and
+counts a mutant as caught when some run fails. Its runs are the twelve above
+and those of the core reset testbench, ``tb/ittiri_cfr_reset_tb.sv``, which
+drives the design at its ports like the main bench and is listed as an extra
+bench in the sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Run
+     - What it covers
+     - Rule or finding
+   * - ``+test=short_reset +seed=2``
+     - A 1 ns ``rst_n`` pulse, far below the minimum length, 2 to 4 ``hclk``
+       cycles into a ``CLIP`` write at 24 points, so that the core leaves
+       reset with the mailbox request still up. The core side must not serve
+       it, and ``CLIP`` must read its reset value afterwards.
+     - interface, Resets
+   * - ``+test=restart +seed=1``
+     - A core reset at 16 points from the last beat of a one-RB symbol to
+       well after its last sample, then ``CONTROL``, ``MAP_SWAP`` and the
+       same symbol again. Its latency from the last beat to the first sample
+       must equal the one after power-on, so the engine is idle from the
+       reset on.
+     - interface, Resets
+
+The unit benches of the clipper and the constraint unit check at every edge
+that the unit's gated clock ticks exactly when ``clock_enable``,
+``core_reset`` or ``test_enable`` is high. No port shows a clock gate left
+open, so this check has no place in the sign-off benches.
+
+A mutant that no input can tell apart is answered by a proof in
+``tb/proofs/equivalent_mutants.py``, run from the project root as
+``python3 tb/proofs/equivalent_mutants.py all``. It prints one line per
+proof and closes with ``N passed, N failed``, exiting 1 on any failure. The
+``rounding`` proof covers a stuck low bit of the twiddle multiply's partial
+product sum, by enumeration and by a Yosys equivalence run on the RTL. The
+``limit`` proof covers a stuck bit 11 at one operand of the magnitude
+limit's squared limit, by enumeration over every limit, power block and rail
+that can reach the changed band. Both read their constants from the RTL, and
+both were seen to fail on a variant that is not equivalent (``--bit 13`` and
+``--sample-width 16``). A change of the sample width, the table or the
+rounding calls for running them again.
+
+On commit 20d4be8 the mutant check caught 27 of 30 mutants over all modules
+and 20 of 20 in control logic. The three survivors are the two proved
+equivalent and the constraint unit's clock gate with its test enable
+inverted, which only the constraint unit bench catches. An extra bench does
+not count at a release, where the figures are 26 of 30 and 19 of 20. The
+record, with the weakness that ``short_reset`` found below the minimum reset
+length, is in the run records under Mutants and the extremes case.
+
 Not covered
 -----------
 

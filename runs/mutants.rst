@@ -26,19 +26,113 @@ Line coverage                  98.4%             98.4%
 Branch coverage                97.9%             97.9%
 =============================  ================  ================
 
-Survivors that remain, and why:
+The five survivors
+------------------
 
-* 4: with bit 11 of the allowance cleared in the squared limit, errors
-  between the false and the true limit take the scaling branch, but their
-  gain clamps to 65,535 and the rounding returns the sample unchanged, so no
-  output can differ while the error is below 2^15.
-* 9 and 110: a reset value of a state register (the register block's
-  handshake state and the address generator's load flag) inverted. Both
-  registers are rewritten before they are read after every reset we can
-  apply, and we have not found an input that tells the two apart.
-* 20: the constraint unit's clock gate test enable inverted keeps the gate
-  open in functional mode, which changes power but no output.
-* 30: bit 12 of a partial product sum in twiddle-multiply lane 3 stuck at 0.
-  The workload run with this mutant compared every sample without a
-  mismatch. We have not yet found why the bit does not reach an output; this
-  stays open.
+The mutant run on commit 9ea4ae6 (``signoff run signoff/ittiri_cfr.toml
+--only mutants``) caught 26 of 30 mutants over all modules and 19 of 20 in
+control logic. Five survived, and each now has a test or a proof:
+
+======  =============================================  ==========================
+Number  Change                                         Answer
+======  =============================================  ==========================
+4       ``limit[11]`` stuck at 0 at one operand of     equivalent, proved by
+        ``limit * limit`` (clipper lane 1)             enumeration
+9       reset value of the register block's            caught, run ``short_reset``
+        handshake state inverted                       of the core reset bench
+20      test enable of the constraint unit's clock     caught by the constraint
+        gate inverted                                  unit bench only
+30      bit 12 of the partial product sum of           equivalent, proved by
+        twiddle-multiply lane 3 stuck at 0             enumeration and on the RTL
+110     reset value of the address generator's         caught, run ``restart`` of
+        load flag inverted                             the core reset bench
+======  =============================================  ==========================
+
+Survivor 30 is a redundant bit, not a gap in the stimulus. Stage 2 adds the
+rounding half 2^(13+shift) to the sum and keeps bits 14 and up, and the half
+has no bit below 13, so bits 0 to 12 of the sum act only through the carry
+into bit 14. That carry is bit 13 of the sum at shift 0 and zero otherwise.
+``tb/proofs/equivalent_mutants.py rounding`` enumerates the 2^14 low parts at
+the four shifts and 4.2 million whole sums, then builds the mutated module
+from the RTL in Yosys and proves it equal to the RTL (2,187 equivalence
+points, none unproven). With bit 13 in place of bit 12 it fails: 8,192 of
+65,536 carries change and 20 points stay unproven.
+
+Survivor 4 lowers the squared limit to L (L − 2,048) whenever bit 11 of the
+limit L is set, so powers between that and L² are scaled where the RTL passes
+them. ``tb/proofs/equivalent_mutants.py limit`` walks each of the 32,768 such
+limits through every block of powers that shares a leading bit pair and a
+table window (849,945 blocks), and the gain clamps to 65,535 in all of them.
+At that gain the rounding returns a rail unchanged exactly from −32,767 to
+32,768. A rail in the band is at most L. In clip passes the rails are
+sign-extended samples, at most 8,192, and in constraint passes L is the
+allowance, at most 11,798 over every ``evm``, ``power``, size and modulation
+at ``SAMPLE_WIDTH`` 14. So no output can change. The script reads the table,
+the size levels and the QAM scales from the RTL. At ``SAMPLE_WIDTH`` 16 the
+allowance reaches 47,187 and the proof fails, as it must: a case with an
+allowance above 32,768 would then tell the mutant apart.
+
+Survivors 9 and 110 differ only after a core reset that the top bench never
+applied. The register block leaves reset waiting for the mailbox request to
+be low (interface, Resets), while mutant 9 starts ready to serve it. At the
+minimum reset length the AHB side drops the request long before the core
+leaves reset, so the new run ``short_reset`` pulses ``rst_n`` for 1 ns, 2 to
+4 ``hclk`` cycles into a ``CLIP`` write, after the request has risen. The core
+then leaves reset with the request still up, and ``CLIP`` must keep its reset
+value. Mutant 110 lets the address generator carry on with the segment it
+held before the reset, so a symbol that arrives meanwhile starts late, with
+the right samples. The run ``restart`` resets the core at 16 points from the
+last beat of a one-RB symbol to well after its last sample, brings it up
+again and sends the same symbol, whose latency must equal the 19,474 ``clk``
+cycles measured after power-on. Both runs are in a new testbench of the top,
+``tb/ittiri_cfr_reset_tb.sv``, which the sign-off command runs as an extra
+bench. Lines from the run on commit 20d4be8::
+
+    9,all,caught,"ittiri_cfr_reset_tb.test=short_reset,seed=2", ... u_regs.state ...
+    110,control,caught,"ittiri_cfr_reset_tb.test=restart,seed=1", ... u_sequencer.u_generator.loaded
+
+Run by hand on the mutants, ``short_reset`` failed all 24 of its resets on
+mutant 9 at each of eight seeds, and ``restart`` failed 9 of its 16 points on
+mutant 110 at each of four seeds (for example 19,796 cycles after a reset
+1,391 cycles into the symbol). Both runs pass on the RTL at the same seeds,
+and once each in the four-state simulator.
+
+Survivor 20 keeps the constraint unit's clock running in functional mode, so
+its pipeline also loads while the unit is idle. That costs power but changes
+no output in any run, and the sign-off bench can show neither, because it
+drives the ports only and the mutant run simulates a flattened netlist. The
+clipper and constraint unit benches now check at every edge that the gated
+clock ticks exactly when ``clock_enable``, ``core_reset`` or ``test_enable``
+is high. With the test enable inverted in the gate, the constraint unit bench
+fails 2,090 of 2,500 vectors and the clipper bench 963 of 1,500. In the
+sign-off count it stays a survivor.
+
+=============================  ================  ================
+Figure                         Before (9ea4ae6)  After (20d4be8)
+=============================  ================  ================
+Mutants caught, all modules    26 of 30          27 of 30
+Mutants caught, control        19 of 20          20 of 20
+Survivors proved equivalent    none              4 and 30
+Line coverage                  98.4%             98.4%
+Branch coverage                97.9%             97.9%
+Bench runs                     12                12, and 2 extra
+=============================  ================  ================
+
+The "after" figures come from ``signoff run signoff/ittiri_cfr.toml --only
+bench,coverage,mutants`` on commit 20d4be8. The "before" run checked mutants
+only. Its coverage figures are those that the later run gives for the design's
+own bench alone (1,932 of 1,964 lines, 905 of 924 branches), since that bench
+did not change. An extra bench does not count at a release, where the run
+gives 26 of 30 and 19 of 20, both still above the bars. The netlist runs of
+the new bench (``gatesim``) were not run here, and neither was the full
+sign-off.
+
+The ``short_reset`` run also found a weakness. When a 1 ns core reset starts
+before the request rises, the AHB side can raise the request after the core
+side has already left reset and seen it low. The core side then serves the
+write while the AHB side, which has just seen the reset, answers ERROR, so the
+write lands although the transfer failed. This was seen at seeds 2 and 3 with
+the reset starting in the first ``hclk`` cycle of the write. A reset of the
+minimum length (16 ``clk`` and 8 ``hclk`` cycles) outlasts both synchronizers,
+so the interface's rules hold, and the run judges only resets that start
+after the request has risen.
