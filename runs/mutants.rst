@@ -107,6 +107,18 @@ is high. With the test enable inverted in the gate, the constraint unit bench
 fails 2,090 of 2,500 vectors and the clipper bench 963 of 1,500. In the
 sign-off count it stays a survivor.
 
+Why no output of the block shows it is argued here from the RTL, not proved.
+The unit's registers form a pipeline without feedback, and its results are
+read only for slots of constraint segments: by clipper lanes 0 and 1 in
+constraint mode, and by the engine's result select and saturation count at
+the last control stage. Constraint segments make up the two constraint
+passes alone. Each pass starts as a new pass, which the address generator
+holds back until its write delay line (12 cycles) has drained, so the kind
+that opens the gate stays ``SEGMENT_CONSTRAINT`` from the first constraint
+slot until at least 12 cycles after the last. Every constraint slot therefore
+passes through the unit on edges where the gate is open anyway, and the extra
+loads of the mutant are overwritten before anything reads them.
+
 =============================  ================  ================
 Figure                         Before (9ea4ae6)  After (20d4be8)
 =============================  ================  ================
