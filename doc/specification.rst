@@ -513,9 +513,12 @@ a failing test.
 The frozen netlist has 10,306 um2 of standard cells after synthesis, about
 700 um2 more once the flops become scan flops, and 11,236 um2 of SRAMs:
 21,734 um2 at the floorplan. At 52% that asks for 41,796 um2 of core, which at
-1.6:1 is 258.6 x 161.6 um. The layout keeps the core of 260.01 x 162.00 um
-(42,122 um2, 51.6%) that the first estimate gave, because it lies within half
-a point of the target and the signed-off layout was built on it.
+1.6:1 is 258.6 x 161.6 um. On the site and row grid (0.054 x 0.27 um) that is
+4,789 sites by 599 rows, a core of 258.606 x 161.730 um (41,824 um2, 51.96%),
+and with the 2.16 um ring a die of 262.926 x 166.050 um (43,659 um2). The
+flow computes the outline from these four figures (cell area, utilization,
+aspect ratio and ring), so the macro rows, channels, M7 bands, pins, decap
+and supply feed points all follow from it.
 
 Floorplan and clocking
 ----------------------
