@@ -47,6 +47,72 @@ Every interface keeps its pins together and in bit order. The south edge east
 of 160 um carries no macro, so the sample output pins and their buffers can
 move there without disturbing the macro rows.
 
+Sample interface pins, ECO revision
+-----------------------------------
+
+In the ECO revision the 34 pins of the sample interface leave on the south
+edge instead of the east edge, at the east end of the edge's macro-free half,
+in the order agreed with the top-level owner. From west to east the data bits
+run from ``smp_data[31]`` down to ``smp_data[0]``, followed by ``smp_valid``
+and ``smp_ready``. The word thus reads most significant bit first, as it is
+declared, ``smp_valid`` sits beside the word it qualifies, and ``smp_ready``
+takes the end nearest the output stage's handshake logic in the south-east
+corner, because its input path is the tightest one at the new budget. The
+output registers stay where the base revision placed them, about 50 um north
+of the pins, and only their port buffers move to the edge. Every other pin
+stays where the base revision has it.
+
+The sample interface gets 52% of the ``clk`` period (490.6 ps) outside the
+block in the ECO revision, for ``smp_valid`` and ``smp_data`` and also for
+``smp_ready``, counted from the mean clock arrival at the registers like the
+other port budgets.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Layer                  M5, like every pin on the north and south edges
+Pitch                  1.2 um (25 M5 tracks), the same between all 34 pins
+Pin shape              0.024 x 0.084 um, on the die's south edge
+Span                   220.716 to 260.316 um (centres), ``smp_ready`` 4.014 um
+                       from the die's east edge
+=====================  ======================================================
+
+At this pitch nine pins span exactly two periods of the block's M5 supply
+straps (10.8 um), so the first pin's track is chosen once to keep every pin
+clear of the straps, and each pin can be left straight to the north.
+
+Positions are pin centres in um from the die's west edge, at y = 0.042 um:
+
+================  =========  ================  =========
+Pin               x (um)     Pin               x (um)
+================  =========  ================  =========
+``smp_data[31]``  220.716    ``smp_data[14]``  241.116
+``smp_data[30]``  221.916    ``smp_data[13]``  242.316
+``smp_data[29]``  223.116    ``smp_data[12]``  243.516
+``smp_data[28]``  224.316    ``smp_data[11]``  244.716
+``smp_data[27]``  225.516    ``smp_data[10]``  245.916
+``smp_data[26]``  226.716    ``smp_data[9]``   247.116
+``smp_data[25]``  227.916    ``smp_data[8]``   248.316
+``smp_data[24]``  229.116    ``smp_data[7]``   249.516
+``smp_data[23]``  230.316    ``smp_data[6]``   250.716
+``smp_data[22]``  231.516    ``smp_data[5]``   251.916
+``smp_data[21]``  232.716    ``smp_data[4]``   253.116
+``smp_data[20]``  233.916    ``smp_data[3]``   254.316
+``smp_data[19]``  235.116    ``smp_data[2]``   255.516
+``smp_data[18]``  236.316    ``smp_data[1]``   256.716
+``smp_data[17]``  237.516    ``smp_data[0]``   257.916
+``smp_data[16]``  238.716    ``smp_valid``     259.116
+``smp_data[15]``  239.916    ``smp_ready``     260.316
+================  =========  ================  =========
+
+These positions come from the ECO built on the base revision's current
+outline (die 264.33 x 166.32 um) by commit 8a8b3bc. The ECO places the pins
+by query from the die's east edge, so on the smaller outline of the rebuilt
+base revision every position moves with that edge, and the first track can
+shift by a few tracks to stay clear of the straps. The order and the pitch do
+not change. Each ``make eco`` writes the positions it placed to
+``build/eco/reports/eco/sample_pins.rpt``.
+
 M7 tracks kept for the branch sample buses
 ------------------------------------------
 
