@@ -135,9 +135,10 @@ bench,coverage,mutants`` on commit 20d4be8. The "before" run checked mutants
 only. Its coverage figures are those that the later run gives for the design's
 own bench alone (1,932 of 1,964 lines, 905 of 924 branches), since that bench
 did not change. An extra bench does not count at a release, where the run
-gives 26 of 30 and 19 of 20, both still above the bars. The netlist runs of
-the new bench (``gatesim``) were not run here, and neither was the full
-sign-off.
+gives 26 of 30 and 19 of 20, both still above the bars. The netlist
+simulation (``--only gatesim``) runs the design's own bench alone and passed
+24 of 24 with the new bench in the configuration, so the new bench has not
+run on a netlist. The full sign-off was not run.
 
 The ``short_reset`` run also found a weakness. When a 1 ns core reset starts
 before the request rises, the AHB side can raise the request after the core
