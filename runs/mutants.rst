@@ -64,11 +64,15 @@ them. ``tb/proofs/equivalent_mutants.py limit`` walks each of the 32,768 such
 limits through every block of powers that shares a leading bit pair and a
 table window (849,945 blocks), and the gain clamps to 65,535 in all of them.
 At that gain the rounding returns a rail unchanged exactly from −32,767 to
-32,768. A rail in the band is at most L. In clip passes the rails are
-sign-extended samples, at most 8,192, and in constraint passes L is the
-allowance, at most 11,798 over every ``evm``, ``power``, size and modulation
-at ``SAMPLE_WIDTH`` 14. So no output can change. The script reads the table,
-the size levels and the QAM scales from the RTL. At ``SAMPLE_WIDTH`` 16 the
+32,768. A rail in the band is at most L, since its square is at most the
+power. In clip passes the rails are sign-extended samples, at most 8,192, and
+in constraint passes L is the allowance, at most 11,798 over every ``evm``,
+``power``, size and modulation at ``SAMPLE_WIDTH`` 14. So no output can
+change. The script reads the table, the size levels and the QAM scales from
+the RTL. The allowance bound takes the specification's formula for the
+allowance. The segment setup's serial multiplier is held to that formula only
+by the sample comparison of the bench's cases, not for every setting, and
+this is the one step of the proof that rests on a test. At ``SAMPLE_WIDTH`` 16 the
 allowance reaches 47,187 and the proof fails, as it must: a case with an
 allowance above 32,768 would then tell the mutant apart.
 
@@ -91,8 +95,8 @@ bench. Lines from the run on commit 20d4be8::
     9,all,caught,"ittiri_cfr_reset_tb.test=short_reset,seed=2", ... u_regs.state ...
     110,control,caught,"ittiri_cfr_reset_tb.test=restart,seed=1", ... u_sequencer.u_generator.loaded
 
-Run by hand on the mutants, ``short_reset`` failed all 24 of its resets on
-mutant 9 at each of eight seeds, and ``restart`` failed 9 of its 16 points on
+Run by hand on the mutants, ``short_reset`` failed 23 or 24 of its 24
+resets on mutant 9 at each of eight seeds, and ``restart`` failed 9 of its 16 points on
 mutant 110 at each of four seeds (for example 19,796 cycles after a reset
 1,391 cycles into the symbol). Both runs pass on the RTL at the same seeds,
 and once each in the four-state simulator.
