@@ -534,6 +534,44 @@ output leaves on the east edge (lower half), and AHB-Lite enters on the north
 edge (west half). The outline is derived in the integration notes from the
 first synthesis at 52% utilization and an aspect ratio of about 1.6.
 
-``clk`` enters at the north centre and is built from a trunk in the middle
-band; SRAM clock pins hang on the register tree's leaves near their channel.
-``hclk`` has its own small tree next to the AHB logic.
+Clock trees
+-----------
+
+``clk`` enters at the north centre. Its root, a BUFx24, stands in the middle
+band at the centre of the core, and the net from the pin, the first trunk
+level, runs about 90 um south to it. From the root the tree builder grows the
+tree to every register, balancing the branches behind the clock gates
+against the free ones. It may use plain RVT
+buffers only (BUFx4, BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24) and no
+inverters, so both edges see the same cells. The trunk levels, the clock nets
+that reach no register (the nets from the pins included), are routed on M5
+and M6 only, at double width and
+double spacing; the clock wires' estimate before routing is taken from the
+same two layers, so the tree is balanced on the resistance that it is routed
+with. The leaf nets are short and may use any signal layer. The tree is
+bounded to 20 ps of skew.
+
+The SRAM clock pins are taken off the clock net before the tree is built, or
+the builder would give them a tree of their own clocked well ahead of the
+registers beside them. Afterwards each SRAM gets a BUFx4 of its own, fed from
+the net above the register leaf nearest its clock pin, so that it is clocked
+about when its neighbours are.
+
+``hclk`` enters beside ``clk`` and has its own tree for its 88 registers, from
+a BUFx24 root next to the AHB logic in the north-west.
+
+The port budgets count from the mean clock arrival at the registers, so the
+registers on port paths must stay near that mean (within 30 ps at every
+corner); the 20 ps skew bound keeps them there. The table gives the tree as
+routed and extracted (sign-off run of the base revision, see the run records):
+
+=========================  ==========  ==========  ==========
+Figure                     SS          TT          FF
+=========================  ==========  ==========  ==========
+``clk`` mean insertion     311 ps      224 ps      175 ps
+``hclk`` mean insertion    149 ps      105 ps      80 ps
+=========================  ==========  ==========  ==========
+
+Over all corners the largest ``clk`` skew between registers joined by a path
+is 24.9 ps, and the port register farthest from the mean lies 10.0 ps from
+it.

@@ -86,11 +86,15 @@ foreach {name source} $::sram_clock_nets {
 detailed_placement
 
 # Trunk levels, the clock nets that reach no register or SRAM, get double width and spacing: they
-# carry the longest wires, and the extra spacing keeps crosstalk off them.
+# carry the longest wires, and the extra spacing keeps crosstalk off them. The nets from the clock
+# pins to the roots are the first level.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets 0
+foreach port {clk hclk} {
+    [[$block findBTerm $port] getNet] setSigType CLOCK
+}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set leaf 0
