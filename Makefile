@@ -323,17 +323,44 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 	$(call scan_run_bad,$(SCAN_BUILD)/cut,$(SCAN_BUILD)/cut/obj/scan_shift,1,5)
 	@echo "the scan shift simulation failed on both bad inputs, as it must"
 
-# Sign-off of the level: layout to GDS, the sign-off command, and the project's own checks on the final layout
-signoff: final gds check-floorplan
-	signoff run signoff/ittiri_cfr.toml --out build/signoff -j $(NUM_CORES)
-	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def
-	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) fourstate bench-four-state
+# Sign-off of both revisions: the base layout to GDS, the ECO on its routed database, the hand-off views,
+# the sign-off command on each configuration and the project's own checks on each final layout. Every
+# step runs even after a failure, so one run shows all that is open; make fails at the end if any did.
+# SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
+SIGNOFF_ARGS ?=
+
+signoff: final gds check-floorplan eco views
+	status=0; \
+	for config in ittiri_cfr ittiri_cfr_eco; do \
+		signoff run signoff/$$config.toml --out build/signoff/$$config -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) views-signoff-ir || status=1; \
+	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
+	$(PYTHON) flow/check_targets.py $(ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) check-eco check-eco-bad fourstate bench-four-state || status=1; \
+	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
+	exit $$status
+
+# The hand-off's IR-drop report and maps are the sign-off run's, at the workload's power
+views-signoff-ir:
+	for revision in base:ittiri_cfr eco:ittiri_cfr_eco; do \
+		view=build/views/$${revision%%:*}/ir/signoff; run=build/signoff/$${revision#*:}; \
+		mkdir -p $$view; \
+		for net in VDD VSS; do \
+			cp $$run/ir/$$net.voltage.csv $$run/ir/$$net.log $$view/ || exit 1; \
+			$(PYTHON) flow/views/ir_map.py --net $$net --voltages $$view/$$net.voltage.csv \
+				--sources build/views/$${revision%%:*}/ir/$$net.vsrc --lef build/views/$${revision%%:*}/lef/ittiri_cfr.lef \
+				--png $$view/$$net.png > $$view/$$net.map.log || { cat $$view/$$net.map.log; exit 1; }; \
+			cat $$view/$$net.map.log; \
+		done; \
+	done
 
 # Supply feed points of the sign-off configurations, generated from the flow's settings
 SUPPLY_SOURCES = $(PYTHON) flow/supply_sources.py --config flow/config.mk
 
-.PHONY: supply-sources check-supply-sources check-supply-sources-bad
+.PHONY: supply-sources check-supply-sources check-supply-sources-bad views-signoff-ir
 
 supply-sources:
 	$(SUPPLY_SOURCES) --output signoff/ittiri_cfr.supply.toml
