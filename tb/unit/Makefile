@@ -14,10 +14,11 @@ FILES_cfr_magnitude_limit := $(LIMIT)
 FILES_cfr_qam_mapper := $(ROOT)/rtl/cfr_qam_mapper.sv
 FILES_cfr_clipper := $(ROOT)/rtl/cfr_pkg.sv $(GATE) $(LIMIT) $(ROOT)/rtl/cfr_clipper.sv
 FILES_cfr_constraint := $(ROOT)/rtl/cfr_pkg.sv $(GATE) $(ROOT)/rtl/cfr_qam_mapper.sv $(ROOT)/rtl/cfr_constraint.sv
+FILES_cfr_segment_setup := $(ROOT)/rtl/cfr_pkg.sv $(ROOT)/rtl/cfr_segment_setup.sv
 
 # Units whose width follows the sample width
 SIZED := cfr_butterfly cfr_twiddle_multiply cfr_clipper cfr_constraint
-BENCHES := $(SIZED) cfr_twiddle_generator cfr_magnitude_limit cfr_qam_mapper
+BENCHES := $(SIZED) cfr_twiddle_generator cfr_magnitude_limit cfr_qam_mapper cfr_segment_setup
 
 .PHONY: all $(addprefix run-,$(BENCHES))
 
