@@ -293,7 +293,10 @@ proof and closes with ``N passed, N failed``, exiting 1 on any failure. The
 product sum, by enumeration and by a Yosys equivalence run on the RTL. The
 ``limit`` proof covers a stuck bit 11 at one operand of the magnitude
 limit's squared limit, by enumeration over every limit, power block and rail
-that can reach the changed band. Both read their constants from the RTL, and
+that can reach the changed band. The largest rail of a constraint pass is the
+largest allowance, 11,798 at ``SAMPLE_WIDTH`` 14, which the segment setup's
+unit bench confirms on the RTL for every setting. Both proofs read their
+constants from the RTL, and
 both were seen to fail on a variant that is not equivalent (``--bit 13`` and
 ``--sample-width 16``). A change of the sample width, the table or the
 rounding calls for running them again.

@@ -69,10 +69,12 @@ power. In clip passes the rails are sign-extended samples, at most 8,192, and
 in constraint passes L is the allowance, at most 11,798 over every ``evm``,
 ``power``, size and modulation at ``SAMPLE_WIDTH`` 14. So no output can
 change. The script reads the table, the size levels and the QAM scales from
-the RTL. The allowance bound takes the specification's formula for the
-allowance. The segment setup's serial multiplier is held to that formula only
-by the sample comparison of the bench's cases, not for every setting, and
-this is the one step of the proof that rests on a test. At ``SAMPLE_WIDTH`` 16 the
+the RTL. The allowance bound takes the specification's formula, and a new
+unit bench of the segment setup holds the RTL to it: it runs all 9,961,472
+settings of size, modulation, ``power`` and ``evm`` through the serial
+multiplier and compares the unit step and the allowance with the formula
+(largest allowance 11,798, in about two minutes). The registers between the
+setup and the clipper only copy that value. At ``SAMPLE_WIDTH`` 16 the
 allowance reaches 47,187 and the proof fails, as it must: a case with an
 allowance above 32,768 would then tell the mutant apart.
 
