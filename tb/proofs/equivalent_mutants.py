@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Exhaustive proofs that two arithmetic mutants change no output of the block.
-
-rounding: bit 12 of the partial product sum of a twiddle-multiply lane stuck at 0. The
-          carry argument is enumerated, then the mutated module is proved equal to the RTL
-          by Yosys's equivalence passes.
-limit:    bit 11 of the limit stuck at 0 at one operand of the squared limit.
-
-Constants and tables are read from the RTL. Each proof exits 1 when it finds an input
-whose output changes, and --bit or --sample-width move it onto a variant that is not
-equivalent, which must fail.
-"""
+"""Proofs that surviving mutants change no output of the block."""
 
 import argparse
 import pathlib
@@ -222,10 +212,12 @@ def prove_limit(bit, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("proof", choices=["rounding", "limit", "all"])
-    parser.add_argument("--bit", type=int, help="mutated bit (12 for rounding, 11 for limit)")
-    parser.add_argument("--sample-width", type=int, help="sample width instead of the package's")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("proof", choices=["rounding", "limit", "all"],
+                        help="rounding: a stuck bit of the twiddle multiply's partial product sum; "
+                             "limit: a stuck bit at one operand of the magnitude limit's squared limit")
+    parser.add_argument("--bit", type=int, help="mutated bit (12 for rounding, 11 for limit); 13 breaks rounding")
+    parser.add_argument("--sample-width", type=int, help="sample width instead of the package's; 16 breaks limit")
     args = parser.parse_args()
 
     width = args.sample_width or sample_width()
