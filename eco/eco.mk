@@ -1,5 +1,4 @@
-# ECO revision: the sample interface on the south edge at a 52% budget, built from the base revision's
-# routed database into a folder of its own. The base revision's files are only read.
+# ECO revision, built from the base revision's routed database into a folder of its own
 
 BASE_RESULTS ?= $(RESULTS)
 ECO_BUILD = build/eco

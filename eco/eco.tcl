@@ -1,8 +1,4 @@
-# ECO revision: the sample interface leaves on the south edge and gets 52% of the clk period outside.
-# We take the base revision's routed database, move the 34 pins and the port cells behind them, and
-# let repair touch only the interface's own logic, so that the clock tree, the macros and every other
-# cell keep their places and wires. The nets that changed are routed again incrementally.
-# BASE_ODB, ECO_RESULTS, ECO_REPORTS
+# ECO revision on a copy of the base revision's routed database: BASE_ODB, ECO_RESULTS, ECO_REPORTS
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(ECO_RESULTS)
@@ -220,6 +216,8 @@ close $pin_table
 puts "ECO: sample pins from [microns [lindex $positions end]] to [microns [lindex $positions 0]] um on the south edge"
 
 # Port cells beside their pins
+# The output registers stay where they are, on their clock leaves and scan chains, and only the
+# buffers between them and the pins move.
 set port_cells {}
 foreach name $sample_pins x $positions {
     set iterms [[[$block findBTerm $name] getNet] getITerms]

@@ -1,5 +1,4 @@
-# Timing of a layout at one corner on extracted wires, against the ECO's budget
-# LAYOUT_ODB, CORNER (slow or fast), REPORT_DIR
+# Timing of a layout at one corner on extracted wires against the ECO's budget: LAYOUT_ODB, CORNER, REPORT_DIR
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)

@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Writes a small base and ECO layout pair for the ECO check, clean or with planted faults.
+"""Writes a small base and ECO layout pair for the ECO check, clean or with one fault per check item.
 
-Generated into the build folder by 'make check-eco-bad'; nothing it writes is committed. With --faults
-the pair carries one fault for each of the check's items: 1,500 cells added, smp_data[20] on the north
-edge, smp_data[3] and smp_data[4] swapped, smp_ready two tracks off its pitch, clk moved, u_work_b3
-moved, a 40% share in the SDC, the share read after the functional constraints, and paths timed at 40%.
+The pair is generated into the build folder by 'make check-eco-bad', and nothing it writes is committed.
 """
 
 import argparse
