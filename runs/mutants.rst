@@ -137,7 +137,8 @@ Bench runs                     12                12, and 2 extra
 =============================  ================  ================
 
 The "after" figures come from ``signoff run signoff/ittiri_cfr.toml --only
-bench,coverage,mutants`` on commit 20d4be8. The "before" run checked mutants
+bench,coverage,mutants`` on commit 20d4be8, and a repeat on commit 09b3507
+gave the same. The "before" run checked mutants
 only. Its coverage figures are those that the later run gives for the design's
 own bench alone (1,932 of 1,964 lines, 905 of 924 branches), since that bench
 did not change. An extra bench does not count at a release, where the run
