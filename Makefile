@@ -230,7 +230,7 @@ signoff-function:
 
 # The test command of continuous integration
 ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
-	check-supply-sources check-supply-sources-bad
+	check-supply-sources check-supply-sources-bad proofs proofs-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -256,6 +256,14 @@ bench-four-state:
 		$(call simulate_run,build/bench_four_state/files.f,ittiri_cfr_tb,$$(echo $$run | tr ',' ' ') +period_ns=0.9434,$$log); \
 		tail -n 1 $$log | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
 		echo "$$run: BENCH PASS"; \
+	done
+	printf '%s\n' $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+		tb/cfr_tb_pkg.sv tb/cfr_tb_ahb_master.sv tb/ittiri_cfr_reset_tb.sv > build/bench_four_state/reset_files.f
+	for run in +test=short_reset,+seed=2 +test=restart,+seed=1; do \
+		log=build/bench_four_state/reset_$$run.log; \
+		$(call simulate_run,build/bench_four_state/reset_files.f,ittiri_cfr_reset_tb,$$(echo $$run | tr ',' ' ') +period_ns=0.9434,$$log); \
+		tail -n 1 $$log | grep -qx "BENCH PASS" || { echo "reset $$run failed"; exit 1; }; \
+		echo "reset $$run: BENCH PASS"; \
 	done
 
 # Scan shift: every chain of NETLIST shifted in shift mode at 100 MHz and checked against CHAINS
@@ -356,6 +364,18 @@ views-signoff-ir:
 			cat $$view/$$net.map.log; \
 		done; \
 	done
+
+# Proofs that the surviving mutants 4 and 30 change no output, and their failure on a mutated bit or
+# sample width that does reach an output
+.PHONY: proofs proofs-bad
+
+proofs:
+	$(PYTHON) tb/proofs/equivalent_mutants.py all
+
+proofs-bad:
+	! $(PYTHON) tb/proofs/equivalent_mutants.py rounding --bit 13
+	! $(PYTHON) tb/proofs/equivalent_mutants.py limit --sample-width 16
+	@echo "both proofs failed on their bad inputs, as they must"
 
 # Supply feed points of the sign-off configurations, generated from the flow's settings
 SUPPLY_SOURCES = $(PYTHON) flow/supply_sources.py --config flow/config.mk
