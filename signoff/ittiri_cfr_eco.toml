@@ -12,7 +12,7 @@ synth = "build/flow/synth/ittiri_cfr.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The sample interface takes 52% of the clk period outside the block; shift mode is unchanged.
+# The sample interface gets 52% of the clk period outside the block, and shift mode is unchanged
 [[mode]]
 name = "func"
 sdc = ["eco/sample_share.sdc", "constraints/func.sdc"]
