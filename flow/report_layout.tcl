@@ -4,8 +4,16 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
 set srams [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib]
+# One of the fast libraries is a link to a later version of itself, which is read once.
+set libs {}
 foreach lib [concat [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner_tag}_nldm_2*] $srams] {
-    read_liberty $lib
+    if {[file type $lib] eq "link"} {
+        set lib [file join [file dirname $lib] [file readlink $lib]]
+    }
+    if {$lib ni $libs} {
+        lappend libs $lib
+        read_liberty $lib
+    }
 }
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
