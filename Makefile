@@ -230,7 +230,7 @@ signoff-function:
 
 # The test command of continuous integration
 ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
-	check-supply-sources check-supply-sources-bad proofs proofs-bad
+	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -364,6 +364,12 @@ views-signoff-ir:
 			cat $$view/$$net.map.log; \
 		done; \
 	done
+
+# The ECO revision's configuration reads, with the shared parts it includes
+.PHONY: validate-eco
+
+validate-eco:
+	signoff validate signoff/ittiri_cfr_eco.toml
 
 # Proofs that the surviving mutants 4 and 30 change no output, and their failure on a mutated bit or
 # sample width that does reach an output
