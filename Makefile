@@ -337,7 +337,7 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 # SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
 SIGNOFF_ARGS ?=
 
-signoff: final gds check-floorplan eco views
+signoff: final gds check-floorplan eco views-base views-eco
 	status=0; \
 	for config in ittiri_cfr ittiri_cfr_eco; do \
 		signoff run signoff/$$config.toml --out build/signoff/$$config -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
