@@ -5,8 +5,8 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan, and a second set of cases was found later
 by reading the plan and the requirements. Each case below failed on the plan
 as first written. The table gives the failing case, its severity, what the
-design does about it and the test or run that covers it. The specification
-(doc/specification.rst) is the plan after these fixes.
+design does about it and the test or run that covers it. The Ittiri-CFR
+specification is the plan after these fixes.
 
 Plan review
 -----------
@@ -193,3 +193,51 @@ Second review
      - These values belong to the user; the swap check refuses a map whose
        entries differ within a user.
      - testbench run ``swap`` (refusal reasons)
+
+Layout review
+-------------
+
+The signed-off base revision on the first outline was reviewed against the
+specification before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The specification gave ``clk`` a trunk in the middle band, but the
+       layout had the tree builder's own tree with nothing keeping its
+       routed wires on the layer of its estimate. Skew reached 36.2 ps
+       against the tree's 20 ps bound, and a port register sat 29.0 ps from
+       the mean arrival against the limit of 30 ps, so any later change
+       could fail the port check.
+     - moderate
+     - The trees are designed: roots in the middle band (``clk``) and beside
+       the AHB logic (``hclk``), plain buffers from a fixed list, trunk
+       levels routed on M5 and M6 at double width and spacing with the
+       estimate taken from the same layers, SRAMs on the register leaves.
+       The specification describes the trees as built.
+     - sign-off ``clocks`` check (port registers within 10.0 ps, skew 24.9
+       ps); the flow's port register report at each stage
+   * - L2
+     - The constraints described test bypasses switched by ``test_mode``,
+       which nothing in the RTL reads.
+     - minor
+     - ``test_mode`` is reserved and tied low by the top; the constraints,
+       the unread-input reason and the interface specification say so.
+     - sign-off ``structure`` check (listed unread input); scan shift
+       simulation with ``test_mode`` low
+   * - L3
+     - The outline was kept at 260.01 x 162.00 um (51.6%) from the first
+       estimate, while the frozen netlist asks for 258.6 x 161.6 um at 52%.
+     - minor
+     - The flow derives the outline from the frozen netlist's cell area on
+       the site and row grid (258.606 x 161.730 um core, 43,659 um2 die),
+       and every placement setting follows from it by query.
+     - floorplan check in CI (die and utilization); sign-off goal
+       ``die_area_um2``

@@ -2,53 +2,53 @@ Ittiri-CFR integration notes
 ============================
 
 These notes give what the top-level owner needs to place and connect one
-Ittiri-CFR instance per transmit branch. The ports and registers are in the
-interface specification; the figures here come from the layout that the flow
-builds from this repository (``make final gds``) and from the sign-off run
-recorded in ``runs/signoff.csv``.
+Ittiri-CFR instance per transmit branch, for both revisions: the base
+revision, and the ECO revision of the next stepping, which moves the sample
+interface to the south edge at a 52% budget. The ports and registers are in
+the interface specification. Layout figures come from the layout that
+``make signoff`` builds from this repository, and sign-off figures from the
+run recorded in the run records (Release sign-off run).
 
 Outline
 -------
 
+Both revisions have the same outline.
+
 =======================  ==================================================
 Item                     Value
 =======================  ==================================================
-Die                      264.33 x 166.32 um (43,963 um2)
-Core                     260.01 x 162.00 um (1.60:1), 2.16 um inside the die
-Utilization              52% at the floorplan (cells after scan and the 17
-                         SRAMs, 21,734 um2 in 42,122 um2), 54% routed
+Die                      262.926 x 166.050 um (43,659 um2)
+Core                     258.606 x 161.730 um (1.60:1), 2.16 um inside the die
+Utilization              52.0% at the floorplan (cells after scan and the 17
+                         SRAMs, 21,734 um2 in 41,824 um2), 54% routed
 Signal layers            M2 to M7
 Supply pins              VDD and VSS on M7, one strap pair every 10.8 um
 =======================  ==================================================
 
-The core was sized from the first synthesis at 14-bit samples: 10,306 um2 of
-standard cells, about 700 um2 more for the scan flops, and 11,236 um2 of
-SRAMs, over 52%, at an aspect ratio of 1.6. The RTL is not frozen yet; the
-outline will be derived again from the frozen netlist.
+The outline is derived in the specification (RTL freeze) from the frozen
+netlist at 52% utilization and 1.6:1, on the site and row grid.
 
-Pins
-----
+Pins, base revision
+-------------------
 
-=====================  ===========================  ====================================
-Interface              Edge                         Notes
-=====================  ===========================  ====================================
-``sym_*`` (67 pins)    west, between the macro rows  from the modulation mapper
-``smp_*`` (34 pins)    east, lower half              toward predistortion; moves to the
-                                                     east half of the south edge in the
-                                                     next stepping
-``ahb_*`` (90 pins)    north, west half
-clocks and resets      north, centre                 ``clk``, ``rst_n``, ``hclk``,
-                                                     ``hresetn``
-test (36 pins)         north, east half              ``test_mode``, ``scan_en``,
-                                                     ``scan_in``, ``scan_out``
-=====================  ===========================  ====================================
+=====================  ==================================  =======  ============================
+Interface              Edge                                Layer    Span (um)
+=====================  ==================================  =======  ============================
+``sym_*`` (67 pins)    west, between the macro rows        M4       y 50.412 to 116.940
+``smp_*`` (34 pins)    east, lower half                    M4       y 33.276 to 66.540
+``ahb_*`` (90 pins)    north, west half                    M5       x 22.188 to 111.900
+clocks and resets      north, centre                       M5       x 123.996 to 127.020
+test (36 pins)         north, east of the centre           M5       x 144.156 to 179.436
+=====================  ==================================  =======  ============================
 
-Every interface keeps its pins together and in bit order. The south edge east
-of 160 um carries no macro, so the sample output pins and their buffers can
-move there without disturbing the macro rows.
+The clock and reset pins are, from west to east, ``hclk``, ``hresetn``,
+``clk`` and ``rst_n``. Every interface keeps its pins together and in bit
+order. On the east edge the sample pins run from ``smp_valid`` and
+``smp_ready`` in the south to ``smp_data[0]`` up to ``smp_data[31]``. The
+hand-off views give every pin's position (pin placement file).
 
-Sample interface pins, ECO revision
------------------------------------
+Pins, ECO revision
+------------------
 
 In the ECO revision the 34 pins of the sample interface leave on the south
 edge instead of the east edge, at the east end of the edge's macro-free half,
@@ -73,93 +73,112 @@ Item                   Value
 Layer                  M5, like every pin on the north and south edges
 Pitch                  1.2 um (25 M5 tracks), the same between all 34 pins
 Pin shape              0.024 x 0.084 um, on the die's south edge
-Span                   220.716 to 260.316 um (centres), ``smp_ready`` 4.014 um
+Span                   218.940 to 258.540 um (centres), ``smp_ready`` 4.386 um
                        from the die's east edge
 =====================  ======================================================
 
 At this pitch nine pins span exactly two periods of the block's M5 supply
 straps (10.8 um), so the first pin's track is chosen once to keep every pin
-clear of the straps, and each pin can be left straight to the north.
+clear of the straps, and each pin can be left straight to the south.
 
 Positions are pin centres in um from the die's west edge, at y = 0.042 um:
 
 ================  =========  ================  =========
 Pin               x (um)     Pin               x (um)
 ================  =========  ================  =========
-``smp_data[31]``  220.716    ``smp_data[14]``  241.116
-``smp_data[30]``  221.916    ``smp_data[13]``  242.316
-``smp_data[29]``  223.116    ``smp_data[12]``  243.516
-``smp_data[28]``  224.316    ``smp_data[11]``  244.716
-``smp_data[27]``  225.516    ``smp_data[10]``  245.916
-``smp_data[26]``  226.716    ``smp_data[9]``   247.116
-``smp_data[25]``  227.916    ``smp_data[8]``   248.316
-``smp_data[24]``  229.116    ``smp_data[7]``   249.516
-``smp_data[23]``  230.316    ``smp_data[6]``   250.716
-``smp_data[22]``  231.516    ``smp_data[5]``   251.916
-``smp_data[21]``  232.716    ``smp_data[4]``   253.116
-``smp_data[20]``  233.916    ``smp_data[3]``   254.316
-``smp_data[19]``  235.116    ``smp_data[2]``   255.516
-``smp_data[18]``  236.316    ``smp_data[1]``   256.716
-``smp_data[17]``  237.516    ``smp_data[0]``   257.916
-``smp_data[16]``  238.716    ``smp_valid``     259.116
-``smp_data[15]``  239.916    ``smp_ready``     260.316
+``smp_data[31]``  218.940    ``smp_data[14]``  239.340
+``smp_data[30]``  220.140    ``smp_data[13]``  240.540
+``smp_data[29]``  221.340    ``smp_data[12]``  241.740
+``smp_data[28]``  222.540    ``smp_data[11]``  242.940
+``smp_data[27]``  223.740    ``smp_data[10]``  244.140
+``smp_data[26]``  224.940    ``smp_data[9]``   245.340
+``smp_data[25]``  226.140    ``smp_data[8]``   246.540
+``smp_data[24]``  227.340    ``smp_data[7]``   247.740
+``smp_data[23]``  228.540    ``smp_data[6]``   248.940
+``smp_data[22]``  229.740    ``smp_data[5]``   250.140
+``smp_data[21]``  230.940    ``smp_data[4]``   251.340
+``smp_data[20]``  232.140    ``smp_data[3]``   252.540
+``smp_data[19]``  233.340    ``smp_data[2]``   253.740
+``smp_data[18]``  234.540    ``smp_data[1]``   254.940
+``smp_data[17]``  235.740    ``smp_data[0]``   256.140
+``smp_data[16]``  236.940    ``smp_valid``     257.340
+``smp_data[15]``  238.140    ``smp_ready``     258.540
 ================  =========  ================  =========
-
-These positions come from the ECO built on the base revision's current
-outline (die 264.33 x 166.32 um) by commit 8a8b3bc. The ECO places the pins
-by query from the die's east edge, so on the smaller outline of the rebuilt
-base revision every position moves with that edge, and the first track can
-shift by a few tracks to stay clear of the straps. The order and the pitch do
-not change. Each ``make eco`` writes the positions it placed to
-``build/eco/reports/eco/sample_pins.rpt``.
 
 M7 tracks kept for the branch sample buses
 ------------------------------------------
 
-One third of the core width (86.9 of 260.0 um) is kept free of the block's
-own M7 routing and supply straps, in full-height bands between the block's M7
-strap pairs and away from the SRAM channel mouths. The top's branch sample
-buses can run north-south through these bands. Positions are in um from the
-die's west edge, as the floorplan of this revision places them:
+One third of the core's M7 tracks is kept free of the block's own routing
+and supply straps, in full-height bands between the block's M7 strap pairs
+and away from the SRAM channel mouths, the same in both revisions. The top's
+branch sample buses can run north-south through these bands. Positions are
+in um from the die's west edge. The table is generated by
+``flow/m7_bands.py`` from the floorplan's DEF:
 
-=========  =========  =========  =========  =========
-Band       West       East       Band       West/East
-=========  =========  =========  =========  =========
-1          6.389      9.406      9          179.353 / 186.711
-2          38.953     46.311     10         190.153 / 197.511
-3          49.515     50.561     11         200.953 / 208.311
-4          85.476     89.631     12         211.753 / 219.111
-5          92.934     99.782     13         222.492 / 228.233
-6          136.153    143.511    14         246.637 / 251.601
-7          146.774    149.382    15         254.938 / 261.907
-8          168.553    175.911
-=========  =========  =========  =========  =========
+====  ========  ========  =========  ======
+Band  West, um  East, um  Width, um  Tracks
+====  ========  ========  =========  ======
+1        6.375     9.421      3.046      47
+2       38.917    46.346      7.429     116
+3       49.510    50.566      1.056      16
+4       85.456    89.652      4.196      66
+5       92.900    99.815      6.915     108
+6      136.117   143.546      7.429     116
+7      146.761   149.394      2.633      42
+8      168.517   175.946      7.429     116
+9      179.317   186.746      7.429     116
+10     190.117   197.546      7.429     116
+11     200.917   208.346      7.429     116
+12     211.717   219.146      7.429     116
+13     222.421   226.900      4.479      70
+14     245.251   251.582      6.331      99
+15     254.861   260.580      5.719      90
+====  ========  ========  =========  ======
+All                          86.378    1350
+====  ========  ========  =========  ======
 
-The flow prints the bands as it creates them (``M7 reserved band`` in the
-floorplan log), so a change of outline or strap pitch is carried into this
-table from there.
+1350 of the core's 4041 M7 tracks (33.4%) lie in the bands.
 
 Power
 -----
 
 The static IR drop is judged with the top's M8 straps taken at a 50 um pitch,
-VDD and VSS alternating 25 um apart, each crossing with one of the block's M7
-straps of the same net being a feed point (72 VDD and 96 VSS points). With the
+VSS first at 8.2 um above the block's south edge and VDD 25 um above each VSS
+strap, each crossing with one of the block's M7 straps of the same net being
+a feed point (72 VDD and 96 VSS points, generated by
+``flow/supply_sources.py`` from the flow's strap settings). With the
 workload's activity at the slow clock and 2 mW per 256x64 and 1 mW per 256x32
-SRAM, the block draws about 111 mW, 83 mW of it in the SRAMs; the sign-off run
-gives the drop figure per rail. The SRAM power is an assumption of the
-specification, since their models carry none, so the drop is an estimate.
+SRAM, the block draws {POWER}. The SRAM power is an assumption of the
+specification, since their models carry none, so power and drop are
+estimates. The drop is the block's share of the specification's 3% per rail;
+the top's own drop adds to it.
+
+==========================  =============  =============
+Figure                      Base           ECO
+==========================  =============  =============
+{POWER_TABLE}
+==========================  =============  =============
 
 Clocks and resets
 -----------------
 
-``clk`` (1.06 GHz) and ``hclk`` (400 MHz) are asynchronous to each other; the
-only crossing is the register mailbox. The port registers of ``sym_*`` and
-``smp_*`` sit within 30 ps of the mean clock arrival, against which the port
-budgets (45% and 40% of the period) are counted. ``rst_n`` may be asserted
-at any time and is released inside the block; software waits about 10 ns
-after ``rst_n`` rises before its first AHB access. ``hresetn`` must be released
-synchronously to ``hclk``.
+``clk`` (1.06 GHz) and ``hclk`` (400 MHz) are asynchronous to each other. The
+only crossing is the register mailbox. Each clock has its own tree, built as
+the specification describes (Clock trees). The port budgets are counted from
+the mean clock arrival at the registers, which the table gives per corner
+(extracted wires, the signed-off layouts), so the top can align its own
+tree to it:
+
+==========================  =============  =============  =============
+Mean insertion delay        SS             TT             FF
+==========================  =============  =============  =============
+{CLOCK_TABLE}
+==========================  =============  =============  =============
+
+``rst_n`` may be asserted at any time and is released inside the block;
+software waits about 10 ns after ``rst_n`` rises before its first AHB access.
+``hresetn`` must be released synchronously to ``hclk``. The minimum reset
+lengths are in the specification (Clocks and resets).
 
 Sample rate
 -----------
@@ -172,7 +191,48 @@ carrier's 61.44 Msps is one sample per 17.25 cycles.
 Test
 ----
 
-In scan shift (``test_mode`` and ``scan_en`` high, both resets high, 100 MHz),
-17 chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 581 or
-582 flops and one on ``hclk`` of 88 flops. ``scan_out`` is low in functional
-mode.
+``test_mode`` is reserved: nothing in the block reads it, and the top ties it
+low. In scan shift (``scan_en`` high, both resets released, 100 MHz), 17
+chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 581 or
+582 flops and one on ``hclk`` of 88 flops. The chains of the clk domain
+invert. ``scan_out`` is low in functional mode. The ECO revision keeps every
+chain as it is.
+
+Hand-off views
+--------------
+
+``make views-base`` and ``make views-eco`` (both run by ``make signoff``)
+write the views of each revision from its own routed database into
+``build/views/base`` and ``build/views/eco``. A README in each folder names
+the commit and database it came from.
+
+==============  ===============================  ==============================================
+View            File                             Notes
+==============  ===============================  ==============================================
+Layout          ``gds/ittiri_cfr.gds``           the revision's GDS
+Abstract        ``lef/ittiri_cfr.lef``           pins on M4 (west, east) and M5 (north,
+                                                 south), VDD and VSS as M7 straps; the
+                                                 reserved M7 bands and M8 and M9 are open to
+                                                 the top
+Timing          ``lib/ittiri_cfr_ss.lib``,       one per corner, each written in a session of
+                ``_tt.lib``, ``_ff.lib``         its own on the extracted wires, clock ports
+                                                 undriven, so the top counts its own clock
+                                                 driver; SRAMs typical at every corner
+Netlist         ``netlist/ittiri_cfr.v``,        without, and with, fill, tap and decap cells
+                ``ittiri_cfr_physical.v``        and the supply connections
+Parasitics      ``spef/ittiri_cfr.spef``         one file for SS, TT and FF, because the
+                                                 kit's extraction rules have one RC corner
+Constraints     ``sdc/ittiri_cfr_func.sdc``,     as read on the layout, port budgets against
+                ``ittiri_cfr_shift.sdc``         a register at the mean clock arrival
+Pins            ``pins/ittiri_cfr_pins.csv``     pin placement file: a row per pin shape with
+                                                 pin, direction, use, layer, edge, centre x
+                                                 and y, width and height in um from the die's
+                                                 lower-left corner
+IR drop         ``ir/signoff/``                  the sign-off run's pin voltages and a map per
+                                                 rail, at the workload's power
+IR bound        ``ir/``                          a vectorless estimate at TT with every net
+                                                 toggling, a pessimistic bound only
+==============  ===============================  ==============================================
+
+The timing models leave out the bounds between ``clk`` and ``hclk``, so they
+may be slightly tighter than the block.

@@ -2,7 +2,7 @@ Ittiri-CFR interface
 ====================
 
 This is what is seen at the ports and registers of ``ittiri_cfr``. The data
-path behind it is in the specification (doc/specification.rst).
+path behind it is in the Ittiri-CFR specification.
 
 Ports
 -----
@@ -14,7 +14,7 @@ Port                 Dir   Clock   Description
 ``rst_n``            in    async   core reset, active low
 ``hclk``             in            AHB-Lite clock, 400 MHz
 ``hresetn``          in    hclk    AHB reset, active low, released on ``hclk``
-``test_mode``        in    static  1 in scan test
+``test_mode``        in    static  reserved, not read; the top ties it low
 ``scan_en``          in    static  scan shift enable
 ``scan_in[16:0]``    in    clk     scan chain inputs (chain 16 on ``hclk``)
 ``scan_out[16:0]``   out   clk     scan chain outputs, low in functional mode

@@ -20,7 +20,7 @@ function.
 
 This document is the reference for the RTL, the Python model and the
 testbench. The register map and port behaviour are in the interface
-specification (doc/interface.rst); the floorplan and clocking in the last
+specification; the floorplan and clocking in the last
 sections here. The model in ``model/`` implements every rule below bit for
 bit.
 
@@ -575,3 +575,28 @@ Figure                     SS          TT          FF
 Over all corners the largest ``clk`` skew between registers joined by a path
 is 24.9 ps, and the port register farthest from the mean lies 10.0 ps from
 it.
+
+ECO revision
+------------
+
+The next stepping moves the predistortion block farther away. Its ECO
+revision keeps the logic, the clock trees, the macros and every other pin of
+the base revision, and changes the sample interface alone:
+
+* The interface gets 52% of the ``clk`` period (490.6 ps) outside the block,
+  up from 40%. ``smp_valid`` and ``smp_data`` leave the block with this
+  output delay. ``smp_ready`` is an input, but it comes from the same sink at
+  the far end of the interface, over the same distance and through the same
+  top-level wiring, so it takes the same 52% as its input delay. Both count
+  from the mean clock arrival at the registers, like every other port
+  budget.
+* The 34 pins move from the east edge to the east half of the south edge, in
+  the order given in the integration notes (Pins, ECO revision).
+
+The ECO is a script on the base revision's routed database. It places the
+pins, moves the 34 port buffers to them with every other cell locked,
+repairs only the interface's own logic (190 cells, from ``smp_ready`` to the
+registers it reaches and from each output register to its pin), and routes
+again only the nets that it touched. The output registers stay where they
+are, because the outputs keep over 100 ps of setup slack at the new budget
+with them there. At most 1,500 cells may be added or moved.
