@@ -219,6 +219,18 @@ def check_budget(results, share_path, config, paths_path):
                   + ("" if kinds == {"input", "output"} else ", input and output paths not both found"))
 
 
+def read_config(path):
+    """A sign-off configuration with the tables of the files it includes added, as the command reads it."""
+    with open(path, "rb") as text:
+        config = tomllib.load(text)
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_config(name).items():
+            if isinstance(value, list) and key != "include":
+                config.setdefault(key, []).extend(value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="DEF of the base revision's final layout")
@@ -231,8 +243,7 @@ def main():
 
     results = Results()
     try:
-        with open(args.config, "rb") as text:
-            config = tomllib.load(text)
+        config = read_config(args.config)
         macro_names = {macro["name"] for macro in config.get("macro", [])}
         if not macro_names:
             raise ValueError(f"{args.config} names no macro")
