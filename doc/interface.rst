@@ -7,35 +7,35 @@ path behind it is in the Ittiri-CFR specification.
 Ports
 -----
 
-===================  ====  ======  ===========================================
-Port                 Dir   Clock   Description
-===================  ====  ======  ===========================================
-``clk``              in            core clock, 1.06 GHz
-``rst_n``            in    async   core reset, active low
-``hclk``             in            AHB-Lite clock, 400 MHz
-``hresetn``          in    hclk    AHB reset, active low, released on ``hclk``
-``test_mode``        in    static  reserved, not read; the top ties it low
-``scan_en``          in    static  scan shift enable
-``scan_in[16:0]``    in    clk     scan chain inputs (chain 16 on ``hclk``)
-``scan_out[16:0]``   out   clk     scan chain outputs, low in functional mode
-``sym_valid``        in    clk     symbol beat valid
-``sym_ready``        out   clk     symbol beat accepted when both are high
-``sym_first``        in    clk     first beat of a symbol
-``sym_data[63:0]``   in    clk     eight constellation indices, index 0 in 7:0
-``smp_valid``        out   clk     output sample valid
-``smp_ready``        in    clk     sink accepts a sample when both are high
-``smp_data[31:0]``   out   clk     I in 31:16, Q in 15:0
-``ahb_hsel``         in    hclk    AHB-Lite slave select
-``ahb_haddr[15:0]``  in    hclk    byte address
-``ahb_htrans[1:0]``  in    hclk    transfer type
-``ahb_hwrite``       in    hclk    write
-``ahb_hsize[2:0]``   in    hclk    transfer size; only 2 (word) is accepted
-``ahb_hwdata[31:0]`` in    hclk    write data
-``ahb_hready``       in    hclk    previous transfer complete
-``ahb_hreadyout``    out   hclk    slave ready
-``ahb_hrdata[31:0]`` out   hclk    read data
-``ahb_hresp``        out   hclk    1 for ERROR
-===================  ====  ======  ===========================================
+====================  ====  ======  ===========================================
+Port                  Dir   Clock   Description
+====================  ====  ======  ===========================================
+``clk``               in            core clock, 1.06 GHz
+``rst_n``             in    async   core reset, active low
+``hclk``              in            AHB-Lite clock, 400 MHz
+``hresetn``           in    hclk    AHB reset, active low, released on ``hclk``
+``test_mode``         in    static  reserved, not read; the top ties it low
+``scan_en``           in    static  scan shift enable
+``scan_in[16:0]``     in    clk     scan chain inputs (chain 16 on ``hclk``)
+``scan_out[16:0]``    out   clk     scan chain outputs, low in functional mode
+``sym_valid``         in    clk     symbol beat valid
+``sym_ready``         out   clk     symbol beat accepted when both are high
+``sym_first``         in    clk     first beat of a symbol
+``sym_data[63:0]``    in    clk     eight constellation indices, index 0 in 7:0
+``smp_valid``         out   clk     output sample valid
+``smp_ready``         in    clk     sink accepts a sample when both are high
+``smp_data[31:0]``    out   clk     I in 31:16, Q in 15:0
+``ahb_hsel``          in    hclk    AHB-Lite slave select
+``ahb_haddr[15:0]``   in    hclk    byte address
+``ahb_htrans[1:0]``   in    hclk    transfer type
+``ahb_hwrite``        in    hclk    write
+``ahb_hsize[2:0]``    in    hclk    transfer size; only 2 (word) is accepted
+``ahb_hwdata[31:0]``  in    hclk    write data
+``ahb_hready``        in    hclk    previous transfer complete
+``ahb_hreadyout``     out   hclk    slave ready
+``ahb_hrdata[31:0]``  out   hclk    read data
+``ahb_hresp``         out   hclk    1 for ERROR
+====================  ====  ======  ===========================================
 
 Streams follow the usual valid/ready rules: a transfer happens on a ``clk``
 edge where valid and ready are both high, and the sender holds valid and the

@@ -50,15 +50,15 @@ so registers behind a gate see their reset.
 
 The minimum reset lengths are:
 
-==========  =======================  =========================================
-Reset       Minimum asserted length  Reason
-==========  =======================  =========================================
-``rst_n``   16 ``clk`` cycles and    3 + 2 synchronizer flops, the longest
-            8 ``hclk`` cycles        pipeline flush (13), and the AHB side's
-                                     two-flop view of the core reset
-``hresetn`` 8 ``hclk`` cycles and    the core's two-flop view of the AHB reset
-            4 ``clk`` cycles         and the handshake's return path
-==========  =======================  =========================================
+===========  =======================  =========================================
+Reset        Minimum asserted length  Reason
+===========  =======================  =========================================
+``rst_n``    16 ``clk`` cycles and    3 + 2 synchronizer flops, the longest
+             8 ``hclk`` cycles        pipeline flush (13), and the AHB side's
+                                      two-flop view of the core reset
+``hresetn``  8 ``hclk`` cycles and    the core's two-flop view of the AHB reset
+             4 ``clk`` cycles         and the handshake's return path
+===========  =======================  =========================================
 
 Both resets may be asserted together, in any order, from any start state.
 Memory contents survive every reset.
@@ -364,10 +364,11 @@ No.   Pass                 Reads       Writes      Rate (samples per cycle)
 8     IDFT, K_max sweeps   B/A         A/B         as 2
 9     constraint, odd K    A           B           2
 10    constraint, even K   B           A           2
-11    DFT, K_max sweeps    as 2
-12    map                  as 3
-13    IFFT                 as 4; the last iteration's stage 6 writes the
-                           outgoing buffer
+11    DFT, K_max sweeps    as 2        as 2        as 2
+12    map                  as 3        as 3        as 3
+13    IFFT                 as 4        as 4        as 4; the last iteration's
+                                                   stage 6 writes the outgoing
+                                                   buffer
 ====  ===================  ==========  ==========  ============================
 
 Passes 5 to 13 run twice. K_max is the largest K(n) among the symbol's users.

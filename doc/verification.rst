@@ -307,7 +307,7 @@ equivalent and the constraint unit's clock gate with its test enable
 inverted, which only the constraint unit bench catches. An extra bench does
 not count at a release, where the figures are 26 of 30 and 19 of 20. The
 record, with the weakness that ``short_reset`` found below the minimum reset
-length, is in the run records under Mutants and the extremes case.
+length, is in the run records under Mutant runs and survivors.
 
 Not covered
 -----------

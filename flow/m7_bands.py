@@ -45,7 +45,6 @@ def main():
         print("%-4d  %8.3f  %8.3f  %9.3f  %6d" % (index, west / units, east / units, (east - west) / units, tracks))
     width = sum(east - west for west, east, _ in bands) / units
     tracks = sum(count for _, _, count in bands)
-    print("====  ========  ========  =========  ======")
     print("All   %8s  %8s  %9.3f  %6d" % ("", "", width, tracks))
     print("====  ========  ========  =========  ======")
     print()

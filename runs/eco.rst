@@ -195,25 +195,49 @@ The other 1,364 registers of the rtl check rest on the random runs, not on a
 proof. The DRC deck judged 92 of the 459 windows, chosen by the command's
 default seed, and found nothing there; the rest of the die was not checked.
 
-Not run or not met
-------------------
+Earlier partial runs, not repeated
+----------------------------------
 
-The full sign-off was not run. Of its checks, the function group (bench,
-coverage, mutants, gate simulation), size, structure, crossings, placement,
-macros, grid, antenna, power, IR drop, the lock and the record were left out
-here. The logic is the base revision's, so the function checks should give
-the base's results, but that was not run. The supply feed points that the
-configuration includes are generated for the new outline, so the IR check
-would judge this layout against points that do not match its straps.
+The partial runs above and their gaps belong to the first outline. The
+release run below replaces them: it ran every check on the ECO built on the
+rebuilt base, and the scan shift simulation now models every cell of the
+kit, so the chains of the ECO netlist were shifted too. The project's own
+equivalence job (``tools/``) was still not run on the ECO netlist; the
+sign-off command's equiv and rtl checks stand in for it.
 
-The scan shift simulation could not build the ECO netlist, because its cell
-models lack four cells (``OA332x2_ASAP7_75t_SL``, ``OA31x2_ASAP7_75t_SL``,
-``AO331x2_ASAP7_75t_L``, ``OR4x2_ASAP7_75t_R``) that the base netlist uses
-too. The ECO moved no register, and each of the 9,385 scan inputs is driven
-by the same cell pin as in the base database (compared on the two databases
-by a short query). The equivalence checks above hold ``scan_en`` at 0, so the
-chains were not shifted in this revision.
+Release run on the frozen outline
+---------------------------------
 
-The project's own equivalence job was not run on the ECO netlist, since it
-takes eight threads; the sign-off command's equiv and rtl checks stand in for
-it.
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 472595e
+built the base revision on the outline of the frozen netlist (43,659 um2),
+then the ECO on its routed database, and signed off both. On this base the
+ECO added 20 cells and moved 41 (the 34 port buffers and seven repair
+cells), resized 51 in place, removed 3 and routed 201 nets again, with no
+router or antenna violation. ``make check-eco`` passed every item, and the
+sign-off command's own counts agree (20 added, 41 moved)::
+
+    frozen: logic 0 changes, clock_tree 0 changes, outline 0 changes, pins 0 changes (34 excepted)
+    goals: cells_added 20 (at most 1500), cells_moved 41 (at most 1500), die_area_um2 43659 (at most 43700)
+    SIGNOFF PASS ittiri_cfr-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sample interface slack in ps on extracted wires (``make eco-before`` and
+``make eco``); the whole design's worst setup (+34.4 ps) and hold (+6.9 ps)
+lie outside the interface and are the base's own:
+
+=============================  ===========  ===========
+Figure                         Base, 52%    ECO, 52%
+=============================  ===========  ===========
+``smp_ready`` setup, SS        +26.4        +36.7
+``smp_ready`` hold, FF         +32.8        +37.9
+Worst output setup, SS         +129.7       +98.5
+Worst output hold, FF          +45.9        +62.5
+=============================  ===========  ===========
+
+On the rebuilt base ``smp_ready`` already met the 52% budget (+26.4 ps),
+unlike on the first outline (-28.1 ps). We did not trace which change of the
+rebuilt base (placement, clock trees) gave it the slack. The ECO's repair
+still shortened the path. The
+outputs lose about 30 ps to the 50 um of wire from their registers to the
+south edge and keep nearly 100 ps. All 17 scan chains of the ECO netlist
+shift correctly (``make scan-shift``), and the four-state and bench runs
+pass on the unchanged RTL.

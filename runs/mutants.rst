@@ -1,5 +1,5 @@
-Mutants and the extremes case
-=============================
+Mutant runs and survivors
+=========================
 
 The first mutant run caught 25 of 30 mutants over all modules, below the
 bar of 26. Two survivors were in the magnitude limit:

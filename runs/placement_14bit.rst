@@ -17,8 +17,8 @@ Setup TNS                       0                    -20.1 ps
 Hold                            +39.2 ps             +39.1 ps
 Utilization                     52%                  52%
 Design area                     22,103 um2           22,099 um2
-Cells                           81,937 with 5,492 taps and 17 macros
-SLVT share                      8.0%
+Cells                           81,937 (with taps)   not counted
+SLVT share                      8.0%                 not counted
 Global placement overflow       0.0994               0.0994
 ==============================  ===================  ===================
 

@@ -53,7 +53,7 @@ ideal. Area is the placed design area with the SRAMs.
      - 0.0994
      - 
      - 22,099
-   * - `Mutants and the extremes case <mutants.rst>`_
+   * - `Mutant runs and survivors <mutants.rst>`_
      - 78685e2
      - RTL
      - 
