@@ -222,8 +222,9 @@ specification before the ECO.
        levels routed on M5 and M6 at double width and spacing with the
        estimate taken from the same layers, SRAMs on the register leaves.
        The specification describes the trees as built.
-     - sign-off ``clocks`` check (port registers within 10.0 ps, skew 24.9
-       ps); the flow's port register report at each stage
+     - sign-off ``clocks`` check (port registers within 8.9 ps, skew 23.3
+       ps, release run of 472595e); the flow's port register report at each
+       stage
    * - L2
      - The constraints described test bypasses switched by ``test_mode``,
        which nothing in the RTL reads.

@@ -564,18 +564,19 @@ a BUFx24 root next to the AHB logic in the north-west.
 The port budgets count from the mean clock arrival at the registers, so the
 registers on port paths must stay near that mean (within 30 ps at every
 corner); the 20 ps skew bound keeps them there. The table gives the tree as
-routed and extracted (sign-off run of the base revision, see the run records):
+routed and extracted (release sign-off run of commit 472595e, see the run
+records):
 
 =========================  ==========  ==========  ==========
 Figure                     SS          TT          FF
 =========================  ==========  ==========  ==========
-``clk`` mean insertion     311 ps      224 ps      175 ps
-``hclk`` mean insertion    149 ps      105 ps      80 ps
+``clk`` mean insertion     309 ps      223 ps      174 ps
+``hclk`` mean insertion    143 ps      101 ps      77 ps
 =========================  ==========  ==========  ==========
 
 Over all corners the largest ``clk`` skew between registers joined by a path
-is 24.9 ps, and the port register farthest from the mean lies 10.0 ps from
-it.
+is 23.3 ps, and the port register farthest from the mean lies 8.9 ps from it
+(9.1 ps in the ECO revision).
 
 ECO revision
 ------------

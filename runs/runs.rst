@@ -89,3 +89,48 @@ ideal. Area is the placed design area with the SRAMs.
      - 2 edges (global route)
      - 0
      - 22,571
+   * - `ECO on the first outline <eco.rst>`_
+     - 8a8b3bc
+     - GDS, partial sign-off
+     - +31.1
+     - 0
+     - +9.4 (FF)
+     - 
+     - 0
+     - 22,573
+   * - `Frozen outline, stock clock tree <closure_outline.rst>`_
+     - ee2d279
+     - GDS, sign-off timing
+     - +23.1
+     - 0
+     - +6.0 (FF)
+     - 
+     - 
+     - 22,612
+   * - `Frozen outline, designed clock trees, PASS <closure_outline.rst>`_
+     - 7391b61
+     - GDS, sign-off
+     - +28.9
+     - 0
+     - +7.3 (FF)
+     - 
+     - 0
+     - 22,565
+   * - `Release run, base revision, PASS <closure_outline.rst>`_
+     - 472595e
+     - GDS, sign-off, release
+     - +34.4
+     - 0
+     - +6.9 (FF)
+     - 4 edges (global route)
+     - 0
+     - 22,586
+   * - `Release run, ECO revision, PASS <eco.rst>`_
+     - 472595e
+     - GDS, sign-off, release
+     - +34.4
+     - 0
+     - +6.9 (FF)
+     - 
+     - 0
+     - 22,588

@@ -11,59 +11,70 @@ every transform at four samples a cycle over 17 SRAM macros. The block is
 flat, in ASAP7, clocked at 1.06 GHz, with an AMBA AHB-Lite register port on
 a 400 MHz clock.
 
-![Routed layout: the SRAM rows, the outgoing buffer's stack in the north-east corner, and the placement density](runs/layout.png)
+![Routed layout of the base revision: the SRAM macros by instance, the standard cells, the 15 M7 bands kept for the top's buses and the pin groups](runs/layout_labelled.png)
 
-The base revision is **signed off**: the full run of the sign-off command on
-the routed layout of commit db4b23a ends with SIGNOFF PASS (28 checks
-passed, six not applicable), and the project's own checks pass on the same
-layout. The ECO revision (the sample output moved to the south edge at a 52%
-budget) is not started.
+Two revisions are delivered, and **both are signed off**. The base revision
+has the sample output on the east edge at a 40% budget. The ECO revision,
+for the next stepping, moves the sample interface's 34 pins to the east half
+of the south edge at a 52% budget, by a script on the base revision's routed
+database (`runs/layout_eco_labelled.png` shows it). One `make signoff` on a
+clean checkout of commit 472595e built both to GDS, wrote the hand-off views
+and ended with SIGNOFF PASS for each configuration, with the project's own
+checks passing; `signoff run --release` then passed on both.
 
 ## Targets and results
 
-Figures are from the full sign-off run on commit db4b23a (`make final gds`,
-then `signoff run signoff/ittiri_cfr.toml`), unless the last column names
-another run; `runs/` keeps the records and `runs/signoff.csv` the recorded
-figures.
+Figures are from that run (`make signoff SIGNOFF_ARGS=--record`, commit
+472595e), recorded in `runs/signoff.csv`; the last column names the check.
+Slack is at SS for setup and FF for hold, on extracted wires with 5% OCV.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, both modes, SS with 5% OCV, extracted | >= 0 | +31.1 ps (func, SS) | sign-off |
-| Hold, both modes, SS, TT and FF | >= 0 | +9.4 ps (FF) | sign-off |
-| Port budgets, drivers, loads, derates | limits file | sdc, constrained and exceptions pass | sign-off |
-| Port registers near the mean clock arrival | 30 ps | 29.0 ps | sign-off |
-| Clock skew, insertion, slew (`clk`) | | 36.2 ps, 300 ps, 26.8 ps | sign-off |
-| Slew, capacitance | Liberty | no violation | sign-off |
-| Static IR drop | <= 3% per rail | 1.82% VDD, 1.80% VSS | sign-off |
-| DRC, LVS, routing | clean | 0 markers beyond the stock blocks' rules, 0 router violations | sign-off |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | sign-off |
-| Coverage | 90% | 98.4% lines, 97.9% branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | sign-off |
-| SLVT share | <= 28% of cells | 11.7% | `flow/check_targets.py` on the final DEF |
-| Cell count | about 50,000 | 56,293 without buffers, inverters and ties at synthesis; 80,846 placed cells after repair and the clock tree | synthesis, `flow/check_targets.py` |
-| Utilization and outline | 52%, 1.6:1 | 51.6% at the floorplan, core 260.0 x 162.0 um | `make check-floorplan` |
-| M7 third kept free | 1/3 of the core width | 86.9 of 260.0 um in 15 bands | `make check-floorplan` |
-| Scan chains | 16 on `clk`, 1 on `hclk`, balanced | 581 or 582 flops, 88 on `hclk`; all 17 shift correctly on the routed netlist | `make scan-shift` |
-| No unknown control output after reset | | none | `make fourstate` |
-| Power at the workload | | 110.6 mW (82.9 mW SRAMs, an estimate) | sign-off |
+| Target (specification) | Limit | Base revision | ECO revision | Check |
+|---|---|---|---|---|
+| Setup, both modes | >= 0 | +34.4 ps | +34.4 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +6.9 ps (FF) | +6.9 ps (FF) | sign-off `slack` |
+| Sample interface budget | 40%, 52% after the ECO | 40%; `smp_ready` +26.4 ps at 52% | 52%; `smp_ready` +36.7 ps, outputs +98.5 ps | `make eco`, `make check-eco` |
+| Port budgets, drivers, loads, derates | limits file | pass | pass | sign-off `sdc`, `constrained` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 8.9 ps | 9.1 ps | sign-off `clocks` |
+| Clock skew, `clk` insertion at SS, slew | | 23.3 ps, 309 ps, 26.8 ps | 23.3 ps, 309 ps, 26.8 ps | sign-off `clocks` |
+| Static IR drop | <= 3% per rail | 1.83% VDD, 1.79% VSS | 1.83% VDD, 1.79% VSS | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules, 0 router violations | same | sign-off `drc`, `lvs`, `routing` |
+| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | sign-off `goals` |
+| Cells added and moved by the ECO | <= 1,500 each | | 20 added, 41 moved | sign-off `frozen`, `goals` |
+| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the frozen RTL | sign-off `frozen`, `equiv`, `rtl` |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | sign-off `bench` |
+| Coverage | 90% | 98.4% lines, 97.9% branches | same | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (26 of 30, 19 of 20 by the main testbench alone, which binds at a release) | same | sign-off `mutants` |
+| SLVT share | <= 28% of cells | 16.4% of 80,817 | 16.4% of 80,834 | `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | 52.0% at the floorplan, core 258.6 x 161.7 um | same | `make check-floorplan` |
+| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | `make check-floorplan`, `flow/m7_bands.py` |
+| Scan chains | 16 on `clk`, 1 on `hclk` | 581 or 582 flops, 88 on `hclk`; all 17 shift | same | `make scan-shift` |
+| No unknown control output after reset | | none | same RTL | `make fourstate` |
+| Power at the workload | | 110.8 mW (82.8 mW SRAMs, an estimate) | 110.8 mW | sign-off `power` |
+| Cell count | about 50,000 | 80,817 standard cells, 1.62 times the plan | 80,834 | `flow/check_targets.py` |
 
 ## Status
 
-Closed: the specification (`doc/specification.rst`), interface
-(`doc/interface.rst`), design review (`doc/design_review.rst`), verification
-plan (`doc/verification.rst`) and integration notes (`doc/integration.rst`);
-the bit-exact model; the RTL at `SAMPLE_WIDTH` 14; the testbench; constraints
-for `func` and `shift`; synthesis, floorplan, power grid, scan, placement,
-clock trees, routing and GDS; the full sign-off.
+Closed: the specification, interface specification, design review,
+verification plan and integration notes (`doc/`); the bit-exact model; the
+RTL, frozen at commit 5cef424; the testbench and a second testbench for
+short resets and restarts; constraints for `func` and `shift`; synthesis,
+floorplan on the outline of the frozen netlist, power grid, scan, placement,
+designed clock trees, routing and GDS; the ECO revision; the hand-off views;
+the sign-off of both revisions.
 
-Open:
+Open, and noticed:
 
-* the RTL is frozen at commit db4b23a (see the specification), but the
-  outline was not derived again from it: the frozen netlist gives 51.6% in
-  the 260.0 x 162.0 um core, and an exact 52% would be 258.6 x 161.6 um;
-* five mutants survive the testbench (one of them not yet explained), listed
-  in `runs/mutants.rst`;
-* the ECO revision.
+* the cell count is 1.62 times the planned 50,000, at 14-bit samples; the
+  clipper's magnitude-limit lanes and the twiddle multiply dominate;
+* three mutants survive the sign-off run: 4 and 30 are proved equivalent
+  (`make proofs`), and 20 (the constraint unit's clock-gate test enable) is
+  caught only by its unit testbench, since it changes power and no output
+  (`runs/mutants.rst`);
+* hold at FF keeps 6.9 ps, so a top that times the block flat has little
+  room for its own wiring at the scan and port inputs;
+* the SRAMs' timing and power rest on typical-only views and the
+  specification's 2 mW and 1 mW, so the SRAM paths, power and IR drop are
+  estimates.
 
 The level is flat, so no separate flat-timing script is needed.
 
@@ -73,18 +84,29 @@ The test command, run by continuous integration:
 
     make ci
 
-It runs the model's tests (`pytest`), the bank check and the size-table check,
-the unit testbenches, the four-state reset check, the sign-off command's
-function checks (`lock`,
-`design`, `bench`, `coverage`, `mutants`), and the flow from synthesis to
-global placement with the floorplan check, the early sign-off run and the
-equivalence proof of the placed netlist. `make signoff` builds the layout to
-GDS from a clean checkout, runs the full sign-off and the project's own checks
-on the final layout. Other targets: `make synth`, `floorplan`, `place`,
-`timing-place`, `cts`, `route`, `final`, `gds`, `congestion`, `equivalence`,
-`early`, `check-floorplan`, `check-targets`, `scan-shift`, `fourstate`,
-`bench-four-state`, `picture`. Each stage restarts only when the content of
-one of its inputs changes.
+It runs the model's tests (`pytest`), the bank and size-table checks, the
+unit testbenches, the four-state reset check and the testbench in the
+four-state simulator, the sign-off command's function checks (`lock`,
+`design`, `bench`, `coverage`, `mutants`), the flow from synthesis to global
+placement with the floorplan check, the early sign-off run and the
+equivalence proof of the placed netlist, the mutant proofs, the supply
+feed-point check and the ECO check on bad inputs.
+
+    make signoff                         # both revisions from a clean checkout
+    make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
+
+`make signoff` builds the base revision to GDS, the ECO revision on its
+routed database (`make eco`), the hand-off views of both (`make views-base`,
+`make views-eco`, into `build/views/`), runs the sign-off command on
+`signoff/ittiri_cfr.toml` and `signoff/ittiri_cfr_eco.toml`, and then the
+project's own checks on both final layouts: SLVT share, scan shift, the ECO
+check, the four-state check and the testbench in the four-state simulator.
+Each stage restarts only when the content of one of its inputs changes.
+Other targets: `synth`, `floorplan`, `place`, `timing-place`, `cts`,
+`route`, `final`, `gds`, `eco`, `eco-before`, `check-eco`, `views`,
+`congestion`, `equivalence`, `early`, `check-floorplan`, `check-targets`,
+`scan-shift`, `fourstate`, `bench-four-state`, `proofs`, `supply-sources`,
+`picture`, `picture-layout`.
 
 The model writes the testbench's vectors:
 
@@ -95,24 +117,27 @@ The model writes the testbench's vectors:
 ## Tools
 
 The installed `signoff` command is the project's sign-off and must be on the
-path; `signoff/ittiri_cfr.toml` configures it, and
-`signoff/ittiri_cfr.limits.toml` holds the specification's locked limits.
-The synthesis, layout, simulation and equivalence tools are named only in
-`tools/`, whose `README.rst` gives their versions and which tool runs each
-step. OpenROAD and KLayout draw the pictures; Verilator runs the testbench
-as the sign-off command does. Python 3 with NumPy and pytest runs the model.
+path; `signoff/ittiri_cfr.toml` and `signoff/ittiri_cfr_eco.toml` configure
+it, and `signoff/ittiri_cfr.limits.toml` holds the specification's locked
+limits. The synthesis, layout, simulation and equivalence tools are named
+only in `tools/`, whose `README.rst` gives their versions and which tool runs
+each step. OpenROAD and KLayout draw the pictures and merge the GDS,
+Verilator runs the testbench as the sign-off command does and the scan shift
+simulation, and Yosys runs the mutant proofs. Python 3 with NumPy and pytest
+runs the model.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file; `cfr_pkg.sv` holds the shared types and the size table |
 | `model/` | reference model and vector generators |
-| `tb/` | top-level testbench, unit testbenches, SRAM and clock-gate simulation models |
-| `tests/` | model tests; `tests/cases/` holds the vectors the project generates |
+| `tb/` | testbenches, unit testbenches, SRAM and clock-gate models, scan shift simulation, mutant proofs |
+| `tests/` | model tests; `tests/cases/` holds the inputs the project writes |
 | `constraints/` | SDC per mode |
-| `flow/` | layout settings and hooks, floorplan check, picture script |
+| `flow/` | layout settings and hooks, outline, feed points, floorplan check, views, pictures |
+| `eco/` | the ECO revision's script, constraints share and check |
 | `tools/` | the tool layer |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table and records |
+| `signoff/` | sign-off configurations of both revisions, shared parts, feed points, locked limits |
+| `runs/` | run table, records, recorded sign-off figures and pictures |
