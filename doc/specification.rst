@@ -562,8 +562,9 @@ about when its neighbours are.
 a BUFx24 root next to the AHB logic in the north-west.
 
 The port budgets count from the mean clock arrival at the registers, so the
-registers on port paths must stay near that mean (within 30 ps at every
-corner); the 20 ps skew bound keeps them there. The table gives the tree as
+registers on port paths must stay near that mean (within 5% of the period,
+47.2 ps, at every corner, and within 20 ps by our own aim); the 20 ps skew
+bound keeps them there. The table gives the tree as
 routed and extracted (release sign-off run of commit 472595e, see the run
 records):
 
