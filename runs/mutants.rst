@@ -156,3 +156,10 @@ the reset starting in the first ``hclk`` cycle of the write. A reset of the
 minimum length (16 ``clk`` and 8 ``hclk`` cycles) outlasts both synchronizers,
 so the interface's rules hold, and the run judges only resets that start
 after the request has risen.
+
+In the full sign-off of both revisions (``make signoff``, commit 472595e) the
+mutant check gave the same figures: 27 of 30 over all modules and 20 of 20 in
+control logic, and 26 of 30 and 19 of 20 by the design's own bench alone.
+Survivors 4, 20 and 30 remain in the command's count; 4 and 30 are proved
+equivalent by ``make proofs``, which CI runs with its bad inputs, and 20 is
+caught by the clipper and constraint unit benches.
