@@ -78,6 +78,11 @@ of commit 472595e) ends::
 
     SIGNOFF PASS ittiri_cfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+and ``signoff run signoff/ittiri_cfr.toml --release`` on the same checkout,
+which also compares the figures with the record, ends::
+
+    SIGNOFF PASS ittiri_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Worst paths
 -----------
 

@@ -220,6 +220,11 @@ sign-off command's own counts agree (20 added, 41 moved)::
     goals: cells_added 20 (at most 1500), cells_moved 41 (at most 1500), die_area_um2 43659 (at most 43700)
     SIGNOFF PASS ittiri_cfr-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The release run on the same checkout (``signoff run
+signoff/ittiri_cfr_eco.toml --release``) ends::
+
+    SIGNOFF PASS ittiri_cfr-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Sample interface slack in ps on extracted wires (``make eco-before`` and
 ``make eco``); the whole design's worst setup (+34.4 ps) and hold (+6.9 ps)
 lie outside the interface and are the base's own:
