@@ -230,7 +230,7 @@ signoff-function:
 
 # The test command of continuous integration
 ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
-	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco
+	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -403,3 +403,4 @@ check-supply-sources-bad:
 -include eco/eco.mk
 -include flow/views.mk
 -include flow/picture.mk
+-include flow/power.mk

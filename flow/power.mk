@@ -1,0 +1,35 @@
+# Power of the signed-off runs by group, from the sign-off power check's own reports
+
+POWER_RUNS ?= build/signoff/ittiri_cfr build/signoff/ittiri_cfr_eco
+POWER_OUT ?= build/power
+POWER_CASES ?= tests/cases/power
+POWER_BAD_CASES = $(patsubst $(POWER_CASES)/%/expected_message,%,$(wildcard $(POWER_CASES)/*/expected_message))
+
+.PHONY: power-breakdown power-breakdown-bad
+
+# The sign-off folders are read as they are and are not prerequisites, so that the tables never start the flow
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	@status=0; for run in $(POWER_RUNS); do \
+		name=$$(basename $$run); \
+		$(PYTHON) flow/power_breakdown.py $$run --label "$$name" --out $(POWER_OUT)/$$name.rst || status=1; \
+	done; \
+	if test $$status -ne 0; then echo "power-breakdown: a run above could not be broken down"; fi; \
+	exit $$status
+
+# The good case must pass, so that each bad case fails on its own defect, which its expected_message names
+power-breakdown-bad:
+	@test -n "$(POWER_BAD_CASES)" || { echo "power-breakdown-bad: no bad cases in $(POWER_CASES)"; exit 1; }
+	mkdir -p $(POWER_OUT)/bad
+	$(PYTHON) flow/power_breakdown.py $(POWER_CASES)/good > $(POWER_OUT)/bad/good.rst
+	@status=0; for case in $(POWER_BAD_CASES); do \
+		log=$(POWER_OUT)/bad/$$case.log; \
+		if $(PYTHON) flow/power_breakdown.py $(POWER_CASES)/$$case > $$log 2>&1; then \
+			echo "$$case: passed, but must fail"; status=1; \
+		elif grep -qF -f $(POWER_CASES)/$$case/expected_message $$log; then \
+			echo "$$case: failed as it must: $$(tail -1 $$log)"; \
+		else \
+			echo "$$case: failed for another reason than expected:"; cat $$log; status=1; \
+		fi; \
+	done; exit $$status
+	@echo "the power breakdown failed on each of its $(words $(POWER_BAD_CASES)) bad cases, as it must"
