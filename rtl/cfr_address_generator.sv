@@ -13,6 +13,7 @@ module cfr_address_generator
 (
   input  logic                clk,
   input  logic                core_reset,
+  input  logic                test_enable,
 
   input  segment_t            next_segment,
   input  logic                next_valid,
@@ -307,8 +308,17 @@ module cfr_address_generator
     end
   end
 
-  // Segment registers
-  always_ff @(posedge clk) begin
+  // Segment registers, loaded only when the next segment is taken
+  logic segment_clk;
+
+  cfr_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (next_take | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
     if (next_take) begin
       current.kind <= next_segment.kind;
       current.source_b <= next_segment.source_b;
@@ -338,6 +348,12 @@ module cfr_address_generator
       digit_top <= next_digit_top;
       digit_parity <= next_digit_parity;
       digit_last <= next_digit_last;
+    end
+  end
+
+  // Position and gap count step with every item
+  always_ff @(posedge clk) begin
+    if (next_take) begin
       position <= next_segment.position;
       gap_left <= next_segment.count;
     end else if (advance) begin

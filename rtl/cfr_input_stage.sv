@@ -10,6 +10,7 @@ module cfr_input_stage
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              test_enable,
 
   input  logic              sym_valid,
   output logic              sym_ready,
@@ -89,6 +90,19 @@ module cfr_input_stage
   assign close_short = beat_valid & beat_first & symbol_open;
   assign store_now = beat_valid & ~beat_first & symbol_open;
   assign close_full = store_now & (beats_left == 8'd1);
+
+  // Beat counters, per-buffer records and the incoming buffer's write port load only with a beat
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = open_now | store_now | close_short;
+
+  cfr_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
   assign drop_now = beat_valid & ~beat_first & ~symbol_open;
   assign consume = open_now | store_now | drop_now;
   assign swap_taken = open_now & swap_waiting;
@@ -140,7 +154,7 @@ module cfr_input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (open_now) begin
       beat_count <= 8'd1;
       beats_left <= open_beats - 8'd1;
@@ -177,7 +191,7 @@ module cfr_input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (open_now && open_buffer == b[0]) begin
         buffer_map[b] <= open_map;
@@ -214,7 +228,7 @@ module cfr_input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (open_now || store_now) begin
       write_addr <= open_now ? 8'd0 : beat_count;
       write_data <= beat_data;

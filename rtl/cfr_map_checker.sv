@@ -9,6 +9,7 @@ module cfr_map_checker
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              test_enable,
 
   input  logic              start,
   input  logic              start_target,
@@ -79,6 +80,32 @@ module cfr_map_checker
   assign closes_run = entry_valid & run_open & ~continues_run;
   assign close_size_code = size_code_of(close_length);
 
+  // Clock gates: the checker's own registers load only while a check runs, and each user table only
+  // when the check writes it
+  logic       check_enable;
+  logic       check_clk;
+  logic       table_write;
+  logic [1:0] table_clk;
+
+  assign check_enable = start | reading | fetch_valid | entry_valid | close_valid | finish[1];
+  assign table_write = (starts_run & ~seen[rb_user]) | (close_valid & close_has_slot) | finish[1];
+
+  cfr_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_enable | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
+  for (genvar map = 0; map < 2; map++) begin : g_table_gate
+    cfr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((table_write & (target == map[0])) | core_reset),
+      .test_enable (test_enable),
+      .gated_clk   (table_clk[map])
+    );
+  end
+
   // Map reads; the request is registered once more at the macro pins
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -98,7 +125,7 @@ module cfr_map_checker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (start) begin
       target <= start_target;
       read_index <= '0;
@@ -131,7 +158,7 @@ module cfr_map_checker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (start) begin
       entry_index <= '0;
       seen <= '0;
@@ -171,7 +198,7 @@ module cfr_map_checker
   end
 
   // Size lookup and total
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (start) begin
       rb_total <= '0;
       size_refused <= 1'b0;
@@ -190,27 +217,36 @@ module cfr_map_checker
     end else begin
       done <= finish[1];
     end
+  end
+
+  always_ff @(posedge check_clk) begin
     if (finish[1]) begin
       refusal <= {user_count == 5'd0, fields_differ, size_refused, not_contiguous};
     end
   end
 
-  // User table of the target map
-  always_ff @(posedge clk) begin
-    if (starts_run && !seen[rb_user]) begin
-      map_tables[target].users[user_count[3:0]].rb0 <= entry_index;
-      map_tables[target].users[user_count[3:0]].modulation <= entry[6:5];
-      map_tables[target].users[user_count[3:0]].evm <= entry[14:7];
-      map_tables[target].users[user_count[3:0]].power <= entry[22:15];
+  // User tables, one gated clock each
+  for (genvar map = 0; map < 2; map++) begin : g_table
+    map_table_t user_table;
+
+    always_ff @(posedge table_clk[map]) begin
+      if (starts_run && !seen[rb_user] && target == map[0]) begin
+        user_table.users[user_count[3:0]].rb0 <= entry_index;
+        user_table.users[user_count[3:0]].modulation <= entry[6:5];
+        user_table.users[user_count[3:0]].evm <= entry[14:7];
+        user_table.users[user_count[3:0]].power <= entry[22:15];
+      end
+      if (close_valid && close_has_slot && target == map[0]) begin
+        user_table.users[close_slot].rb_count <= close_length;
+        user_table.users[close_slot].size_code <= close_size_code;
+      end
+      if (finish[1] && target == map[0]) begin
+        user_table.user_count <= user_count;
+        user_table.rb_total <= rb_total;
+      end
     end
-    if (close_valid && close_has_slot) begin
-      map_tables[target].users[close_slot].rb_count <= close_length;
-      map_tables[target].users[close_slot].size_code <= close_size_code;
-    end
-    if (finish[1]) begin
-      map_tables[target].user_count <= user_count;
-      map_tables[target].rb_total <= rb_total;
-    end
+
+    assign map_tables[map] = user_table;
   end
 
 endmodule

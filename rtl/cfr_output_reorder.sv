@@ -9,6 +9,7 @@ module cfr_output_reorder
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              test_enable,
 
   input  logic              symbol_written,
   output logic              outgoing_free,
@@ -104,7 +105,21 @@ module cfr_output_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read address, the captured word and the FIFO entries load only while words are read; the
+  // FIFO's pointers and the output registers stay on the free clock
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = issue | fetch_valid | capture_valid;
+
+  cfr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (issue) begin
       for (int b = 0; b < 4; b++) begin
         read_addr[b] <= row;
@@ -113,6 +128,9 @@ module cfr_output_reorder
       issue_slot <= sample[10];
       issue_last <= sample == 11'd2047;
     end
+  end
+
+  always_ff @(posedge clk) begin
     fetch_bank <= issue_bank;
     fetch_slot <= issue_slot;
   end
@@ -120,7 +138,7 @@ module cfr_output_reorder
   // Capture and scale to 16 bits per rail
   assign fetch_word = fetch_slot ? read_data[fetch_bank][63:32] : read_data[fetch_bank][31:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (fetch_valid) begin
       capture_data[31:16] <= fetch_word[31:16] << (16 - SAMPLE_WIDTH);
       capture_data[15:0] <= fetch_word[15:0] << (16 - SAMPLE_WIDTH);
@@ -146,7 +164,7 @@ module cfr_output_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (capture_valid) begin
       fifo[write_pointer] <= capture_data;
     end

@@ -11,6 +11,7 @@ module cfr_pass_sequencer
 (
   input  logic             clk,
   input  logic             core_reset,
+  input  logic             test_enable,
 
   input  logic             control_enable,
   input  logic [15:0]      clip_threshold,
@@ -119,6 +120,7 @@ module cfr_pass_sequencer
   cfr_segment_setup u_setup (
     .clk              (clk),
     .core_reset       (core_reset),
+    .test_enable      (test_enable),
     .start            (setup_start),
     .start_kind       (setup_kind),
     .start_new_pass   (first),
@@ -143,6 +145,7 @@ module cfr_pass_sequencer
   cfr_address_generator u_generator (
     .clk               (clk),
     .core_reset        (core_reset),
+    .test_enable       (test_enable),
     .next_segment      (segment),
     .next_valid        (segment_valid),
     .next_take         (segment_take),

@@ -8,6 +8,7 @@ module cfr_registers
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              test_enable,
 
   input  logic              mailbox_request,
   input  logic [15:0]       mailbox_address,
@@ -114,6 +115,7 @@ module cfr_registers
   cfr_map_checker u_checker (
     .clk          (clk),
     .core_reset   (core_reset),
+    .test_enable  (test_enable),
     .start        (swap_request),
     .start_target (pending_map),
     .done         (check_done),
@@ -160,6 +162,21 @@ module cfr_registers
     endcase
   end
 
+  // The mailbox's bundle, decode, read data and macro port registers load only while a request is
+  // served or the checker reads a map
+  logic mailbox_enable;
+  logic mailbox_clk;
+
+  assign mailbox_enable = (state == IDLE & request_sync) | (state == DECODE) | (state == ACCESS) | (state == FETCH)
+                        | check_read;
+
+  cfr_clock_gate u_mailbox_gate (
+    .clk         (clk),
+    .enable      (mailbox_enable | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (mailbox_clk)
+  );
+
   // Mailbox sequence
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -189,7 +206,7 @@ module cfr_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mailbox_clk) begin
     if (state == IDLE && request_sync) begin
       address <= mailbox_address[15:2];
       write <= mailbox_write;
@@ -219,7 +236,7 @@ module cfr_registers
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mailbox_clk) begin
     if (state == ACCESS) begin
       mailbox_read_data <= write ? 32'd0 : register_value;
     end
@@ -257,7 +274,7 @@ module cfr_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mailbox_clk) begin
     if (check_read) begin
       map_addr[0] <= check_address;
       map_addr[1] <= check_address;
@@ -277,7 +294,7 @@ module cfr_registers
   end
 
   // Control registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mailbox_clk) begin
     if (core_reset) begin
       control_enable <= 1'b0;
       clip_threshold <= 16'hFFFF;

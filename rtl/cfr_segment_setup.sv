@@ -12,6 +12,7 @@ module cfr_segment_setup
 (
   input  logic          clk,
   input  logic          core_reset,
+  input  logic          test_enable,
 
   input  logic          start,
   input  segment_kind_t start_kind,
@@ -89,7 +90,21 @@ module cfr_segment_setup
   assign ready = state == SETUP_IDLE;
   assign valid = state == SETUP_VALID;
 
-  always_ff @(posedge clk) begin
+  // The setup's registers load only from a start until the segment is valid
+  logic setup_enable;
+  logic setup_clk;
+  logic multiply_busy;
+
+  assign setup_enable = start | (state == SETUP_FETCH) | (state == SETUP_LOOP) | (state == SETUP_FINISH) | multiply_busy;
+
+  cfr_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_enable | core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (start) begin
       size_code <= start_size_code;
       power <= start_power;
@@ -100,7 +115,6 @@ module cfr_segment_setup
   // Unit step U = (power T N + 2^(38 - SW)) >> (39 - SW) and allowance E = min((evm U + 32) >> 6, 65535).
   // Each step adds the multiplicand times two multiplier bits to the upper part and shifts
   // the product right, so the finished low bits replace the multiplier bits.
-  logic        multiply_busy;
   logic [1:0]  multiply_phase;
   logic [2:0]  multiply_steps;
   logic [25:0] multiplicand;
@@ -128,7 +142,7 @@ module cfr_segment_setup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (state == SETUP_FETCH) begin
       multiply_phase <= 2'd0;
       multiply_steps <= 3'd4;
@@ -193,7 +207,7 @@ module cfr_segment_setup
   end
 
   // S_(t-1) = S_t r_t; Q_t R(M) takes the radices of the stages before t, one step behind
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (start) begin
       stage <= start_stage;
     end
@@ -235,7 +249,7 @@ module cfr_segment_setup
   end
 
   // Segment register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (start) begin
       segment <= '0;
       segment.kind <= start_kind;

@@ -107,6 +107,7 @@ module ittiri_cfr
   cfr_registers u_regs (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .test_enable         (scan_en),
     .mailbox_request     (mailbox_request),
     .mailbox_address     (mailbox_address),
     .mailbox_write       (mailbox_write),
@@ -154,6 +155,7 @@ module ittiri_cfr
   cfr_input_stage u_input (
     .clk              (clk),
     .core_reset       (core_reset),
+    .test_enable      (scan_en),
     .sym_valid        (sym_valid),
     .sym_ready        (sym_ready),
     .sym_first        (sym_first),
@@ -188,6 +190,7 @@ module ittiri_cfr
   cfr_output_reorder u_output (
     .clk            (clk),
     .core_reset     (core_reset),
+    .test_enable    (scan_en),
     .symbol_written (symbol_written),
     .outgoing_free  (outgoing_free),
     .read_ce        (reorder_ce),
@@ -223,6 +226,7 @@ module ittiri_cfr
   cfr_pass_sequencer u_sequencer (
     .clk               (clk),
     .core_reset        (core_reset),
+    .test_enable       (scan_en),
     .control_enable    (control_enable),
     .clip_threshold    (clip_threshold),
     .map_tables        (map_tables),
