@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 CLOCK_ESTIMATE_LAYERS = $(shell sed -n 's/^export CLOCK_ESTIMATE_LAYERS = //p' flow/config.mk)
 
-.PHONY: all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
+.PHONY: gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
 	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state signoff FORCE \
 	cts route final gds
 
@@ -154,12 +154,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # Timing of a layout at both corners, one session each: $(call report_layout,STAGE,PARASITICS)
 define report_layout
 mkdir -p $(@D)
-for corner in fast slow; do \
+for corner in fast slow typical; do \
 	LAYOUT_ODB=$(RESULTS)/$(1).odb CORNER=$$corner PARASITICS=$(2) REPORT_DIR=$(@D) SDC_FILE=constraints/func.sdc \
 		CLOCK_ESTIMATE_LAYERS="$(CLOCK_ESTIMATE_LAYERS)" \
 		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/report_layout.tcl > $(@D)/timing_$$corner.log 2>&1 \
 		|| { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
 	if grep "not found" $(@D)/timing_$$corner.log; then exit 1; fi; \
+	if test $$corner = typical; then grep -E "^(Clock|Total)" $(@D)/power_typical.rpt; continue; fi; \
 	echo "$$corner:"; cat $(@D)/summary_$$corner.rpt; \
 done
 endef
@@ -214,6 +215,38 @@ test-units:
 	$(MAKE) -C tb/unit_periphery
 	$(MAKE) -C tb/unit
 
+# Each clock gate's unit check, seen failing on gates whose enable is held on or has lost a term
+gate-mutants:
+	$(MAKE) -C tb/unit_periphery gate-mutants
+	$(MAKE) -C tb/unit gate-mutants
+
+# The RTL of this release against release 1.0's at the ports, through this release's synthesized netlist
+# with its clock gates read as enables; the sign-off equivalence check ties that netlist to this RTL.
+RELEASE_BASE = 28d5488
+RELEASE_BASE_DIR = build/release_base
+release_base_files = $(addprefix $(RELEASE_BASE_DIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RELEASE_BASE_DIR)/design.json'))['files']))"))
+
+release-base:
+	rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)
+	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_BASE_DIR)
+
+equivalence-release: $(BUILD)/synth/ittiri_cfr.v release-base
+	$(call prove_equal_release,build/equivalence_release,$(BUILD)/synth/ittiri_cfr.v,$(BUILD)/synth,$(release_base_files))
+
+# Seen failing once: the first user table's gate loses its final-result term, so the table keeps a stale
+# user count and RB total
+RELEASE_BAD = build/equivalence_release_bad
+equivalence-release-bad: release-base
+	rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/synth
+	cp -r rtl $(RELEASE_BAD)/rtl
+	sed -i 's/ | (close_valid \& close_has_slot) | finish\[1\];/ | (close_valid \& close_has_slot);/' $(RELEASE_BAD)/rtl/cfr_map_checker.sv
+	! cmp -s rtl/cfr_map_checker.sv $(RELEASE_BAD)/rtl/cfr_map_checker.sv
+	$(call synthesize,$(RELEASE_BAD)/synth,constraints/func.sdc,$(addprefix $(RELEASE_BAD)/,$(RTL_FILES)))
+	status=0; $(RELEASE_EQUIVALENCE) $(RELEASE_BAD)/proof $(RELEASE_BAD)/synth/ittiri_cfr.v $(RELEASE_BAD)/synth \
+		$(release_base_files) > $(RELEASE_BAD)/proof.log 2>&1 || status=$$?; \
+	tail -3 $(RELEASE_BAD)/proof.log; \
+	test $$status -eq 1 && echo "the release equivalence fails on the mutated gate enable, as it must"
+
 # Four-state reset check: no control output unknown once the resets have acted, through one symbol
 FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
@@ -229,7 +262,7 @@ signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-ci: test-model test-units fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
+ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF

@@ -14,11 +14,13 @@ FILES_cfr_magnitude_limit := $(LIMIT)
 FILES_cfr_qam_mapper := $(ROOT)/rtl/cfr_qam_mapper.sv
 FILES_cfr_clipper := $(ROOT)/rtl/cfr_pkg.sv $(GATE) $(LIMIT) $(ROOT)/rtl/cfr_clipper.sv
 FILES_cfr_constraint := $(ROOT)/rtl/cfr_pkg.sv $(GATE) $(ROOT)/rtl/cfr_qam_mapper.sv $(ROOT)/rtl/cfr_constraint.sv
-FILES_cfr_segment_setup := $(ROOT)/rtl/cfr_pkg.sv $(ROOT)/rtl/cfr_segment_setup.sv
+FILES_cfr_segment_setup := $(ROOT)/rtl/cfr_pkg.sv $(GATE) $(ROOT)/rtl/cfr_segment_setup.sv
+FILES_cfr_address_generator := $(ROOT)/rtl/cfr_pkg.sv $(GATE) $(ROOT)/rtl/cfr_word_counter.sv \
+                               $(ROOT)/rtl/cfr_frequency_counter.sv $(ROOT)/rtl/cfr_address_generator.sv
 
 # Units whose width follows the sample width
 SIZED := cfr_butterfly cfr_twiddle_multiply cfr_clipper cfr_constraint
-BENCHES := $(SIZED) cfr_twiddle_generator cfr_magnitude_limit cfr_qam_mapper cfr_segment_setup
+BENCHES := $(SIZED) cfr_twiddle_generator cfr_magnitude_limit cfr_qam_mapper cfr_segment_setup cfr_address_generator
 
 .PHONY: all $(addprefix run-,$(BENCHES))
 
@@ -38,3 +40,33 @@ run-$(1): $(BUILD)/make_$(1)/sim
 endef
 
 $(foreach bench,$(BENCHES),$(eval $(call BENCH_RULES,$(bench))))
+
+# Clock gate mutants: a copy of one unit in $(MUTANT_DIR), with its gate's enable held on or short of
+# one load term, run on the unit's bench. Each must fail one of that gate's checks.
+MUTANT_DIR := $(ROOT)/build/gate_mutants
+RUN_cfr_segment_setup := +settings=2000
+
+.PHONY: gate-mutants
+
+# Mutant, unit, text replaced, replacement, gate
+define MUTANT_RULES
+$(MUTANT_DIR)/$(1)/sim: $(2)_tb.sv unit_vectors_pkg.sv $(FILES_$(2))
+	mkdir -p $$(@D)
+	python3 -c "import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1; open(sys.argv[4], 'w').write(text.replace(sys.argv[2], sys.argv[3]))" \
+		$(ROOT)/rtl/$(2).sv "$(3)" "$(4)" $$(@D)/$(2).sv
+	verilator --binary --timing --build-jobs $(THREADS) --top-module $(2)_tb --Mdir $$(@D) -o sim \
+		$(filter-out $(ROOT)/rtl/$(2).sv,$(FILES_$(2))) $$(@D)/$(2).sv unit_vectors_pkg.sv $(2)_tb.sv \
+		> $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+
+mutant-$(1): $(MUTANT_DIR)/$(1)/sim
+	timeout 300 $$< +verilator+quiet $(RUN_$(2)) > $(MUTANT_DIR)/$(1).log 2>&1 || true
+	@grep -E "^FAIL $(5) gate: " $(MUTANT_DIR)/$(1).log | sed -e 's/ at [0-9]*$$$$//' -e 's/^FAIL /$(1): caught by /'
+	@grep -qE "^FAIL $(5) gate: " $(MUTANT_DIR)/$(1).log || { echo "$(1): not caught"; exit 1; }
+
+gate-mutants: mutant-$(1)
+endef
+
+$(eval $(call MUTANT_RULES,setup_gate_held,cfr_segment_setup,(setup_enable | core_reset),(1'b1),setup))
+$(eval $(call MUTANT_RULES,setup_gate_no_start,cfr_segment_setup,setup_enable = start | ,setup_enable = ,setup))
+$(eval $(call MUTANT_RULES,segment_gate_held,cfr_address_generator,(next_take | core_reset),(1'b1),segment))
+$(eval $(call MUTANT_RULES,segment_gate_no_take,cfr_address_generator,(next_take | core_reset),(core_reset),segment))

@@ -35,6 +35,7 @@ module tb_ahb_registers;
 
   // Core side stimulus
   logic        core_reset;
+  logic        test_enable = 1'b0;
   logic        swap_taken = 1'b0;
   logic [1:0]  map_in_use = '0;
   logic        engine_busy = 1'b0;
@@ -100,6 +101,7 @@ module tb_ahb_registers;
   cfr_registers u_regs (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .test_enable         (test_enable),
     .mailbox_request     (mailbox_request),
     .mailbox_address     (mailbox_address),
     .mailbox_write       (mailbox_write),
@@ -238,6 +240,23 @@ module tb_ahb_registers;
   logic [31:0] data;
   bit error;
   int wait_cycles;
+
+  // Mailbox gate; no map swap is requested here, so the checker and its tables stay off
+  task automatic gate_checks();
+    u_regs.u_gate_check.u_mailbox.summary();
+    u_regs.u_checker.u_gate_check.u_check.summary();
+    check(u_regs.u_gate_check.u_mailbox.wasted == 0, "mailbox gate: no tick without a load");
+    check(u_regs.u_gate_check.u_mailbox.missed == 0, "mailbox gate: no load without a tick");
+    check(u_regs.u_gate_check.u_mailbox.loads > 0
+          && u_regs.u_gate_check.u_mailbox.loads < u_regs.u_gate_check.u_mailbox.edges,
+          "mailbox gate: checked on loading and idle edges");
+    check(u_regs.u_checker.u_gate_check.u_check.ticks == 0 && u_regs.u_checker.u_gate_check.u_check.missed == 0,
+          "checker gate: off without a check");
+    check(u_regs.u_checker.u_gate_check.u_table_0.ticks == 0 && u_regs.u_checker.u_gate_check.u_table_1.ticks == 0
+          && u_regs.u_checker.u_gate_check.u_table_0.missed == 0
+          && u_regs.u_checker.u_gate_check.u_table_1.missed == 0,
+          "map table gates: off without a check");
+  endtask
 
   initial begin
     // Both resets together, at their minimum lengths
@@ -504,6 +523,9 @@ module tb_ahb_registers;
     expect_read(16'h000C, 32'h0000_FFFF, "CLIP after both resets");
 
     check(protocol_errors == 0, "two-cycle ERROR response shape");
+
+    repeat (2) @(negedge clk);
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -511,6 +533,7 @@ module tb_ahb_registers;
   initial begin
     #20_000_000;
     $display("FAIL watchdog");
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end

@@ -5,6 +5,7 @@ module tb_input_stage;
 
   logic clk = 1'b0;
   logic core_reset = 1'b1;
+  logic test_enable = 1'b0;
   int passed = 0;
   int failed = 0;
 
@@ -45,6 +46,7 @@ module tb_input_stage;
   cfr_input_stage u_input (
     .clk              (clk),
     .core_reset       (core_reset),
+    .test_enable      (test_enable),
     .sym_valid        (sym_valid),
     .sym_ready        (sym_ready),
     .sym_first        (sym_first),
@@ -169,6 +171,18 @@ module tb_input_stage;
   int ready_low;
   time start_time;
 
+  // Write gate
+  task automatic gate_checks();
+    u_input.u_gate_check.u_write.summary();
+    check(u_input.u_gate_check.u_write.wasted == 0, "write gate: no tick without a load");
+    check(u_input.u_gate_check.u_write.missed == 0, "write gate: no load without a tick");
+    check(u_input.u_gate_check.u_write.loads > 0
+          && u_input.u_gate_check.u_write.loads < u_input.u_gate_check.u_write.edges,
+          "write gate: checked on loading and idle edges");
+    check(u_input.u_gate_check.u_write.scan_edges == 6 && u_input.u_gate_check.u_write.scan_ticks == 6,
+          "write gate: on while the test enable is high");
+  endtask
+
   initial begin
     map_tables = '0;
     map_tables[0].rb_total = 8'd10;
@@ -186,6 +200,11 @@ module tb_input_stage;
     core_reset = 1'b0;
     cycles(2);
     check(sym_ready, "sym_ready high after reset");
+
+    // Test enable holds the write gate on
+    test_enable = 1'b1;
+    cycles(6);
+    test_enable = 1'b0;
 
     // No map active: the first beat waits in the input register, the rest at the port
     fork
@@ -307,6 +326,8 @@ module tb_input_stage;
     expect_symbol(0, 1, 200, "first symbol after reset in buffer 0");
     expect_contents(0, 8, 200, "first symbol after reset stored");
 
+    cycles(2);
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -314,6 +335,7 @@ module tb_input_stage;
   initial begin
     #10_000_000;
     $display("FAIL watchdog");
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end

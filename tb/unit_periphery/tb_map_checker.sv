@@ -5,6 +5,7 @@ module tb_map_checker;
 
   logic clk = 1'b0;
   logic core_reset = 1'b1;
+  logic test_enable = 1'b0;
   int passed = 0;
   int failed = 0;
 
@@ -50,6 +51,7 @@ module tb_map_checker;
   cfr_registers u_regs (
     .clk                 (clk),
     .core_reset          (core_reset),
+    .test_enable         (test_enable),
     .mailbox_request     (request),
     .mailbox_address     (request_address),
     .mailbox_write       (request_write),
@@ -220,10 +222,41 @@ module tb_map_checker;
   logic [31:0] status;
   int cycles;
 
+  // Mailbox, checker and map table gates
+  task automatic gate_checks();
+    u_regs.u_gate_check.u_mailbox.summary();
+    u_regs.u_checker.u_gate_check.u_check.summary();
+    u_regs.u_checker.u_gate_check.u_table_0.summary();
+    u_regs.u_checker.u_gate_check.u_table_1.summary();
+    check(u_regs.u_gate_check.u_mailbox.wasted == 0, "mailbox gate: no tick without a load");
+    check(u_regs.u_gate_check.u_mailbox.missed == 0, "mailbox gate: no load without a tick");
+    check(u_regs.u_checker.u_gate_check.u_check.wasted == 0, "checker gate: no tick without a load");
+    check(u_regs.u_checker.u_gate_check.u_check.missed == 0, "checker gate: no load without a tick");
+    check(u_regs.u_checker.u_gate_check.u_table_0.wasted == 0, "map table 0 gate: no tick without a load");
+    check(u_regs.u_checker.u_gate_check.u_table_0.missed == 0, "map table 0 gate: no load without a tick");
+    check(u_regs.u_checker.u_gate_check.u_table_1.wasted == 0, "map table 1 gate: no tick without a load");
+    check(u_regs.u_checker.u_gate_check.u_table_1.missed == 0, "map table 1 gate: no load without a tick");
+    check(u_regs.u_gate_check.u_mailbox.loads > 0 && u_regs.u_checker.u_gate_check.u_check.loads > 0
+          && u_regs.u_checker.u_gate_check.u_table_0.loads > 0 && u_regs.u_checker.u_gate_check.u_table_1.loads > 0
+          && u_regs.u_gate_check.u_mailbox.loads < u_regs.u_gate_check.u_mailbox.edges
+          && u_regs.u_checker.u_gate_check.u_check.loads < u_regs.u_checker.u_gate_check.u_check.edges,
+          "gates checked on loading and idle edges");
+    check(u_regs.u_gate_check.u_mailbox.scan_edges == 6 && u_regs.u_gate_check.u_mailbox.scan_ticks == 6
+          && u_regs.u_checker.u_gate_check.u_check.scan_ticks == 6
+          && u_regs.u_checker.u_gate_check.u_table_0.scan_ticks == 6
+          && u_regs.u_checker.u_gate_check.u_table_1.scan_ticks == 6,
+          "gates on while the test enable is high");
+  endtask
+
   initial begin
     repeat (20) @(negedge clk);
     core_reset = 1'b0;
     repeat (4) @(negedge clk);
+
+    // Test enable holds every gate on
+    test_enable = 1'b1;
+    repeat (6) @(negedge clk);
+    test_enable = 1'b0;
 
     // Good map, no map active: takes effect at once
     check(!map_active && active_map == 1'b0, "no map active after reset");
@@ -383,6 +416,9 @@ module tb_map_checker;
     check(!result_error && data == 32'h4346_5201, "served after the request fell");
 
     check(double_access == 0, "one map macro accessed at a time");
+
+    repeat (2) @(negedge clk);
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -390,6 +426,7 @@ module tb_map_checker;
   initial begin
     #50_000_000;
     $display("FAIL watchdog");
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end

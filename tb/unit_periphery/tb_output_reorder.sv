@@ -5,6 +5,7 @@ module tb_output_reorder;
 
   logic clk = 1'b0;
   logic core_reset = 1'b1;
+  logic test_enable = 1'b0;
   int passed = 0;
   int failed = 0;
 
@@ -31,6 +32,7 @@ module tb_output_reorder;
   cfr_output_reorder u_output (
     .clk            (clk),
     .core_reset     (core_reset),
+    .test_enable    (test_enable),
     .symbol_written (symbol_written),
     .outgoing_free  (outgoing_free),
     .read_ce        (read_ce),
@@ -166,11 +168,28 @@ module tb_output_reorder;
   int free_at;
   int invalid_in_reset;
 
+  // Read gate
+  task automatic gate_checks();
+    u_output.u_gate_check.u_read.summary();
+    check(u_output.u_gate_check.u_read.wasted == 0, "read gate: no tick without a load");
+    check(u_output.u_gate_check.u_read.missed == 0, "read gate: no load without a tick");
+    check(u_output.u_gate_check.u_read.loads > 0
+          && u_output.u_gate_check.u_read.loads < u_output.u_gate_check.u_read.edges,
+          "read gate: checked on loading and idle edges");
+    check(u_output.u_gate_check.u_read.scan_edges == 6 && u_output.u_gate_check.u_read.scan_ticks == 6,
+          "read gate: on while the test enable is high");
+  endtask
+
   initial begin
     cycles(5);
     core_reset = 1'b0;
     cycles(2);
     check(outgoing_free && !smp_valid, "idle after reset");
+
+    // Test enable holds the read gate on
+    test_enable = 1'b1;
+    cycles(6);
+    test_enable = 1'b0;
 
     // Full rate with the sink always ready
     preload(1, bijective);
@@ -252,6 +271,9 @@ module tb_output_reorder;
     check(received == 2048 && mismatches == 0, "symbol after reset complete and in order");
     check(bank_conflicts == 0, "at most one bank read a cycle");
 
+    cycles(5);
+    gate_checks();
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
@@ -259,6 +281,7 @@ module tb_output_reorder;
   initial begin
     #40_000_000;
     $display("FAIL watchdog");
+    gate_checks();
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
