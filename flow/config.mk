@@ -81,11 +81,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # get no rule of the builder's own: cts_finish.tcl gives the trunk levels theirs.
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -root_buf $(CLOCK_ROOT_BUFFER) \
+export CLOCK_MAX_SKEW = 20
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CLOCK_MAX_SKEW) -root_buf $(CLOCK_ROOT_BUFFER) \
 	-buf_list {$(CLOCK_BUFFERS)} -apply_ndr none
 export CLOCK_TRUNK_LAYERS = M5-M6
+# Trunk levels at the default width and twice the spacing: twice the width as well added 3% to the clock
+# network's power at the typical corner and gained no skew.
+export CLOCK_TRUNK_WIDTH = 1
+export CLOCK_TRUNK_SPACING = 2
 export CLOCK_ESTIMATE_LAYERS = M5 M6
 export CONSTRAINTS_SDC = $(SDC_FILE)
+# A clock gate is cloned when its registers spread wider than this (um) in either direction. The engine's
+# and clipper's registers fill the middle band (up to 190 um wide), and copies of their gates at 150 um
+# spread the tree 26 ps against 20 ps with one subtree a gate, so only a gate across the whole core
+# would be copied.
+export CLOCK_GATE_SPAN = 250
+# SRAM clocks lead the registers beside them by this much (ps, SS), through a buffer of their own
+export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export CTS_SETUP_MARGIN = 0
 # Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
 export CTS_HOLD_MARGIN = 10

@@ -22,7 +22,8 @@ proc clock_source {net} {
     return ""
 }
 
-# Leaf nets of each tree: driven by a tree cell, with register clock pins among their loads
+# Leaf nets of each tree: driven by a tree cell, with register clock pins among their loads (a clock
+# gate's pin does not count)
 set leaves [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
@@ -34,7 +35,8 @@ foreach net [$block getNets] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-        } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
+                  && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
             incr registers
         }
     }
@@ -47,11 +49,35 @@ foreach net [$block getNets] {
     }
 }
 
-# Each SRAM gets a buffer of its own in front of its clock pin, fed from the net above the leaf of its clock
-# whose driver stands nearest. Its clock then arrives about as late as at the registers around it, where a
-# leaf's own net would run up to 110 um to the outgoing buffer's stack and clock it 270 ps late.
+# Each SRAM gets a buffer of its own in front of its clock pin, fed from the tree above the leaf of its
+# clock whose driver stands nearest, and placed at the driver of the net that feeds it, so that no
+# shared clock net is stretched out to the macro row. The feed moves up the tree a level at a time
+# until the SRAM's clock leads that leaf's registers by SRAM_CLOCK_LEAD: the 50 ps of hold at the SRAM inputs
+# then come from the lead rather than from hold buffers, and the read paths gain the same time. The
+# inputs are registered at the macro rows, so their setup has the lead to spare.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc arrival {pin} {
+    set scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
+    set head "(clk ^) r "
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "no clk arrival at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set lead $::env(SRAM_CLOCK_LEAD)
+set feeds {}
 foreach {name source} $::sram_clock_nets {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
@@ -66,29 +92,67 @@ foreach {name source} $::sram_clock_nets {
             set best $net
         }
     }
-    foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf_buffer [$iterm getInst]
+    set leaf_buffer [driver_of $best]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    $pin connect $feed
+    set wrapper [lindex [split $name .] 0]
+    lassign [lrange [[[driver_of $feed] findITerm Y] getAvgXY] 1 2] buffer_x buffer_y
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
+        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu) + 1.0}]] \
+        -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
+    lappend feeds $name $leaf_buffer $feed
+}
+
+proc feed_buffer {buffer net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lassign [lrange [[[driver_of $net] findITerm Y] getAvgXY] 1 2] x y
+    $buffer setLocation $x [expr {$y + $dbu}]
+    estimate_parasitics -placement
+}
+
+# The climb stops at the first level that meets the lead or at the root's output, and the level whose
+# lead comes nearest SRAM_CLOCK_LEAD is kept, since one level can overshoot by tens of picoseconds.
+estimate_parasitics -placement
+foreach {name leaf_buffer feed} $feeds {
+    set buffer [driver_of [[[$block findInst $name] findITerm clk] getNet]]
+    set leaf_net [[$leaf_buffer findITerm Y] getNet]
+    set register_arrivals {}
+    foreach iterm [$leaf_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend register_arrivals [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
     }
-    set upper [[$leaf_buffer findITerm A] getNet]
-    $pin connect $upper
-
-    set step [expr {3 * $dbu}]
-    set buffer_x [expr {[$inst getOrient] in {R0 MX} ? $x - $step : $x + $step}]
-    set buffer_y [expr {min(max($y, [$core yMin] + $step), [$core yMax] - $step)}]
-    set wrapper [lindex [split $name .] 0]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/clk] \
-        -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
-        -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
-    puts "SRAM $name clocked beside [$leaf_buffer getName], [expr {$nearest / double($dbu)}] um from its pin"
+    set leaf_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    set candidates [list [list [expr {abs($leaf_arrival - $lead - [arrival $name/clk])}] $feed 1]]
+    set levels 1
+    while {[arrival $name/clk] > $leaf_arrival - $lead} {
+        set higher [[[driver_of $feed] findITerm A] getNet]
+        if {[driver_of $higher] eq "NULL"} {
+            break
+        }
+        feed_buffer $buffer $higher
+        set feed $higher
+        incr levels
+        lappend candidates [list [expr {abs($leaf_arrival - $lead - [arrival $name/clk])}] $feed $levels]
+    }
+    lassign [lindex [lsort -real -index 0 $candidates] 0] distance best levels
+    if {$best ne $feed} {
+        feed_buffer $buffer $best
+    }
+    puts [format "SRAM %s: clock %.1f ps, %.1f ps before the registers of the leaf %s, fed %d levels above it" \
+        $name [arrival $name/clk] [expr {$leaf_arrival - [arrival $name/clk]}] [$leaf_buffer getName] $levels]
 }
 detailed_placement
 
-# Trunk levels, the clock nets that reach no register or SRAM, get double width and spacing: they
-# carry the longest wires, and the extra spacing keeps crosstalk off them. The nets from the clock
-# pins to the roots are the first level.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk levels, the clock nets that reach no register or SRAM, get a rule of their own: they carry
+# the longest wires, and extra spacing keeps crosstalk and coupling capacitance off them. The nets
+# from the clock pins to the roots are the first level.
+set trunk_width $::env(CLOCK_TRUNK_WIDTH)
+set trunk_spacing $::env(CLOCK_TRUNK_SPACING)
+create_ndr -name clock_trunk -width *$trunk_width -spacing *$trunk_spacing
 set trunk_nets 0
 foreach port {clk hclk} {
     [[$block findBTerm $port] getNet] setSigType CLOCK
@@ -109,7 +173,7 @@ foreach net [$block getNets] {
         incr trunk_nets
     }
 }
-puts "Clock trunk nets with double width and spacing: $trunk_nets"
+puts "Clock trunk nets at $trunk_width times the width and $trunk_spacing times the spacing: $trunk_nets"
 
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1

@@ -1,8 +1,9 @@
-# Timing of a layout after the clock tree at one corner, with its clock trees, limits and cells.
-# LAYOUT_ODB, CORNER (slow or fast), PARASITICS (placement or extracted), REPORT_DIR, SDC_FILE
+# Timing of a layout after the clock tree at one corner, with its clock trees, limits and cells, or at
+# the typical corner its power by group, the clock network's above all.
+# LAYOUT_ODB, CORNER (slow, fast or typical), PARASITICS (placement or extracted), REPORT_DIR, SDC_FILE
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner_tag [dict get {slow SS fast FF} $::env(CORNER)]
+set corner_tag [dict get {slow SS fast FF typical TT} $::env(CORNER)]
 set srams [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib]
 # One of the fast libraries is a link to a later version of itself, which is read once.
 set libs {}
@@ -29,6 +30,13 @@ if {$::env(PARASITICS) eq "extracted"} {
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 set corner $::env(CORNER)
+
+# Without a workload every data net toggles at the default rate, so only the clock network's row
+# compares layouts; the sign-off run gives the workload's power.
+if {$corner eq "typical"} {
+    report_power > $reports/power_typical.rpt
+    exit
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/setup_paths_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_paths_$corner.rpt
 report_tns > $reports/summary_$corner.rpt
@@ -42,6 +50,23 @@ report_clock_skew -hold >> $reports/clocks_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_$corner.rpt
 report_design_area >> $reports/summary_$corner.rpt
 report_cell_usage -verbose > $reports/cells.rpt
+
+# Clock gate enables, timed against each gate's own clock, which arrives ahead of its registers'
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+set table [open $reports/enable_paths_$corner.rpt w]
+foreach pin $enables {
+    set path [find_timing_paths -to $pin -path_delay max]
+    if {$path eq ""} {
+        puts $table [format "%-60s unconstrained" [get_full_name $pin]]
+    } else {
+        puts $table [format "%-60s %s" [get_full_name $pin] [get_property $path slack]]
+    }
+}
+close $table
+if {[llength $enables]} {
+    report_checks -path_delay max -to $enables -fields {slew cap fanout} -digits 1 >> $reports/enable_paths_$corner.rpt
+    report_checks -path_delay min -to $enables -digits 1 >> $reports/enable_paths_$corner.rpt
+}
 
 # Port registers against the mean clock arrival of their clock, which the port budgets count from
 proc port_registers {ports} {
