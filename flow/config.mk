@@ -102,6 +102,8 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export CTS_SETUP_MARGIN = 0
 # Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
 export CTS_HOLD_MARGIN = 10
+# Data inputs get this much more (ps), see cts_finish.tcl.
+export INPUT_HOLD_MARGIN = 10
 
 # Routing: the clock trunk layers before global routing, decap before detailed routing, plain fillers after it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl

@@ -183,6 +183,18 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+# Data inputs get INPUT_HOLD_MARGIN more hold than the rest from here to the routed layout: their budgets
+# count from the mean clock arrival, the registers that they reach can lie a few picoseconds past it,
+# and their short wires change most between the estimate and the routed layout. The reports and the
+# sign-off read the constraints as written.
+set input_margin [expr {-$::env(INPUT_HOLD_MARGIN)}]
+set clk_inputs [concat {sym_valid sym_first sym_data[*] smp_ready} [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+    string cat scan_in\[$chain\]
+}]]
+set hclk_inputs {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[16]}
+set_input_delay {*}[at_mean_arrival clk] -min $input_margin [get_ports $clk_inputs]
+set_input_delay {*}[at_mean_arrival hclk] -min $input_margin [get_ports $hclk_inputs]
+
 # Setup and hold at both corners, hold with a margin for the gap between estimated and extracted wires
 repair_timing -setup_margin $::env(CTS_SETUP_MARGIN) -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 detailed_placement
