@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Proves a placed netlist equal to the RTL: tools/equivalence.sh WORK_DIR NETLIST SYNTH_DIR SOURCES..
-# EQUIVALENCE_JOB_LINES adds lines to the job, such as the reading of clock gates as enables.
 set -euo pipefail
 work=$(realpath -m "$1")
 netlist=$2
@@ -71,7 +70,6 @@ budget_wall_s: 3600
 threads: 8
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-${EQUIVALENCE_JOB_LINES:-}
 JOB
 
 cd "$work"

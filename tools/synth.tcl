@@ -1,4 +1,5 @@
 # Synthesis of the core at the functional clock: gatesyn tools/synth.tcl OUT_DIR SDC FILE..
+# SYNTH_TOP names another top, for the proofs of single units.
 lassign $argv out_dir sdc_file
 set sources [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -23,7 +24,8 @@ read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x32.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 # Registers keep their names, polarity and count, so that the layout can be proved against the RTL.
-read_rtl -top ittiri_cfr {*}$sources
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "ittiri_cfr"}]
+read_rtl -top $top {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -35,4 +37,4 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
-write_netlist $out_dir/ittiri_cfr.v
+write_netlist $out_dir/$top.v

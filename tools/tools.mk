@@ -22,7 +22,6 @@ define simulate_run
 poppy sim -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
 
-# Equivalence of a netlist with an earlier release's RTL, clock gates read as enables:
-# $(call prove_equal_release,WORK_DIR,NETLIST,SYNTH_DIR,SOURCES)
-RELEASE_EQUIVALENCE = EQUIVALENCE_JOB_LINES='clock_gates: as_enables' tools/equivalence.sh
-prove_equal_release = $(RELEASE_EQUIVALENCE) $(1) $(2) $(3) $(4) || { rm -f $(1)/report.json; exit 1; }
+# Equivalence of units with an earlier release's RTL, clock gates read as enables:
+# $(call prove_units_release,WORK_DIR,GOLDEN_RTL_DIR,UNITS,SOURCES)
+prove_units_release = tools/equivalence_units.sh $(1) $(2) $(3) -- $(4)
