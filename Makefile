@@ -220,32 +220,35 @@ gate-mutants:
 	$(MAKE) -C tb/unit_periphery gate-mutants
 	$(MAKE) -C tb/unit gate-mutants
 
-# The RTL of this release against release 1.0's at the ports, through this release's synthesized netlist
-# with its clock gates read as enables; the sign-off equivalence check ties that netlist to this RTL.
+# The RTL of this release against release 1.0's, at the ports: each changed unit is proved equal to its
+# 1.0 version with its clock gates read as enables, and every other file is 1.0's but for the top's
+# test enable connections.
 RELEASE_BASE = 28d5488
 RELEASE_BASE_DIR = build/release_base
-release_base_files = $(addprefix $(RELEASE_BASE_DIR)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(RELEASE_BASE_DIR)/design.json'))['files']))"))
+RELEASE_UNITS = cfr_registers cfr_pass_sequencer cfr_input_stage cfr_output_reorder
+RELEASE_UNIT_FILES = rtl/cfr_registers.sv rtl/cfr_map_checker.sv rtl/cfr_pass_sequencer.sv rtl/cfr_segment_setup.sv \
+	rtl/cfr_address_generator.sv rtl/cfr_input_stage.sv rtl/cfr_output_reorder.sv
 
 release-base:
 	rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)
 	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_BASE_DIR)
 
-equivalence-release: $(BUILD)/synth/ittiri_cfr.v release-base
-	$(call prove_equal_release,build/equivalence_release,$(BUILD)/synth/ittiri_cfr.v,$(BUILD)/synth,$(release_base_files))
+equivalence-release: release-base
+	$(PYTHON) tb/proofs/release_diff.py --base $(RELEASE_BASE_DIR) --proved $(RELEASE_UNIT_FILES)
+	$(call prove_units_release,build/equivalence_release,$(RELEASE_BASE_DIR)/rtl,$(RELEASE_UNITS),$(RTL_FILES))
 
-# Seen failing once: the first user table's gate loses its final-result term, so the table keeps a stale
-# user count and RB total
+# Seen failing once: the first user table's gate loses its final-result term, so the table keeps a
+# stale user count and RB total, and the register file's proof must find the difference.
 RELEASE_BAD = build/equivalence_release_bad
 equivalence-release-bad: release-base
-	rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/synth
+	rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)
 	cp -r rtl $(RELEASE_BAD)/rtl
 	sed -i 's/ | (close_valid \& close_has_slot) | finish\[1\];/ | (close_valid \& close_has_slot);/' $(RELEASE_BAD)/rtl/cfr_map_checker.sv
 	! cmp -s rtl/cfr_map_checker.sv $(RELEASE_BAD)/rtl/cfr_map_checker.sv
-	$(call synthesize,$(RELEASE_BAD)/synth,constraints/func.sdc,$(addprefix $(RELEASE_BAD)/,$(RTL_FILES)))
-	status=0; $(RELEASE_EQUIVALENCE) $(RELEASE_BAD)/proof $(RELEASE_BAD)/synth/ittiri_cfr.v $(RELEASE_BAD)/synth \
-		$(release_base_files) > $(RELEASE_BAD)/proof.log 2>&1 || status=$$?; \
-	tail -3 $(RELEASE_BAD)/proof.log; \
-	test $$status -eq 1 && echo "the release equivalence fails on the mutated gate enable, as it must"
+	status=0; $(call prove_units_release,$(RELEASE_BAD)/proof,$(RELEASE_BASE_DIR)/rtl,cfr_registers,$(addprefix $(RELEASE_BAD)/,$(RTL_FILES))) \
+		> $(RELEASE_BAD)/proof.log 2>&1 || status=$$?; \
+	tail -1 $(RELEASE_BAD)/proof.log; \
+	test $$status -eq 1 && echo "the release proof fails on the mutated gate enable, as it must"
 
 # Four-state reset check: no control output unknown once the resets have acted, through one symbol
 FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
