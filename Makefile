@@ -384,6 +384,7 @@ signoff: final gds check-floorplan eco views-base views-eco
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) check-eco check-eco-bad fourstate bench-four-state || status=1; \
+	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
 	exit $$status
 

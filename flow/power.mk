@@ -3,6 +3,8 @@
 POWER_RUNS ?= build/signoff/ittiri_cfr build/signoff/ittiri_cfr_eco
 POWER_OUT ?= build/power
 POWER_CASES ?= tests/cases/power
+# Release 1.1's target for every instance but the SRAMs, on the workload
+POWER_STANDARD_CELL_LIMIT ?= 24.5
 POWER_BAD_CASES = $(patsubst $(POWER_CASES)/%/expected_message,%,$(wildcard $(POWER_CASES)/*/expected_message))
 
 .PHONY: power-breakdown power-breakdown-bad
@@ -12,7 +14,8 @@ power-breakdown:
 	mkdir -p $(POWER_OUT)
 	@status=0; for run in $(POWER_RUNS); do \
 		name=$$(basename $$run); \
-		$(PYTHON) flow/power_breakdown.py $$run --label "$$name" --out $(POWER_OUT)/$$name.rst || status=1; \
+		$(PYTHON) flow/power_breakdown.py $$run --label "$$name" --out $(POWER_OUT)/$$name.rst \
+			--standard-cell-limit $(POWER_STANDARD_CELL_LIMIT) || status=1; \
 	done; \
 	if test $$status -ne 0; then echo "power-breakdown: a run above could not be broken down"; fi; \
 	exit $$status
@@ -22,6 +25,8 @@ power-breakdown-bad:
 	@test -n "$(POWER_BAD_CASES)" || { echo "power-breakdown-bad: no bad cases in $(POWER_CASES)"; exit 1; }
 	mkdir -p $(POWER_OUT)/bad
 	$(PYTHON) flow/power_breakdown.py $(POWER_CASES)/good > $(POWER_OUT)/bad/good.rst
+	! $(PYTHON) flow/power_breakdown.py $(POWER_CASES)/good --standard-cell-limit 1.0 > $(POWER_OUT)/bad/limit.log 2>&1
+	grep -q "over the limit of 1.0 mW" $(POWER_OUT)/bad/limit.log
 	@status=0; for case in $(POWER_BAD_CASES); do \
 		log=$(POWER_OUT)/bad/$$case.log; \
 		if $(PYTHON) flow/power_breakdown.py $(POWER_CASES)/$$case > $$log 2>&1; then \

@@ -243,6 +243,7 @@ def main():
     parser.add_argument("run_folder", help="sign-off output folder holding report.json and power/")
     parser.add_argument("--out", help="also write the table to this file")
     parser.add_argument("--label", help="caption of the table")
+    parser.add_argument("--standard-cell-limit", type=float, help="fail when the standard cells draw more (mW)")
     arguments = parser.parse_args()
 
     try:
@@ -255,6 +256,13 @@ def main():
     if arguments.out:
         Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.out).write_text(text)
+    standard = dict((name, milliwatts) for name, _, milliwatts in table)["Standard cells together"]
+    if arguments.standard_cell_limit is not None:
+        if standard > arguments.standard_cell_limit:
+            print(f"power_breakdown: standard cells draw {standard:.2f} mW, over the limit of "
+                  f"{arguments.standard_cell_limit} mW", file=sys.stderr)
+            return 1
+        print(f"standard cells draw {standard:.2f} mW, within the limit of {arguments.standard_cell_limit} mW")
     return 0
 
 
