@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 CLOCK_ESTIMATE_LAYERS = $(shell sed -n 's/^export CLOCK_ESTIMATE_LAYERS = //p' flow/config.mk)
 
-.PHONY: gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
+.PHONY: drc-seeds drc-windows drc-windows-bad gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
 	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state signoff FORCE \
 	cts route final gds
 
@@ -249,6 +249,29 @@ equivalence-release-bad: release-base
 		> $(RELEASE_BAD)/proof.log 2>&1 || status=$$?; \
 	tail -1 $(RELEASE_BAD)/proof.log; \
 	test $$status -eq 1 && echo "the release proof fails on the mutated gate enable, as it must"
+
+# More draws of the sign-off DRC check's windows on both revisions, after make signoff, and the
+# windows that all draws together covered
+DRC_SEEDS = 11 12 13 14
+DRC_CONFIGS = ittiri_cfr ittiri_cfr_eco
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+drc-seeds:
+	mkdir -p build/drc
+	status=0; for config in $(DRC_CONFIGS); do for seed in $(DRC_SEEDS); do \
+		signoff run signoff/$$config.toml --only drc --seed $$seed --out build/drc/$$config-$$seed -j $(NUM_CORES) \
+			> build/drc/$$config-$$seed.log 2>&1 || status=1; tail -1 build/drc/$$config-$$seed.log; \
+	done; done; exit $$status
+
+drc-windows:
+	status=0; for config in $(DRC_CONFIGS); do \
+		$(KLAYOUT_PYTHON) flow/drc_windows.py build/signoff/$$config $(foreach seed,$(DRC_SEEDS),build/drc/$$config-$(seed)) \
+			|| status=1; \
+	done; exit $$status
+
+drc-windows-bad:
+	! $(KLAYOUT_PYTHON) flow/drc_windows.py tests/cases/drc/no_drc > build/drc_windows_bad.log 2>&1
+	grep -q "no drc check" build/drc_windows_bad.log && echo "the window count fails on a run without the drc check, as it must"
 
 # Four-state reset check: no control output unknown once the resets have acted, through one symbol
 FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
