@@ -215,9 +215,10 @@ test-units:
 	$(MAKE) -C tb/unit_periphery
 	$(MAKE) -C tb/unit
 
-# Each clock gate's unit check, seen failing on gates whose enable is held on or has lost a term
+# Each clock gate's unit check, seen failing on gates whose enable is held on or has lost a term, and the
+# unit benches on the sign-off survivors that the top-level bench cannot reach
 gate-mutants:
-	$(MAKE) -C tb/unit_periphery gate-mutants
+	$(MAKE) -C tb/unit_periphery gate-mutants survivor-mutants
 	$(MAKE) -C tb/unit gate-mutants
 
 # The RTL of this release against release 1.0's, at the ports: each changed unit is proved equal to its

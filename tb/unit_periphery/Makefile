@@ -65,3 +65,28 @@ $(eval $(call MUTANT_RULES,check_gate_no_result,cfr_map_checker,close_valid | fi
 $(eval $(call MUTANT_RULES,table_gate_0_held,cfr_map_checker,((table_write & (target == map[0])) | core_reset),((table_write & (target == map[0])) | core_reset | (map == 0)),tb_map_checker,map table 0))
 $(eval $(call MUTANT_RULES,table_gate_1_held,cfr_map_checker,((table_write & (target == map[0])) | core_reset),((table_write & (target == map[0])) | core_reset | (map == 1)),tb_map_checker,map table 1))
 $(eval $(call MUTANT_RULES,table_gate_no_close,cfr_map_checker,| (close_valid & close_has_slot),,tb_map_checker,map table [01]))
+
+# Survivors of the sign-off mutant check that the locked top-level bench cannot reach, as copies of one
+# unit run on one bench. Each must fail a function check there.
+.PHONY: survivor-mutants
+
+# Mutant, unit, text replaced, replacement, bench
+define SURVIVOR_RULES
+$(MUTANT_DIR)/$(1)/V$(5): $(5).sv gate_checks.sv $(RTL) $(MODELS)
+	mkdir -p $$(@D)
+	python3 -c "import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1; open(sys.argv[4], 'w').write(text.replace(sys.argv[2], sys.argv[3]))" \
+		$(ROOT)/rtl/$(2).sv "$(3)" "$(4)" $$(@D)/$(2).sv
+	verilator $(VERILATOR_FLAGS) --top-module $(5) --Mdir $$(@D) -o V$(5) $(filter-out $(ROOT)/rtl/$(2).sv,$(RTL)) \
+		$$(@D)/$(2).sv $(MODELS) gate_checks.sv $(5).sv > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+
+survivor-$(1): $(MUTANT_DIR)/$(1)/V$(5)
+	timeout 300 $$< +verilator+rand+reset+2 +verilator+seed+1 +verilator+quiet > $(MUTANT_DIR)/$(1).log 2>&1 || true
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$$$" $(MUTANT_DIR)/$(1).log | tail -n 1 | sed 's/^/$(1): /'
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$$$" $(MUTANT_DIR)/$(1).log | tail -n 1 | grep -qv " 0 failed" \
+		|| { echo "$(1): not caught"; exit 1; }
+
+survivor-mutants: survivor-$(1)
+endef
+
+# Slot 15 of user table 1 is written on every other slot's close and not on its own
+$(eval $(call SURVIVOR_RULES,table_1_slot_15,cfr_map_checker,user_table.users[close_slot].rb_count <= close_length;,for (int slot = 0; slot < 16; slot++) if ((4'(slot) == close_slot) != (map == 1 && slot == 15)) user_table.users[slot].rb_count <= close_length;,tb_map_checker))

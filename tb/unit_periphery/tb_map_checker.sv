@@ -357,10 +357,13 @@ module tb_map_checker;
     map_in_use = 2'b01;
     write_register(16'h0008, 32'h0000_0100, result_error);
 
-    // Last RB allocated
+    // Last RB allocated, in 16 users whose last two differ in length
     clear_image();
-    fill(0, 108, 6, 2, 30, 90);
-    fill(108, 25, 11, 1, 40, 80);
+    for (int u = 0; u < 14; u++) begin
+      fill(8 * u, 8, u, u % 4, 10 + u, 20 + u);
+    end
+    fill(112, 9, 14, 2, 30, 90);
+    fill(121, 12, 15, 1, 40, 80);
     load_image(result_error);
     check(!result_error, "map 1 writable once released");
     request_swap(result_error);
@@ -370,9 +373,11 @@ module tb_map_checker;
     map_in_use = 2'b11;
     @(negedge clk);
     swap_taken = 1'b0;
-    check(active_map == 1'b1 && map_tables[1].rb_total == 8'd133 && map_tables[1].user_count == 5'd2,
-          "all 133 RBs in two users");
-    expect_user(1, 1, 108, 25, 15, 1, 40, 80, "user ending at RB 132");
+    check(active_map == 1'b1 && map_tables[1].rb_total == 8'd133 && map_tables[1].user_count == 5'd16,
+          "all 133 RBs in 16 users");
+    expect_user(1, 13, 104, 8, 6, 1, 23, 33, "user of 8 RBs before the last two");
+    expect_user(1, 14, 112, 9, 7, 2, 30, 90, "user of 9 RBs in slot 14");
+    expect_user(1, 15, 121, 12, 9, 1, 40, 80, "user of 12 RBs ending at RB 132");
 
     // Core reset during a check: no map active, both unlocked, contents kept
     map_in_use = 2'b00;
@@ -389,7 +394,7 @@ module tb_map_checker;
     read_register(16'h0008, status, result_error);
     check(status == 32'd0, "STATUS after core reset");
     read_register(16'h1000 + 4 * 108, data, result_error);
-    check(!result_error && data == entry(11, 1, 40, 80), "map contents survive core reset");
+    check(!result_error && data == entry(13, 1, 23, 33), "map contents survive core reset");
     write_register(16'h1000, 32'd0, result_error);
     check(!result_error, "pending map unlocked after core reset");
 
