@@ -242,3 +242,87 @@ specification before the ECO.
        and every placement setting follows from it by query.
      - floorplan check in CI (die and utilization); sign-off goal
        ``die_area_um2``
+
+Clock gating review
+-------------------
+
+The clock gating of release 1.1 changes the architecture, so its plan was
+reviewed before the RTL by a reviewer who had only the specification and the
+plan. The plan is the section Clock gating of the specification after these
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The equivalence of the gated RTL with release 1.0 was to be checked
+       register by register on next-state functions. Every gated register
+       keeps its own enable, so its next-state function is unchanged, and
+       a table gate whose enable lost a term would still pass.
+     - serious
+     - The proof reads each library clock gate as an enable on its
+       registers, so a missing load term changes the compared function,
+       and it is shown failing on such a copy. It runs unit by unit,
+       since the whole block against 1.0 did not finish.
+     - ``make equivalence-release`` (the four changed units proved, the
+       rest checked equal to 1.0) and ``make equivalence-release-bad`` (the
+       first table gate without its final-result term fails)
+   * - G2
+     - If the output FIFO's pointers, count or read-out flag sat behind the
+       read gate, a sample taken when ``smp_ready`` rises after the reads
+       have drained would not advance them: the sample would be sent twice,
+       and after the last sample the next symbol would never be written.
+     - serious (if so built)
+     - The read gate holds only the read address, bank, slot and last flag,
+       the captured word and the FIFO entries. The pointers, count,
+       credits, read-out flag and the output and skid registers stay on the
+       free clock, as the rule requires (they load on every edge or drive a
+       port). ``smp_ready`` feeds no gate enable, so the ECO's 52% budget
+       does not reach one.
+     - top testbench runs with random back-pressure and a paced sink;
+       ``make equivalence-release``
+   * - G3
+     - The segment-constants group also held the position and gap
+       counters, which step with every item, so its gate would be on for
+       most of a pass; the setup group's idle share was unknown.
+     - moderate
+     - The counters stay on the free clock, and the constants' gate opens
+       only when the next segment is taken (98.6% idle in the workload).
+       The setup's idle share was measured at 89.5%.
+     - sign-off power run of layout g1 (gate enable activity); the table in
+       the specification
+   * - G4
+     - The plan set no pass criterion for the enable paths, which lose the
+       gate's clock lead over its registers.
+     - moderate
+     - Every gate's enable is a clock-gating check in the sign-off timing,
+       which must have positive setup and hold slack like any register,
+       and the flow writes each gate's enable slack at every stage.
+     - sign-off ``slack`` check; ``enable_paths_slow.rpt`` in the flow's
+       reports
+   * - G5
+     - Eight more gates and their copies widen the spread between gated and
+       free branches across corners, on a tree that already measured 23.3 ps
+       of skew against a 20 ps bound.
+     - minor
+     - Skew, port registers and hold are judged at SS, TT and FF by the
+       sign-off run; the specification states the 20 ps figure as the tree
+       builder's target beside the measured skew.
+     - sign-off ``clocks`` and ``slack`` checks
+   * - G6
+     - An assertion that a gated clock ticks exactly when a register loads
+       fires during the core reset and scan shift, when the gate is on by
+       design, and a reference built from the enable list shares its
+       mistakes.
+     - minor
+     - The assertions leave out core reset and ``scan_en`` cycles, and take
+       their reference from the registers' own changes and the bench's
+       events.
+     - unit testbenches of the periphery and the segment setup, and their
+       gate-mutant runs

@@ -506,10 +506,11 @@ Twiddles are generated ahead of the data and are not in the 13 cycles.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5cef424, the last change to ``rtl/``
-(``SAMPLE_WIDTH`` set to 14). Every later layout and the signed-off base
-revision use it. A later RTL change needs a reason from a report, a review or
-a failing test.
+The RTL was frozen at commit 5cef424 (``SAMPLE_WIDTH`` set to 14), and
+release 1.0 was signed off on it. A later RTL change needs a reason from a
+report, a review or a failing test. Release 1.1 reopened it once, for the
+clock gates of the section Clock gating, on the evidence of release 1.0's
+power report; the outline below stays as derived from the frozen netlist.
 
 The frozen netlist has 10,306 um2 of standard cells after synthesis, about
 700 um2 more once the flops become scan flops, and 11,236 um2 of SRAMs:
@@ -532,8 +533,80 @@ south edge east of about 160 um free for the sample output pins of the next
 stepping. The engine, clipper and constraint unit sit in the middle band
 between set A and set B. The symbol input enters on the west edge, the sample
 output leaves on the east edge (lower half), and AHB-Lite enters on the north
-edge (west half). The outline is derived in the integration notes from the
-first synthesis at 52% utilization and an aspect ratio of about 1.6.
+edge (west half). The outline is the one derived under RTL freeze above,
+from the frozen netlist at 52% utilization and 1.6:1.
+
+Clock gating
+------------
+
+Most registers outside the engine hold their value for long stretches of a
+symbol, yet in release 1.0 they were clocked on every edge: the register file
+and the pass sequencer drew 4.4 mW of the 28.0 mW of standard-cell power in
+the workload, the map checker's two user tables alone 1.7 mW, although they
+load only while a map swap is checked. Release 1.1 gives them clock gates.
+
+A register joins a gate only if every assignment to it is conditional, and
+the gate's enable is the OR of the load conditions of all registers behind
+it. Each register keeps its own enable, so it takes the same value on every
+edge as without the gate, and the gate only removes edges on which none of
+its registers would load. Registers assigned on every edge (valid bits, the
+generator's write delay line, the saturation counter) stay on the free
+clock, as do the state machines and the registers at the ports, because the
+port budgets count from the mean clock arrival. Every gate is the
+``cfr_clock_gate`` wrapper, on while the core reset is asserted and while
+``scan_en`` is high, like the engine, clipper and constraint gates of
+release 1.0.
+
+The idle share is the share of ``clk`` cycles of the workload run (three
+symbols, 107,428 cycles with the programming over AHB) on which the gate is
+off, read from the activity of the sign-off power check of the release 1.1
+run (see the run records).
+
+==========================  =========  ====================================================  ==========
+Gate                        Registers  Enable                                                Idle share
+==========================  =========  ====================================================  ==========
+map table 0                 653        the checker writes table 0: a new user's first RB,    99.97%
+                                       a closed run's length and size code, or the user
+                                       count and RB total at the end of the check
+map table 1                 653        the same for table 1                                  99.94%
+map checker                 124        a check starts, a map entry is read, fetched or        99.8%
+                                       processed, a run is closed, the result is formed
+mailbox                     286        a request is captured, decoded, served or fetched,    97.4%
+                                       or the checker reads a map
+segment setup               423        a setup starts, fetches, loops or finishes, or its    89.5%
+                                       multiplier runs
+segment constants           304        the address generator takes the next segment          98.6%
+output read                 196        a word is read, fetched or captured into the FIFO     94.2%
+input write                 106        a symbol is opened, a beat is stored, or a symbol     99.4%
+                                       is closed short
+engine (1.0)                3,579      the sequencer runs the engine                         14.7%
+clipper (1.0)               1,098      a clip pass or a constraint pass                      92.7%
+constraint unit (1.0)       730        a constraint pass                                     95.6%
+==========================  =========  ====================================================  ==========
+
+The RTL of release 1.1 was proved equal to that of release 1.0 at the ports
+(``make equivalence-release``). The four units that hold the new gates (the
+register file with the map checker, the pass sequencer with the segment setup
+and the address generator, the input stage and the output reorder) were each
+synthesized and proved equal to their 1.0 versions by the equivalence
+checker, with the clock gates read as enables on their registers and the new
+test enable held low. Every other RTL file is 1.0's, but for the top, whose
+only change is the four test enable connections to ``scan_en``; a script
+checks this against release 1.0's files. The unit proof fails on a copy
+whose first table gate has lost its final-result term (``make
+equivalence-release-bad``). The whole block was also tried in one proof
+against 1.0's RTL, which left 584 datapath points undecided after an hour. Unit testbenches assert that each new gated
+clock ticks only on cycles where one of its registers loads, and that no
+register behind a gate changes without a tick, outside the core reset and
+scan shift, so that a gate enable held on, which changes only the power, is
+caught.
+
+In the layout each gate stands at the mean position of its registers (Clock
+trees). The enable of a gate must arrive before the gate's own clock, which
+is earlier than its registers' clock by the subtree behind it; the flow
+reports the enable slack of every gate at each stage. In the release layout
+the worst is the segment setup's gate, 60.6 ps at SS, from the sequencer's
+user register; the new gates' enables have 175 to 282 ps otherwise.
 
 Clock trees
 -----------
@@ -541,43 +614,58 @@ Clock trees
 ``clk`` enters at the north centre. Its root, a BUFx24, stands in the middle
 band at the centre of the core, and the net from the pin, the first trunk
 level, runs about 90 um south to it. From the root the tree builder grows the
-tree to every register, balancing the branches behind the clock gates
-against the free ones. It may use plain RVT
-buffers only (BUFx4, BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24) and no
-inverters, so both edges see the same cells. The trunk levels, the clock nets
-that reach no register (the nets from the pins included), are routed on M5
-and M6 only, at double width and
-double spacing; the clock wires' estimate before routing is taken from the
-same two layers, so the tree is balanced on the resistance that it is routed
-with. The leaf nets are short and may use any signal layer. The tree is
-bounded to 20 ps of skew.
+tree to every register, with one subtree behind each clock gate, balanced
+against the free branches. It may use plain RVT buffers only (BUFx4, BUFx6f,
+BUFx8, BUFx12f, BUFx16f and BUFx24) and no inverters, so both edges see the
+same cells. The trunk levels, the clock nets that reach no register (the
+nets from the pins included), are routed on M5 and M6 only, at twice the
+usual spacing and the usual width; the clock wires' estimate before routing
+is taken from the same two layers, so the tree is balanced on the resistance
+that it is routed with. The leaf nets are short and may use any signal layer.
+The tree builder's skew target is 20 ps; the routed tree's figures are in the
+table below.
+
+Each clock gate stands at the mean position of its registers. A gate whose
+registers spread over more than 250 um would be copied; none does. Copies of
+the engine's and the clipper's gates, whose registers fill the middle band,
+gave a wider tree (26 ps against 20 ps) with a later mean arrival.
 
 The SRAM clock pins are taken off the clock net before the tree is built, or
 the builder would give them a tree of their own clocked well ahead of the
-registers beside them. Afterwards each SRAM gets a BUFx4 of its own, fed from
-the net above the register leaf nearest its clock pin, so that it is clocked
-about when its neighbours are.
+registers beside them. Afterwards each SRAM gets a BUFx8 of its own, placed
+at the driver of the clock net that feeds it, so that no shared clock net is
+stretched out to the macro rows. The feed starts at the net above the
+register leaf nearest the SRAM's clock pin and moves up the tree a level at a
+time until the SRAM's clock leads that leaf's registers by about 40 ps at SS.
+The lead covers the SRAM inputs' 50 ps of hold, which would otherwise take
+hold buffers on every address and write data input, and gives the read paths
+the same time. The inputs are registered at the macro rows, so their setup
+has the lead to spare.
 
 ``hclk`` enters beside ``clk`` and has its own tree for its 88 registers, from
 a BUFx24 root next to the AHB logic in the north-west.
 
 The port budgets count from the mean clock arrival at the registers, so the
 registers on port paths must stay near that mean (within 5% of the period,
-47.2 ps, at every corner, and within 20 ps by our own aim); the 20 ps skew
-bound keeps them there. The table gives the tree as
-routed and extracted (release sign-off run of commit 472595e, see the run
+47.2 ps, at every corner, and within 20 ps by our own aim). The table gives
+the tree as routed and extracted (release 1.1 sign-off run, see the run
 records):
 
 =========================  ==========  ==========  ==========
 Figure                     SS          TT          FF
 =========================  ==========  ==========  ==========
-``clk`` mean insertion     309 ps      223 ps      174 ps
-``hclk`` mean insertion    143 ps      101 ps      77 ps
+``clk`` mean insertion     310 ps      223 ps      173 ps
+``hclk`` mean insertion    114 ps      81 ps       62 ps
 =========================  ==========  ==========  ==========
 
-Over all corners the largest ``clk`` skew between registers joined by a path
-is 23.3 ps, and the port register farthest from the mean lies 8.9 ps from it
-(9.1 ps in the ECO revision).
+Over all corners the ``clk`` registers' arrivals spread over 22.2 ps, above
+the tree builder's 20 ps target, and the port register farthest from the
+mean lies 6.9 ps from it, in both revisions. Release 1.0's tree, without the
+new gates and the SRAM lead, measured 23.3 and 8.9 ps. In the release
+layout 13 of the 17 SRAMs lead their leaf's registers by 25 to 60 ps at SS;
+``u_outgoing1`` and ``u_outgoing2`` lead by 5 ps, and ``u_work_a2`` and
+``u_work_a1`` lag by 2 and 17 ps, where no level of the tree came nearer the
+target.
 
 ECO revision
 ------------

@@ -285,6 +285,24 @@ that the unit's gated clock ticks exactly when ``clock_enable``,
 ``core_reset`` or ``test_enable`` is high. No port shows a clock gate left
 open, so this check has no place in the sign-off benches.
 
+The eight gates of release 1.1 have their own check, bound into the
+periphery benches (register file, map checker, input stage, output reorder)
+and written into the segment setup bench and an address generator bench.
+Outside core reset and scan shift it counts every edge on which the gated
+clock ticks although no register behind the gate changes and no event that
+loads one happened (a request captured, a beat stored, a word read, a map
+entry processed, a segment taken), and every edge on which such a register
+changes or such an event happens without a tick. The events come from the
+unit's ports and the specification, not from the gate's enable expression.
+``make gate-mutants`` builds each gate with its enable held on and with one
+load term dropped and runs the unit's bench on it; all 15 copies fail the
+gate's check, and the held-on ones fail nothing else. Two references are
+wider than the loads: the mailbox accepts a tick on the last cycle of an
+access that loads nothing, and the setup one on the last step of a
+constraint segment, so a gate narrowed to the loads alone would fail them.
+The gated RTL is also proved equal to release 1.0's (specification, Clock
+gating).
+
 A mutant that no input can tell apart is answered by a proof in
 ``tb/proofs/equivalent_mutants.py``, run from the project root as
 ``python3 tb/proofs/equivalent_mutants.py all``. It prints one line per

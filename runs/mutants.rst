@@ -163,3 +163,32 @@ control logic, and 26 of 30 and 19 of 20 by the design's own bench alone.
 Survivors 4, 20 and 30 remain in the command's count; 4 and 30 are proved
 equivalent by ``make proofs``, which CI runs with its bad inputs, and 20 is
 caught by the clipper and constraint unit benches.
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 changed the RTL, so the mutant check drew
+again. In the release run (``make signoff`` on commit dad335f) it caught 27
+of 30 over all modules and 20 of 20 in control logic, and 26 of 30 (86.7%,
+bar 85%) and 20 of 20 by the design's own bench alone, which binds at a
+release. One mutant (the map checker gate's enable stuck on) was proved
+equivalent by the command itself. The survivors:
+
+======  =============================================  ==========================
+Number  Change                                         Answer
+======  =============================================  ==========================
+4       ``limit[11]`` stuck at 0 in ``limit * limit``  proved equivalent, as at
+                                                       1.0 (``make proofs``)
+7       slot 15 of user table 1 written on every       caught by the map checker
+        other slot's close and not on its own          unit bench
+31      bit 12 of the twiddle multiply's lane 3        the 1.0 survivor 30 under
+        partial product sum stuck at 0                 a new number, proved
+                                                       equivalent
+======  =============================================  ==========================
+
+Survivor 7 changes a table only when 16 users fill map 1 and the last two
+differ in length, and no case of the locked top-level bench does that. The
+map checker bench's last-RB case now allocates all 133 RBs in 16 users, the
+last two of 9 and 12 RBs, and checks their entries, and ``make
+gate-mutants`` builds the survivor and sees the bench fail on it (81 passed,
+1 failed). The top-level bench is locked, so the command's count keeps it.

@@ -134,3 +134,66 @@ ideal. Area is the placed design area with the SRAMs.
      - 
      - 0
      - 22,588
+   * - `Clock gates, first layout <power_1.1.rst>`_
+     - a91c6f9 (flow of the record)
+     - GDS, sign-off parasitics, power, slack, clocks
+     - +24.0 (sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 3 edges (global route)
+     - 0
+     - 22,409
+   * - `Trunk at plain width <power_1.1.rst>`_
+     - a91c6f9 (flow of the record)
+     - GDS, sign-off parasitics, power, slack, clocks
+     - +22.4 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 1 edge (global route)
+     - 0
+     - 22,452
+   * - `SRAM buffers at the feeding driver <power_1.1.rst>`_
+     - a91c6f9 (flow of the record)
+     - GDS
+     - +21.8
+     - 0
+     - +2.7 (FF)
+     - 1 edge (global route)
+     - 0
+     - 22,578
+   * - `SRAM clocks leading by 40 ps, gate copies <power_1.1.rst>`_
+     - a91c6f9 + tables renamed (flow of the record)
+     - GDS
+     - +9.4
+     - 0
+     - +8.6 (FF)
+     - 1 edge (global route)
+     - 0
+     - 22,349
+   * - `No gate copies <power_1.1.rst>`_
+     - 40f7c17
+     - GDS, sign-off parasitics, power, slack, clocks
+     - +22.5 (sign-off)
+     - 0
+     - -3.1 (FF, sign-off)
+     - 2 edges (global route)
+     - 0
+     - 22,350
+   * - `Inputs' hold margin <power_1.1.rst>`_
+     - 4ab94f3
+     - GDS, sign-off parasitics, slack
+     - +21.6 (sign-off)
+     - 0
+     - +9.7 (FF, sign-off)
+     - 1 edge (global route)
+     - 0
+     - 22,338
+   * - `Release 1.1 run, both revisions, PASS <power_1.1.rst>`_
+     - dad335f
+     - GDS, sign-off, release
+     - +21.6
+     - 0
+     - +9.7 (FF)
+     - 1 edge (global route)
+     - 0 (233 of 459 windows in five draws)
+     - 22,338

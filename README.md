@@ -17,61 +17,73 @@ Two revisions are delivered, and **both are signed off**. The base revision
 has the sample output on the east edge at a 40% budget. The ECO revision,
 for the next stepping, moves the sample interface's 34 pins to the east half
 of the south edge at a 52% budget, by a script on the base revision's routed
-database (`runs/layout_eco_labelled.png` shows it). One `make signoff` on a
-clean checkout of commit 472595e built both to GDS, wrote the hand-off views
-and ended with SIGNOFF PASS for each configuration, with the project's own
-checks passing; `signoff run --release` then passed on both.
+database (`runs/layout_eco_labelled.png` shows it).
+
+Releases: 1.0 is commit 28d5488, with the figures of its release run on
+commit 472595e. 1.1 adds clock gates for power (specification, Clock gating;
+run records, Power recovery, release 1.1) and is the commit that records its
+release run; that run was one `make signoff` on a clean checkout of commit
+dad335f with an empty build folder, which built both revisions to GDS, wrote
+the hand-off views and ended with SIGNOFF PASS for each configuration, with
+the project's own checks passing; `signoff run --release` then passed on
+both.
 
 ## Targets and results
 
-Figures are from that run (`make signoff SIGNOFF_ARGS=--record`, commit
-472595e), recorded in `runs/signoff.csv`; the last column names the check.
-Slack is at SS for setup and FF for hold, on extracted wires with 5% OCV.
+Figures are from the release 1.1 run (`make signoff SIGNOFF_ARGS=--record`,
+commit dad335f), recorded in `runs/signoff.csv`; release 1.0's are given
+where they changed. The last column names the check. Slack is at SS for
+setup and FF for hold, on extracted wires with 5% OCV.
 
 | Target (specification) | Limit | Base revision | ECO revision | Check |
 |---|---|---|---|---|
-| Setup, both modes | >= 0 | +34.4 ps | +34.4 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | >= 0 | +6.9 ps (FF) | +6.9 ps (FF) | sign-off `slack` |
-| Sample interface budget | 40%, 52% after the ECO | 40%; `smp_ready` +26.4 ps at 52% | 52%; `smp_ready` +36.7 ps, outputs +98.5 ps | `make eco`, `make check-eco` |
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.38 mW (28.01 mW at 1.0) | 22.38 mW | `make power-breakdown` |
+| Setup, both modes | >= 0 | +21.6 ps (+34.4 at 1.0) | +21.6 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +9.7 ps (FF) | +9.7 ps (FF) | sign-off `slack` |
+| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +107.5 ps, outputs +113.8 ps | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 8.9 ps | 9.1 ps | sign-off `clocks` |
-| Clock skew, `clk` insertion at SS, slew | | 23.3 ps, 309 ps, 26.8 ps | 23.3 ps, 309 ps, 26.8 ps | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | 1.83% VDD, 1.79% VSS | 1.83% VDD, 1.79% VSS | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules, 0 router violations | same | sign-off `drc`, `lvs`, `routing` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 6.9 ps (8.9 at 1.0) | 6.9 ps | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 22.2 ps (23.3 at 1.0), 310 ps, 26.9 ps | same | sign-off `clocks` |
+| Static IR drop | <= 3% per rail | 1.62% VDD, 1.73% VSS | same | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in 233 of 459 windows (five draws), 0 router violations | same | sign-off `drc`, `lvs`, `routing`; `make drc-windows` |
 | Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | sign-off `goals` |
-| Cells added and moved by the ECO | <= 1,500 each | | 20 added, 41 moved | sign-off `frozen`, `goals` |
-| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the frozen RTL | sign-off `frozen`, `equiv`, `rtl` |
+| Cells added and moved by the ECO | <= 1,500 each | | 7 added, 48 moved | sign-off `frozen`, `goals` |
+| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | sign-off `frozen`, `equiv`, `rtl` |
+| Same function as release 1.0 | equal at the ports | four changed units proved equal, the rest unchanged | same RTL | `make equivalence-release` |
 | Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | sign-off `bench` |
 | Coverage | 90% | 98.4% lines, 97.9% branches | same | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (26 of 30, 19 of 20 by the main testbench alone, which binds at a release) | same | sign-off `mutants` |
-| SLVT share | <= 28% of cells | 16.4% of 80,817 | 16.4% of 80,834 | `flow/check_targets.py` |
-| Utilization and outline | 52%, 1.6:1 | 52.0% at the floorplan, core 258.6 x 161.7 um | same | `make check-floorplan` |
+| Mutants | 85% and 70% | 27 of 30, 20 of 20 (26 of 30 and 20 of 20 by the main testbench alone, which binds at a release) | same | sign-off `mutants` |
+| SLVT share | <= 28% of cells | 13.2% of 78,567 (16.4% at 1.0) | 13.4% of 78,574 | `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | 51.3% at the floorplan, on the outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | `make check-floorplan` |
 | M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | `make check-floorplan`, `flow/m7_bands.py` |
 | Scan chains | 16 on `clk`, 1 on `hclk` | 581 or 582 flops, 88 on `hclk`; all 17 shift | same | `make scan-shift` |
 | No unknown control output after reset | | none | same RTL | `make fourstate` |
-| Power at the workload | | 110.8 mW (82.8 mW SRAMs, an estimate) | 110.8 mW | sign-off `power` |
-| Cell count | about 50,000 | 80,817 standard cells, 1.62 times the plan | 80,834 | `flow/check_targets.py` |
+| Power at the workload | | 105.2 mW (82.9 mW SRAMs, an estimate) | 105.2 mW | sign-off `power` |
+| Cell count | about 50,000 | 78,567 standard cells, 1.57 times the plan | 78,574 | `flow/check_targets.py` |
 
 ## Status
 
 Closed: the specification, interface specification, design review,
 verification plan and integration notes (`doc/`); the bit-exact model; the
-RTL, frozen at commit 5cef424; the testbench and a second testbench for
-short resets and restarts; constraints for `func` and `shift`; synthesis,
-floorplan on the outline of the frozen netlist, power grid, scan, placement,
-designed clock trees, routing and GDS; the ECO revision; the hand-off views;
-the sign-off of both revisions.
+RTL, frozen at commit 5cef424 and reopened once for the clock gates of
+release 1.1; the testbench and a second testbench for short resets and
+restarts; constraints for `func` and `shift`; synthesis, floorplan on the
+outline of the frozen netlist, power grid, scan, placement, designed clock
+trees with placed gates and leading SRAM clocks, routing and GDS; the ECO
+revision; the hand-off views; the sign-off of both revisions at release 1.1.
 
 Open, and noticed:
 
-* the cell count is 1.62 times the planned 50,000, at 14-bit samples; the
+* the cell count is 1.57 times the planned 50,000, at 14-bit samples; the
   clipper's magnitude-limit lanes and the twiddle multiply dominate;
-* three mutants survive the sign-off run: 4 and 30 are proved equivalent
-  (`make proofs`), and 20 (the constraint unit's clock-gate test enable) is
-  caught only by its unit testbench, since it changes power and no output
-  (`runs/mutants.rst`);
-* hold at FF keeps 6.9 ps, so a top that times the block flat has little
-  room for its own wiring at the scan and port inputs;
+* three mutants survive the sign-off run: 4 and 31 are proved equivalent
+  (`make proofs`), and 7 (slot 15 of user table 1) is caught by the map
+  checker's unit bench, since no case of the locked top-level bench reaches
+  it (`runs/mutants.rst`);
+* the `clk` arrivals spread over 22.2 ps, above the tree builder's 20 ps
+  target; a tree of smaller buffers showed 12.9 ps at the tree stage and was
+  not yet taken to sign-off;
+* the DRC deck has run on 233 of the die's 459 windows over five draws;
 * the SRAMs' timing and power rest on typical-only views and the
   specification's 2 mW and 1 mW, so the SRAM paths, power and IR drop are
   estimates.
@@ -85,12 +97,13 @@ The test command, run by continuous integration:
     make ci
 
 It runs the model's tests (`pytest`), the bank and size-table checks, the
-unit testbenches, the four-state reset check and the testbench in the
-four-state simulator, the sign-off command's function checks (`lock`,
-`design`, `bench`, `coverage`, `mutants`), the flow from synthesis to global
-placement with the floorplan check, the early sign-off run and the
-equivalence proof of the placed netlist, the mutant proofs, the supply
-feed-point check and the ECO check on bad inputs.
+unit testbenches with their clock-gate mutants, the four-state reset check
+and the testbench in the four-state simulator, the sign-off command's
+function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
+from synthesis to global placement with the floorplan check, the early sign-
+off run and the equivalence proof of the placed netlist, the mutant proofs,
+the supply feed-point check, the ECO check and the power breakdown on bad
+inputs.
 
     make signoff                         # both revisions from a clean checkout
     make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
