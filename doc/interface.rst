@@ -110,7 +110,8 @@ Writes to read-only registers are ignored with an OKAY response.
 ===========  ================  ====  =========================================
 Address      Name              Acc.  Description
 ===========  ================  ====  =========================================
-0x0000       ``ID``            RO    0x43465201
+0x0000       ``ID``            RO    0x43465201; 0x43465202 in the metal
+                                     revision (see Revisions below)
 0x0004       ``CONTROL``       RW    bit 0 ``ENABLE`` (reset 0)
 0x0008       ``STATUS``        RO    bit 0 ``BUSY`` (engine processing),
                                W1C   bit 1 ``MAP_ACTIVE``, bit 2
@@ -121,7 +122,9 @@ Address      Name              Acc.  Description
                                      sticky, write 1 to clear: bit 8
                                      ``SWAP_DONE``, bit 9 ``SWAP_REFUSED``,
                                      bit 10 ``SHORT_SYMBOL``, bit 11
-                                     ``LONG_SYMBOL``, bit 12 ``SATURATED``
+                                     ``LONG_SYMBOL``, bit 12 ``SATURATED``,
+                                     bit 13 ``CLIPPED`` (metal revision
+                                     only, reserved otherwise)
 0x000C       ``CLIP``          RW    bits 15:0 clip threshold (reset 0xFFFF,
                                      no clipping)
 0x0010       ``MAP_SWAP``      WO    write 1 to bit 0 to request a map swap;
@@ -139,6 +142,33 @@ Address      Name              Acc.  Description
 ===========  ================  ====  =========================================
 
 Any other address gets an ERROR response. Reserved bits read as zero.
+
+Revisions
+~~~~~~~~~
+
+The block has three revisions (see the specification, section Revisions).
+The base and the pin-moved revision read ``ID`` as 0x43465201 and bit 13 of
+``STATUS`` as zero. The metal revision reads ``ID`` as 0x43465202 and has
+``CLIPPED`` at bit 13 of ``STATUS``:
+
+======================================  =====================================
+Event                                   ``CLIPPED``
+======================================  =====================================
+clip pass (pass 5, either iteration),   set on the clock edge after the
+a lane's power above the square of      sample leaves the clipper, before
+the clip threshold                      the sample is written to set A
+clip pass, every sample at or below     unchanged
+the threshold (always at 0xFFFF)
+constraint pass or any other pass       unchanged
+``STATUS`` write, bit 13 = 1            cleared (a set in the same cycle
+                                        wins)
+``STATUS`` write, bit 13 = 0            unchanged
+core reset                              cleared
+AHB reset alone                         unchanged
+======================================  =====================================
+
+A read of ``STATUS`` returns ``CLIPPED`` as it stands when the core side
+serves the read, like the other sticky bits.
 
 Map swap
 ~~~~~~~~

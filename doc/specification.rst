@@ -584,22 +584,23 @@ clipper (1.0)               1,098      a clip pass or a constraint pass         
 constraint unit (1.0)       730        a constraint pass                                     95.6%
 ==========================  =========  ====================================================  ==========
 
-The RTL of release 1.1 was proved equal to that of release 1.0 at the ports
-(``make equivalence-release``). The four units that hold the new gates (the
-register file with the map checker, the pass sequencer with the segment setup
-and the address generator, the input stage and the output reorder) were each
-synthesized and proved equal to their 1.0 versions by the equivalence
-checker, with the clock gates read as enables on their registers and the new
-test enable held low. Every other RTL file is 1.0's, but for the top, whose
-only change is the four test enable connections to ``scan_en``; a script
-checks this against release 1.0's files. The unit proof fails on a copy
-whose first table gate has lost its final-result term (``make
-equivalence-release-bad``). The whole block was also tried in one proof
-against 1.0's RTL, which left 584 datapath points undecided after an hour. Unit testbenches assert that each new gated
-clock ticks only on cycles where one of its registers loads, and that no
-register behind a gate changes without a tick, outside the core reset and
-scan shift, so that a gate enable held on, which changes only the power, is
-caught.
+The RTL of release 1.1 was proved equal to that of release 1.0 unit by unit
+(``make equivalence-release``), not as a whole block. The four units that
+hold the new gates (the register file with the map checker, the pass
+sequencer with the segment setup and the address generator, the input stage
+and the output reorder) were each synthesized and proved equal to their 1.0
+versions by the equivalence checker, with the clock gates read as enables on
+their registers and the new test enable held low. The other RTL files were
+compared with 1.0's as text: all are unchanged but the top, whose only change
+is the four test enable connections to ``scan_en``. The unit proof fails on a
+copy whose first table gate has lost its final-result term (``make
+equivalence-release-bad``). A proof of the whole block against 1.0's RTL was
+also tried and left 584 datapath points undecided after an hour.
+
+Unit testbenches assert that each new gated clock ticks only on cycles where
+one of its registers loads, and that no register behind a gate changes
+without a tick, outside the core reset and scan shift, so that a gate enable
+held on, which changes only the power, is caught.
 
 In the layout each gate stands at the mean position of its registers (Clock
 trees). The enable of a gate must arrive before the gate's own clock, which
@@ -691,3 +692,125 @@ registers it reaches and from each output register to its pin), and routes
 again only the nets that it touched. The output registers stay where they
 are, because the outputs keep over 100 ps of setup slack at the new budget
 with them there. At most 1,500 cells may be added or moved.
+
+Revisions
+---------
+
+Release 1.2 adds a third revision that differs from the base in function
+but is made in metal alone. Every revision builds from one commit. The RTL
+carries both functions, and the SystemVerilog macro ``CFR_REVISION`` selects
+one (``cfr_pkg::REVISION``, 1 when the macro is not set). Each revision's
+design file sets it.
+
+=================  ==============  ==========  ===================================================
+Revision           ``REVISION``    ``ID``      Differs from the base in
+=================  ==============  ==========  ===================================================
+base               1               0x43465201  (the base: layout from RTL, with the spare-cell pool)
+pin-moved (ECO)    1               0x43465201  sample interface pins on the south edge, 52% budget
+metal              2               0x43465202  ``STATUS.CLIPPED``; wiring on M1 to M4 and V1 to V3
+=================  ==============  ==========  ===================================================
+
+In revision 2, ``STATUS`` bit 13 is ``CLIPPED``. It is set when a clip pass
+(pass 5, in either iteration) limits the magnitude of at least one sample,
+that is when a lane's power P exceeds A² for the clip threshold A and the
+lane gives the scaled sample (step 2 of the magnitude limit). A sample at or
+below the threshold, a constraint pass and every other pass leave it alone.
+It is sticky: a write of 1 to bit 13 of ``STATUS`` clears it, a write of 0
+leaves it, and a set in the same cycle as a clear wins, as for the other
+sticky bits. The core reset clears it; an AHB reset alone does not. With the
+threshold at 0xFFFF no sample can exceed it, so ``CLIPPED`` stays clear. In
+revision 1, bit 13 is reserved and reads zero.
+
+The set is taken from the clipper's lanes at their third stage, where each
+lane's comparison of P with A² is registered, qualified by the engine's lane
+control of the same sample (a sample issued in a clip pass). The flag is set
+on the clock edge after the sample leaves the clipper, ahead of the sample's
+write to set A.
+
+The revision byte of ``ID`` (bits 7:0) comes from eight tie cells, one a
+bit, in the register file (``u_regs.g_revision[k].u_tie``, the
+``cfr_tie_cell`` wrapper). Synthesis and placement keep them, and the read
+path of those bits stays in gates, so that a later revision byte is a change
+of metal: a bit's input is moved from its own tie cell to a spare tie cell
+of the other value. The other 24 bits are constants of the RTL.
+
+Spare cells
+-----------
+
+The base revision holds a pool of unused cells so that a later change of
+function can be made in metal alone. The pool is placed in clusters, and
+every cluster holds the same 19 cells:
+
+===============  =====  ==========================================================
+Cell             Count  Use
+===============  =====  ==========================================================
+SDFHx1           2      register; with a NOR2 or AND2 ahead of D, a register with
+                        the core reset
+NAND2x1          3      any two-input function with the inverters and the others
+NOR2x1           3      (A and not B is a NOR2 of not A and B, and so on)
+AND2x2           1
+OR2x2            1
+XOR2x1           1
+XNOR2x1          1
+AO22x1           1      2:1 multiplexer, with one inverter on the select
+INVx1            2
+BUFx4            1      buffer, or repair of a long new net
+TIELOx1          1      ties every spare input of the cluster low
+TIEHIx1          1      a high tie for a change (an ``ID`` bit, a held input)
+===============  =====  ==========================================================
+
+The mix gives a small change its parts in one place. The change of the metal
+revision, a sticky status bit with a set, a clear and a read term, takes one
+register and about twenty gates; one cluster holds a register with reset, a
+multiplexer, three levels of two-input logic and a buffer, and the clusters
+nearest a change together hold the rest. Two registers a cluster allow a
+two-bit state or counter.
+
+The clusters stand on a staggered grid: centres at (x0 + 27 (i + j), y0 + 27
+(i - j)) um over the core, so that every point of the core lies within 27 um
+of a centre, measured along x plus along y. The 3 um left to the 30 um goal
+covers a cluster's own width, about 12 um of row in two rows. A centre that
+falls on a macro or its halo moves to the nearest free rows, which puts a
+cluster in each macro channel mouth and keeps the register file's corner
+(north-west) covered. The pool is then about 40 clusters, 760 cells, near 1%
+of the standard cells; the exact count is given by the run records. A check
+holds every row site of the core, channels included, within 30 um of a cell
+of each kind listed above.
+
+The pool is created after the first global placement, before the scan chains
+are stitched, at fixed places (placement status FIRM), so that neither the
+placer nor the legalizer moves it. Every gate input is tied to the cluster's
+TIELOx1, and the gates and tie nets are marked don't-touch, so that no repair
+removes, resizes or buffers them; fill goes around them. The registers are
+not marked, since a don't-touch register stops the tree builder. Their data
+input is tied low, their clock is the ``clk`` net from the start, so the tree
+builder takes them as sinks, and they are stitched into the scan chains by
+location like every other register. Using a spare register therefore changes
+no clock cell or net and no chain: only its data input is moved. The
+registers have no reset of their own, like all registers of the core, and a
+register with the core reset takes a gate of the cluster ahead of its data
+input.
+
+Metal revision
+--------------
+
+The metal revision is the base revision's routed layout with ``CLIPPED`` and
+the new ``ID`` added on spare cells. No cell is added, removed, moved or
+resized, and the wiring of every other net stays as it is. The change uses
+M1 to M4 and the vias between them, so that M5, M6, M7 and the vias V4 to V6
+are the base revision's masks.
+
+The patch is taken from the revision 2 RTL, not computed by a tool. The RTL
+of the flag (``cfr_clip_status``) is synthesized alone to the cluster's cell
+kinds; its inputs are registers of the base layout (the clipper lanes'
+third-stage comparisons, the engine's lane control at the same stage, the
+register file's mailbox state, target, direction, error and write data bit
+13, and the core reset), and its outputs are the flag and its read term. A
+script maps each gate onto the nearest free spare of its kind, the flag onto
+a spare register near the register file, and the read term onto an OR2 ahead
+of the read data register of bit 13, whose old input becomes the OR2's other
+input. ``ID`` bit 0 moves to a spare TIELOx1 and bit 1 to a spare TIEHIx1.
+Every other net is held in the router as a fixed obstacle, and only the new
+and changed nets are routed, on M1 to M4. The equivalence checks prove the
+result against the revision 2 RTL and its synthesized netlist, and it is
+timed at SS, TT and FF like the base.
