@@ -6,6 +6,7 @@
   "rtl/cfr_ahb_slave.sv",
   "rtl/cfr_butterfly.sv",
   "rtl/cfr_butterfly_engine.sv",
+  "rtl/cfr_clip_status.sv",
   "rtl/cfr_clipper.sv",
   "rtl/cfr_clock_gate.sv",
   "rtl/cfr_constraint.sv",
@@ -23,6 +24,7 @@
   "rtl/cfr_sram_256x32.sv",
   "rtl/cfr_sram_256x64.sv",
   "rtl/cfr_sync.sv",
+  "rtl/cfr_tie_cell.sv",
   "rtl/cfr_twiddle_generator.sv",
   "rtl/cfr_twiddle_multiply.sv",
   "rtl/cfr_word_counter.sv",

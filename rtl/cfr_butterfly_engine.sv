@@ -49,7 +49,10 @@ module cfr_butterfly_engine
   input  logic signed [1:0][WIDTH-1:0] constrained_im,
   input  logic [1:0]                   constrained_saturated,
 
-  output logic [2:0]                   saturation_events
+  output logic [2:0]                   saturation_events,
+
+  output slot_issue_t                  lane_issue,
+  output slot_result_t                 lane_result
 );
 
   typedef struct packed {
@@ -397,6 +400,10 @@ module cfr_butterfly_engine
       end
     end
   end
+
+  // Lane control of the samples in the clipper's third stage, for the metal revision's CLIPPED
+  assign lane_issue = control[9].issue;
+  assign lane_result = control[9].result;
 
   // Twiddles and multiply
   logic signed [4:0][15:0] twiddle_re;

@@ -22,7 +22,8 @@ module cfr_clipper
   output logic signed [3:0][WIDTH-1:0] y_re,
   output logic signed [3:0][WIDTH-1:0] y_im,
   output logic signed [1:0][19:0]      limited_re,
-  output logic signed [1:0][19:0]      limited_im
+  output logic signed [1:0][19:0]      limited_im,
+  output logic [3:0]                   lane_over
 );
 
   logic gated_clk;
@@ -58,7 +59,8 @@ module cfr_clipper
       .x_im  (in_im),
       .limit (limit),
       .y_re  (out_re),
-      .y_im  (out_im)
+      .y_im  (out_im),
+      .over  (lane_over[lane])
     );
 
     // A limited sample is never larger than its input, so it fits the sample width.
@@ -81,7 +83,8 @@ module cfr_clipper
       .x_im  (x_im[lane]),
       .limit (threshold),
       .y_re  (out_re),
-      .y_im  (out_im)
+      .y_im  (out_im),
+      .over  (lane_over[lane])
     );
 
     assign y_re[lane] = out_re;

@@ -13,7 +13,8 @@ module cfr_magnitude_limit #(
   input  logic signed [WIDTH-1:0] x_im,
   input  logic [15:0]             limit,
   output logic signed [WIDTH-1:0] y_re,
-  output logic signed [WIDTH-1:0] y_im
+  output logic signed [WIDTH-1:0] y_im,
+  output logic                    over
 );
 
   localparam int POWER = 2 * WIDTH;
@@ -99,6 +100,8 @@ module cfr_magnitude_limit #(
       gain_3 <= gain_wide[15:0];
     end
   end
+
+  assign over = over_3;
 
   // Stage 4: scaled output
   logic signed [PRODUCT-1:0] signed_gain;

@@ -1,7 +1,15 @@
 // Ittiri-CFR shared parameters and types
+
+// Revision setting: 1 for the base and pin-moved revisions, 2 for the metal revision
+`ifndef CFR_REVISION
+`define CFR_REVISION 1
+`endif
+
 package cfr_pkg;
 
   parameter int SAMPLE_WIDTH = 14;
+
+  localparam int REVISION = `CFR_REVISION;
 
   localparam int USERS = 16;
   localparam int RESOURCE_BLOCKS = 133;

@@ -42,10 +42,14 @@ module cfr_registers
   input  logic              short_symbol,
   input  logic              long_symbol,
   input  logic [2:0]        saturation_events,
-  input  logic              symbol_done
+  input  logic              symbol_done,
+  input  logic [3:0]        lane_over,
+  input  slot_issue_t       lane_issue,
+  input  slot_result_t      lane_result
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4346_5201;
+  localparam logic [23:0] ID_DEVICE = 24'h43_4652;
+  localparam logic [7:0] REVISION_BYTE = 8'(REVISION);
 
   typedef enum logic [2:0] {
     WAIT_LOW,
@@ -97,6 +101,8 @@ module cfr_registers
   logic [3:0]     refusal;
   logic [31:0]    twiddle_hold;
   logic [31:0]    register_value;
+  logic [7:0]     revision_byte;
+  logic           clipped_read;
 
   logic           write_strobe;
   logic           swap_request;
@@ -222,10 +228,19 @@ module cfr_registers
   assign write_strobe = (state == ACCESS) & write & ~mailbox_error;
   assign swap_request = write_strobe & (target == TARGET_SWAP) & write_data[0];
 
+  // Revision byte of ID, one tie cell a bit, so that a later revision changes it in metal
+  for (genvar k = 0; k < 8; k++) begin : g_revision
+    cfr_tie_cell #(
+      .VALUE (REVISION_BYTE[k])
+    ) u_tie (
+      .value (revision_byte[k])
+    );
+  end
+
   // Register read
   always_comb begin
     case (target)
-      TARGET_ID: register_value = ID_VALUE;
+      TARGET_ID: register_value = {ID_DEVICE, revision_byte};
       TARGET_CONTROL: register_value = {31'd0, control_enable};
       TARGET_STATUS: register_value = {19'd0, sticky, 2'd0, swap_state, pending_locked, active_map, map_active, engine_busy};
       TARGET_CLIP: register_value = {16'd0, clip_threshold};
@@ -236,9 +251,11 @@ module cfr_registers
     endcase
   end
 
+  // The CLIPPED read term is ORed in apart from the register mux, so that the metal revision's OR
+  // gate at this register's bit 13 input is the RTL's own logic.
   always_ff @(posedge mailbox_clk) begin
     if (state == ACCESS) begin
-      mailbox_read_data <= write ? 32'd0 : register_value;
+      mailbox_read_data <= (write ? 32'd0 : register_value) | {18'd0, clipped_read, 13'd0};
     end
     if (state == FETCH && !write && !mailbox_error) begin
       if (target == TARGET_MAP) begin
@@ -360,6 +377,28 @@ module cfr_registers
     end else begin
       sticky <= (sticky & ~sticky_clear) | sticky_set;
     end
+  end
+
+  // CLIPPED, in the metal revision only
+  if (REVISION >= 2) begin : g_clip_status
+    cfr_clip_status #(
+      .ACCESS_STATE  (ACCESS),
+      .STATUS_TARGET (TARGET_STATUS)
+    ) u_clip_status (
+      .clk            (clk),
+      .core_reset     (core_reset),
+      .lane_over      (lane_over),
+      .lane_issue     (lane_issue),
+      .lane_result    (lane_result),
+      .state          (state),
+      .target         (target),
+      .write          (write),
+      .mailbox_error  (mailbox_error),
+      .write_data_bit (write_data[13]),
+      .read_bit       (clipped_read)
+    );
+  end else begin : g_no_clip_status
+    assign clipped_read = 1'b0;
   end
 
   // Counters

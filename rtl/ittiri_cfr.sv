@@ -103,6 +103,9 @@ module ittiri_cfr
   logic             long_symbol;
   logic [2:0]       saturation_events;
   logic             symbol_done;
+  logic [3:0]       lane_over;
+  slot_issue_t      lane_issue;
+  slot_result_t     lane_result;
 
   cfr_registers u_regs (
     .clk                 (clk),
@@ -137,7 +140,10 @@ module ittiri_cfr
     .short_symbol        (short_symbol),
     .long_symbol         (long_symbol),
     .saturation_events   (saturation_events),
-    .symbol_done         (symbol_done)
+    .symbol_done         (symbol_done),
+    .lane_over           (lane_over),
+    .lane_issue          (lane_issue),
+    .lane_result         (lane_result)
   );
 
   // Symbol input
@@ -316,7 +322,9 @@ module ittiri_cfr
     .constrained_re        (constrained_re),
     .constrained_im        (constrained_im),
     .constrained_saturated (constrained_saturated),
-    .saturation_events     (saturation_events)
+    .saturation_events     (saturation_events),
+    .lane_issue            (lane_issue),
+    .lane_result           (lane_result)
   );
 
   // Clipper and constraint unit
@@ -341,7 +349,8 @@ module ittiri_cfr
     .y_re            (clipped_re),
     .y_im            (clipped_im),
     .limited_re      (limited_re),
-    .limited_im      (limited_im)
+    .limited_im      (limited_im),
+    .lane_over       (lane_over)
   );
 
   cfr_constraint #(.WIDTH(WIDTH)) u_constraint (

@@ -70,3 +70,32 @@ $(eval $(call MUTANT_RULES,setup_gate_held,cfr_segment_setup,(setup_enable | cor
 $(eval $(call MUTANT_RULES,setup_gate_no_start,cfr_segment_setup,setup_enable = start | ,setup_enable = ,setup))
 $(eval $(call MUTANT_RULES,segment_gate_held,cfr_address_generator,(next_take | core_reset),(1'b1),segment))
 $(eval $(call MUTANT_RULES,segment_gate_no_take,cfr_address_generator,(next_take | core_reset),(core_reset),segment))
+
+# Comparison mutants: a copy of one file in $(MUTANT_DIR), run on a unit's bench, whose check of the
+# lanes' comparisons must fail.
+.PHONY: over-mutants
+
+gate-mutants: over-mutants
+
+# Mutant, file, text replaced, replacement, unit
+define OVER_RULES
+$(MUTANT_DIR)/$(1)/sim: $(5)_tb.sv unit_vectors_pkg.sv $(FILES_$(5))
+	mkdir -p $$(@D)
+	python3 -c "import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1; open(sys.argv[4], 'w').write(text.replace(sys.argv[2], sys.argv[3]))" \
+		$(ROOT)/rtl/$(2).sv "$(3)" "$(4)" $$(@D)/$(2).sv
+	verilator --binary --timing --build-jobs $(THREADS) --top-module $(5)_tb $(if $(filter $(5),$(SIZED)),-GWIDTH=$(WIDTH)) \
+		--Mdir $$(@D) -o sim $(filter-out $(ROOT)/rtl/$(2).sv,$(FILES_$(5))) $$(@D)/$(2).sv unit_vectors_pkg.sv $(5)_tb.sv \
+		> $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+
+mutant-$(1): $(MUTANT_DIR)/$(1)/sim
+	cd $(ROOT) && timeout 300 $$< +verilator+quiet > $(MUTANT_DIR)/$(1).log 2>&1 || true
+	@grep -m 1 -E "^vector [0-9]+: over" $(MUTANT_DIR)/$(1).log | sed 's/^/$(1): caught by /'
+	@grep -qE "^vector [0-9]+: over" $(MUTANT_DIR)/$(1).log || { echo "$(1): not caught"; exit 1; }
+
+over-mutants: mutant-$(1)
+endef
+
+$(eval $(call OVER_RULES,over_stage_2,cfr_magnitude_limit,assign over = over_3;,assign over = over_2;,cfr_magnitude_limit))
+$(eval $(call OVER_RULES,over_at_equal,cfr_magnitude_limit,COMPARE'(power_1) > COMPARE'(limit_square_1),COMPARE'(power_1) >= COMPARE'(limit_square_1),cfr_magnitude_limit))
+$(eval $(call OVER_RULES,clipper_over_stage_2,cfr_magnitude_limit,assign over = over_3;,assign over = over_2;,cfr_clipper))
+$(eval $(call OVER_RULES,clipper_over_threshold,cfr_clipper,.limit (limit),.limit (threshold),cfr_clipper))

@@ -23,6 +23,7 @@ module cfr_clipper_tb;
   logic signed [3:0][WIDTH-1:0] y_im;
   logic signed [1:0][19:0] limited_re;
   logic signed [1:0][19:0] limited_im;
+  logic [3:0] lane_over;
 
   cfr_clipper #(.WIDTH(WIDTH)) dut (
     .clk             (clk),
@@ -39,7 +40,8 @@ module cfr_clipper_tb;
     .y_re            (y_re),
     .y_im            (y_im),
     .limited_re      (limited_re),
-    .limited_im      (limited_im)
+    .limited_im      (limited_im),
+    .lane_over       (lane_over)
   );
 
   initial clk = 1'b0;
@@ -83,6 +85,29 @@ module cfr_clipper_tb;
                      $sformatf("limited lane %0d: (%0d, %0d), expected (%0d, %0d)", lane,
                                $signed(limited_re[lane]), $signed(limited_im[lane]), expected_re, expected_im));
       end
+    end
+  endtask
+
+  // A lane is over when its power exceeds the square of its limit: the error vector and the
+  // allowance in lanes 0 and 1 of a constraint pass, else the sample and the clip threshold
+  task automatic check_over(input int vector);
+    for (int lane = 0; lane < 4; lane++) begin
+      longint in_re;
+      longint in_im;
+      longint limit;
+      bit expected;
+      if (lane < 2 && field(vector, 0) != 0) begin
+        in_re = longint'($signed(20'(field(vector, 10 + 2 * lane))));
+        in_im = longint'($signed(20'(field(vector, 11 + 2 * lane))));
+        limit = longint'({48'd0, 16'(field(vector, 14))});
+      end else begin
+        in_re = longint'($signed(WIDTH'(field(vector, 1 + 2 * lane))));
+        in_im = longint'($signed(WIDTH'(field(vector, 2 + 2 * lane))));
+        limit = longint'({48'd0, 16'(field(vector, 9))});
+      end
+      expected = in_re * in_re + in_im * in_im > limit * limit;
+      result.check(vector, lane_over[lane] === expected,
+                   $sformatf("over lane %0d: %b, expected %b", lane, lane_over[lane], expected));
     end
   endtask
 
@@ -136,6 +161,11 @@ module cfr_clipper_tb;
       @(negedge clk);
       if (ticks) begin
         history.push_back(driven);
+      end
+
+      // Comparisons of the vector in the third stage
+      if (history.size() >= LATENCY - 1 && history[history.size() - LATENCY + 1] >= 0) begin
+        check_over(history[history.size() - LATENCY + 1]);
       end
 
       // Outputs of the vector that has passed the whole pipeline

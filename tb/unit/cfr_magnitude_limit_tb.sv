@@ -11,6 +11,7 @@ module cfr_magnitude_limit_tb;
   logic [15:0] limit;
   logic signed [19:0] y_re;
   logic signed [19:0] y_im;
+  logic over;
 
   cfr_magnitude_limit dut (
     .clk   (clk),
@@ -18,7 +19,8 @@ module cfr_magnitude_limit_tb;
     .x_im  (x_im),
     .limit (limit),
     .y_re  (y_re),
-    .y_im  (y_im)
+    .y_im  (y_im),
+    .over  (over)
   );
 
   initial clk = 1'b0;
@@ -42,6 +44,19 @@ module cfr_magnitude_limit_tb;
 
     for (int cycle = 0; cycle < rows + LATENCY; cycle++) begin
       @(negedge clk);
+
+      // Comparison in the third stage: the power above the square of the limit
+      if (cycle >= LATENCY - 1 && cycle - LATENCY + 1 < rows) begin
+        int vector;
+        longint power;
+        longint square;
+        vector = cycle - LATENCY + 1;
+        power = longint'(field(vector, 0)) * field(vector, 0) + longint'(field(vector, 1)) * field(vector, 1);
+        square = longint'(field(vector, 2)) * field(vector, 2);
+        result.check(vector, over === (power > square),
+                     $sformatf("over of ((%0d, %0d), %0d): %b, expected %b", field(vector, 0), field(vector, 1),
+                               field(vector, 2), over, power > square));
+      end
 
       // Outputs
       if (cycle >= LATENCY) begin

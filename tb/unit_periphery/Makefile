@@ -6,18 +6,20 @@ THREADS := 2
 BENCHES := tb_wrappers tb_ahb_registers tb_map_checker tb_input_stage tb_output_reorder
 
 MODELS := $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/fakeram7_256x32.sv \
-          $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+          $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tb/models/TIEHIx1_ASAP7_75t_R.sv \
+          $(ROOT)/tb/models/TIELOx1_ASAP7_75t_R.sv
 RTL := $(ROOT)/rtl/cfr_pkg.sv $(ROOT)/rtl/cfr_sync.sv $(ROOT)/rtl/cfr_reset_sync.sv \
        $(ROOT)/rtl/cfr_clock_gate.sv $(ROOT)/rtl/cfr_sram_256x64.sv $(ROOT)/rtl/cfr_sram_256x32.sv \
-       $(ROOT)/rtl/cfr_ahb_slave.sv $(ROOT)/rtl/cfr_map_checker.sv $(ROOT)/rtl/cfr_registers.sv \
+       $(ROOT)/rtl/cfr_ahb_slave.sv $(ROOT)/rtl/cfr_map_checker.sv $(ROOT)/rtl/cfr_tie_cell.sv \
+       $(ROOT)/rtl/cfr_clip_status.sv $(ROOT)/rtl/cfr_registers.sv \
        $(ROOT)/rtl/cfr_input_stage.sv $(ROOT)/rtl/cfr_output_reorder.sv
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-UNUSEDPARAM \
                    --x-assign unique --x-initial unique -j $(THREADS) --build-jobs $(THREADS)
 
-.PHONY: all $(addprefix run-,$(BENCHES))
+.PHONY: all $(addprefix run-,$(BENCHES)) run-tb_ahb_registers_revision_2
 
-all: $(addprefix run-,$(BENCHES))
+all: $(addprefix run-,$(BENCHES)) run-tb_ahb_registers_revision_2
 
 define BENCH_RULES
 $(BUILD)/$(1)/V$(1): $(1).sv gate_checks.sv $(RTL) $(MODELS)
@@ -30,6 +32,16 @@ run-$(1): $(BUILD)/$(1)/V$(1)
 endef
 
 $(foreach bench,$(BENCHES),$(eval $(call BENCH_RULES,$(bench))))
+
+# The register file's bench on the metal revision
+$(BUILD)/tb_ahb_registers_revision_2/Vtb_ahb_registers: tb_ahb_registers.sv gate_checks.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) +define+CFR_REVISION=2 --top-module tb_ahb_registers --Mdir $(@D) -o Vtb_ahb_registers \
+		$(RTL) $(MODELS) gate_checks.sv tb_ahb_registers.sv
+
+run-tb_ahb_registers_revision_2: $(BUILD)/tb_ahb_registers_revision_2/Vtb_ahb_registers
+	$< +revision=2 +verilator+rand+reset+2 +verilator+seed+1 +verilator+quiet | tee $(BUILD)/tb_ahb_registers_revision_2.log
+	@grep -E "^[0-9]+ passed, [0-9]+ failed$$" $(BUILD)/tb_ahb_registers_revision_2.log | tail -n 1 | grep -q " 0 failed"
 
 # Clock gate mutants: a copy of one unit in $(MUTANT_DIR), with one gate's enable held on or short of
 # one load term, run on one bench. Each must fail one of that gate's checks.
@@ -90,3 +102,43 @@ endef
 
 # Slot 15 of user table 1 is written on every other slot's close and not on its own
 $(eval $(call SURVIVOR_RULES,table_1_slot_15,cfr_map_checker,user_table.users[close_slot].rb_count <= close_length;,for (int slot = 0; slot < 16; slot++) if ((4'(slot) == close_slot) != (map == 1 && slot == 15)) user_table.users[slot].rb_count <= close_length;,tb_map_checker))
+
+# Revision mutants: a copy of one unit in $(MUTANT_DIR), run on the register file's bench built for
+# one revision. Each must fail the check named last.
+.PHONY: revision-mutants
+
+gate-mutants: revision-mutants
+
+# Mutant, unit, text replaced, replacement, revision, check
+define REVISION_RULES
+$(MUTANT_DIR)/$(1)/Vtb_ahb_registers: tb_ahb_registers.sv gate_checks.sv $(RTL) $(MODELS)
+	mkdir -p $$(@D)
+	python3 -c "import sys; text = open(sys.argv[1]).read(); assert text.count(sys.argv[2]) == 1; open(sys.argv[4], 'w').write(text.replace(sys.argv[2], sys.argv[3]))" \
+		$(ROOT)/rtl/$(2).sv "$(3)" "$(4)" $$(@D)/$(2).sv
+	verilator $(VERILATOR_FLAGS) +define+CFR_REVISION=$(5) --top-module tb_ahb_registers --Mdir $$(@D) -o Vtb_ahb_registers \
+		$(filter-out $(ROOT)/rtl/$(2).sv,$(RTL)) $$(@D)/$(2).sv $(MODELS) gate_checks.sv tb_ahb_registers.sv \
+		> $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
+
+mutant-$(1): $(MUTANT_DIR)/$(1)/Vtb_ahb_registers
+	timeout 300 $$< +revision=$(5) +verilator+rand+reset+2 +verilator+seed+1 +verilator+quiet > $(MUTANT_DIR)/$(1).log 2>&1 || true
+	@grep -E "^FAIL $(6) at " $(MUTANT_DIR)/$(1).log | sed -e 's/ at [0-9]*$$$$//' -e 's/^FAIL /$(1): caught by /'
+	@grep -qE "^FAIL $(6) at " $(MUTANT_DIR)/$(1).log || { echo "$(1): not caught"; exit 1; }
+
+revision-mutants: mutant-$(1)
+endef
+
+# CLIPPED in the metal revision
+$(eval $(call REVISION_RULES,clipped_no_clear,cfr_clip_status,(clipped & ~clear_flag) | set_flag,clipped | set_flag,2,CLIPPED cleared by a write of 1))
+$(eval $(call REVISION_RULES,clipped_set_any_result,cfr_clip_status,(lane_issue != ISSUE_NONE) & (lane_result == RESULT_CLIP) &,(lane_issue != ISSUE_NONE) &,2,CLIPPED not set without a clip event))
+$(eval $(call REVISION_RULES,clipped_read_any_target,cfr_clip_status,& ~write & (target == STATUS_TARGET) & clipped,& ~write & clipped,2,(CLIP|ID) read without CLIPPED))
+$(eval $(call REVISION_RULES,clipped_set_any_issue,cfr_clip_status,(lane_issue != ISSUE_NONE) & ,,2,CLIPPED not set without a clip event))
+$(eval $(call REVISION_RULES,clipped_clear_any_bit,cfr_clip_status,& (target == STATUS_TARGET) & write_data_bit,& (target == STATUS_TARGET),2,CLIPPED kept by a write of 0))
+$(eval $(call REVISION_RULES,clipped_clear_wins,cfr_clip_status,(clipped & ~clear_flag) | set_flag,(clipped | set_flag) & ~clear_flag,2,CLIPPED set wins over a clear))
+$(eval $(call REVISION_RULES,clipped_read_in_write,cfr_clip_status,(state == ACCESS_STATE) & ~write &,(state == ACCESS_STATE) &,2,CLIPPED not in the read data of a write))
+$(eval $(call REVISION_RULES,clipped_no_reset,cfr_clip_status,clipped <= 1'b0;,clipped <= clipped;,2,CLIPPED cleared by the core reset))
+$(eval $(call REVISION_RULES,clipped_three_lanes,cfr_clip_status,(|lane_over),(|lane_over[2:0]),2,CLIPPED set by lane 3))
+
+# CLIPPED present in the base revision, and ID bytes that do not come from the tie cells
+$(eval $(call REVISION_RULES,clipped_in_revision_1,cfr_registers,if (REVISION >= 2) begin,if (REVISION >= 1) begin,1,CLIPPED set by lane 0))
+$(eval $(call REVISION_RULES,id_byte_constant,cfr_registers,revision_byte};,8'h01};,2,ID))
+$(eval $(call REVISION_RULES,tie_cell_inverted,cfr_tie_cell,if (VALUE) begin,if (!VALUE) begin,1,ID))

@@ -43,6 +43,13 @@ module tb_ahb_registers;
   logic        long_symbol = 1'b0;
   logic [2:0]  saturation_events = '0;
   logic        symbol_done = 1'b0;
+  logic [3:0]  lane_over = '0;
+  slot_issue_t lane_issue = ISSUE_NONE;
+  slot_result_t lane_result = RESULT_MULTIPLY;
+
+  // Revision under test, +revision=N from the build; ID and CLIPPED follow it
+  int          revision = 1;
+  logic [31:0] id_value;
 
   logic        mailbox_request;
   logic [15:0] mailbox_address;
@@ -131,7 +138,10 @@ module tb_ahb_registers;
     .short_symbol        (short_symbol),
     .long_symbol         (long_symbol),
     .saturation_events   (saturation_events),
-    .symbol_done         (symbol_done)
+    .symbol_done         (symbol_done),
+    .lane_over           (lane_over),
+    .lane_issue          (lane_issue),
+    .lane_result         (lane_result)
   );
 
   for (genvar m = 0; m < 2; m++) begin : g_map
@@ -237,6 +247,37 @@ module tb_ahb_registers;
     repeat (count) @(negedge hclk);
   endtask
 
+  // STATUS with CLIPPED as given, which reads zero before the metal revision
+  function automatic logic [31:0] clipped_status(input bit clipped);
+    return (revision >= 2 && clipped) ? 32'h0000_2000 : 32'd0;
+  endfunction
+
+  // Lane control and comparisons at the register file's inputs for one cycle
+  task automatic lane_event(input slot_issue_t issue, input slot_result_t result, input logic [3:0] over);
+    lane_issue = issue;
+    lane_result = result;
+    lane_over = over;
+    @(negedge clk);
+    lane_issue = ISSUE_NONE;
+    lane_result = RESULT_MULTIPLY;
+    lane_over = '0;
+  endtask
+
+  // A clip event in one cycle of a STATUS write of 1 to bit 13: the cycle of its clear, or the one before
+  task automatic clip_during_clear(input bit same_cycle, input string name);
+    fork
+      expect_write(16'h0008, 32'h0000_2000, 1'b0, name);
+      begin
+        // Mailbox states 2 and 3 are DECODE and ACCESS
+        @(negedge clk);
+        while (!(u_regs.write && u_regs.state == (same_cycle ? 3'd3 : 3'd2))) begin
+          @(negedge clk);
+        end
+        lane_event(ISSUE_SINGLE, RESULT_CLIP, 4'b0001);
+      end
+    join
+  endtask
+
   logic [31:0] data;
   bit error;
   int wait_cycles;
@@ -259,6 +300,10 @@ module tb_ahb_registers;
   endtask
 
   initial begin
+    void'($value$plusargs("revision=%d", revision));
+    id_value = revision >= 2 ? 32'h4346_5202 : 32'h4346_5201;
+    check(REVISION == revision, "revision setting of the build");
+
     // Both resets together, at their minimum lengths
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -270,7 +315,7 @@ module tb_ahb_registers;
     hclk_cycles(6);
 
     // Register access
-    expect_read(16'h0000, 32'h4346_5201, "ID");
+    expect_read(16'h0000, id_value, "ID");
     expect_read(16'h0004, 32'd0, "CONTROL reset value");
     expect_read(16'h000C, 32'h0000_FFFF, "CLIP reset value");
     expect_write(16'h0004, 32'hFFFF_FFFF, 1'b0, "CONTROL write");
@@ -280,7 +325,7 @@ module tb_ahb_registers;
     expect_read(16'h000C, 32'h0000_1234, "CLIP read back");
     check(clip_threshold == 16'h1234, "clip_threshold output");
     expect_write(16'h0000, 32'h0, 1'b0, "ID write ignored with OKAY");
-    expect_read(16'h0000, 32'h4346_5201, "ID unchanged");
+    expect_read(16'h0000, id_value, "ID unchanged");
     expect_read(16'h0010, 32'd0, "MAP_SWAP reads zero");
     expect_read(16'h0014, 32'd0, "REFUSAL reset value");
 
@@ -447,7 +492,7 @@ module tb_ahb_registers;
       ahb_read(16'h0000, data, error);
       wait_cycles++;
     end
-    check(!error && data == 32'h4346_5201 && wait_cycles <= 3, "first transfers after core reset");
+    check(!error && data == id_value && wait_cycles <= 3, "first transfers after core reset");
 
     // AHB reset after the core has taken a write: the write completes
     @(negedge hclk);
@@ -502,7 +547,7 @@ module tb_ahb_registers;
     while (!hreadyout) begin
       @(negedge hclk);
     end
-    check(!hresp && hrdata == 32'h4346_5201, "first transfer after AHB reset during a request");
+    check(!hresp && hrdata == id_value, "first transfer after AHB reset during a request");
 
     // Both resets together in mid-transfer, then a transfer after both
     @(negedge hclk);
@@ -521,6 +566,60 @@ module tb_ahb_registers;
     rst_n = 1'b1;
     hclk_cycles(6);
     expect_read(16'h000C, 32'h0000_FFFF, "CLIP after both resets");
+
+    // CLIPPED: set only by a sample of a clip pass above the threshold
+    expect_write(16'h0008, 32'hFFFF_FFFF, 1'b0, "STATUS clear before the CLIPPED checks");
+    @(negedge clk);
+    lane_event(ISSUE_SINGLE, RESULT_CONSTRAINT, 4'b1111);
+    lane_event(ISSUE_A, RESULT_MULTIPLY, 4'b1111);
+    lane_event(ISSUE_NONE, RESULT_CLIP, 4'b1111);
+    lane_event(ISSUE_B, RESULT_CLIP, 4'b0000);
+    expect_read(16'h0008, 32'd0, "CLIPPED not set without a clip event");
+    for (int lane = 0; lane < 4; lane++) begin
+      @(negedge clk);
+      lane_event(lane == 0 ? ISSUE_A : lane == 1 ? ISSUE_B : ISSUE_SINGLE, RESULT_CLIP, 4'(1 << lane));
+      expect_read(16'h0008, clipped_status(1'b1), $sformatf("CLIPPED set by lane %0d", lane));
+      expect_write(16'h0008, 32'h0000_2000, 1'b0, "STATUS clear CLIPPED");
+      expect_read(16'h0008, 32'd0, $sformatf("CLIPPED cleared after lane %0d", lane));
+    end
+
+    // CLIPPED: held, kept by a write of 0, by other reads and by an AHB reset
+    @(negedge clk);
+    lane_event(ISSUE_A, RESULT_CLIP, 4'b0110);
+    hclk_cycles(20);
+    expect_read(16'h0008, clipped_status(1'b1), "CLIPPED held");
+    expect_write(16'h0008, 32'hFFFF_DFFF, 1'b0, "STATUS write of 0 to bit 13");
+    check(mailbox_read_data == 32'd0, "CLIPPED not in the read data of a write");
+    expect_read(16'h0008, clipped_status(1'b1), "CLIPPED kept by a write of 0");
+    expect_write(16'h000C, 32'h0000_1234, 1'b0, "CLIP write, bit 13 clear");
+    expect_read(16'h000C, 32'h0000_1234, "CLIP read without CLIPPED");
+    expect_read(16'h0000, id_value, "ID read without CLIPPED");
+    hresetn = 1'b0;
+    hclk_cycles(8);
+    hresetn = 1'b1;
+    expect_read(16'h0008, clipped_status(1'b1), "CLIPPED kept by an AHB reset");
+    expect_write(16'h0008, 32'h0000_2000, 1'b0, "STATUS write of 1 to bit 13");
+    expect_read(16'h0008, 32'd0, "CLIPPED cleared by a write of 1");
+
+    // CLIPPED: a set in the cycle of a clear wins, one in the cycle before is cleared
+    clip_during_clear(1'b1, "STATUS clear CLIPPED in the cycle of a set");
+    expect_read(16'h0008, clipped_status(1'b1), "CLIPPED set wins over a clear");
+    expect_write(16'h0008, 32'h0000_2000, 1'b0, "STATUS clear CLIPPED");
+    clip_during_clear(1'b0, "STATUS clear CLIPPED in the cycle after a set");
+    expect_read(16'h0008, 32'd0, "CLIPPED cleared after a set in the cycle before");
+
+    // CLIPPED: cleared by the core reset, and not set during it
+    @(negedge clk);
+    lane_event(ISSUE_SINGLE, RESULT_CLIP, 4'b1000);
+    expect_read(16'h0008, clipped_status(1'b1), "CLIPPED set before the core reset");
+    rst_n = 1'b0;
+    while (!core_reset) begin
+      @(negedge clk);
+    end
+    lane_event(ISSUE_SINGLE, RESULT_CLIP, 4'b1111);
+    #20000 rst_n = 1'b1;
+    hclk_cycles(6);
+    expect_read(16'h0008, 32'd0, "CLIPPED cleared by the core reset");
 
     check(protocol_errors == 0, "two-cycle ERROR response shape");
 

@@ -81,7 +81,10 @@ module tb_map_checker;
     .short_symbol        (1'b0),
     .long_symbol         (1'b0),
     .saturation_events   (3'd0),
-    .symbol_done         (1'b0)
+    .symbol_done         (1'b0),
+    .lane_over           (4'd0),
+    .lane_issue          (ISSUE_NONE),
+    .lane_result         (RESULT_MULTIPLY)
   );
 
   for (genvar m = 0; m < 2; m++) begin : g_map
