@@ -22,7 +22,8 @@ File                            Contents
                                 request
 ``tb/cfr_tb_sample_sink.sv``    sample sink (always ready, paced or random
                                 ready) and the scoreboard
-``tb/cfr_tb_pkg.sv``            register map, failure count, random generator
+``tb/cfr_tb_pkg.sv``            register map, revision, failure count, random
+                                generator
 ==============================  ==============================================
 
 ``clk`` runs at the period given by ``+period_ns`` (943.4 ps by default) and
@@ -69,11 +70,19 @@ File                 Contents
 ``maps.hex``         map 0 entries 0 to 255, then map 1
 ``twiddle.hex``      the 512 table entries
 ``expected.hex``     2,048 samples per symbol, in symbol order
+``clipped.hex``      case ``threshold`` only: one line per symbol, the samples
+                     limited in the clip pass of iteration 1 (31:16) and of
+                     iteration 2 (15:0)
 ===================  =========================================================
 
 Checks in every run
 -------------------
 
+* ``ID`` reads 0x43465201 in revision 1 and 0x43465202 in revision 2, at the
+  start and after every core reset. The bench takes the revision from the
+  design's package (``cfr_pkg::REVISION``).
+* In revision 1, bit 13 of every ``STATUS`` value that the bench polls or
+  checks a flag in reads zero.
 * Every sample is compared with ``expected.hex``. The first four mismatches of
   a symbol are printed with the symbol, the sample index and both values.
 * ``smp_valid`` stays high and ``smp_data`` stays stable until the sample is
@@ -164,11 +173,20 @@ it covers.
        their clearing.
      - interface, Symbol input; R5
    * - ``+test=threshold``
-     - Three thresholds, one of them 0xFFFF. ``CLIP`` is written while the
-       previous symbol is in the engine, once before the next symbol arrives
-       and once while it already waits in its incoming buffer.
-     - interface, Other conflicts; specification, Clip threshold and
-       iterations
+     - Four symbols: 0xFFFF, a threshold that limits about 10% of the
+       samples, 0xFFFF and one that limits about 1%. ``CLIP`` is written
+       while the previous symbol is in the engine, before the next symbol
+       arrives and once while it already waits in its incoming buffer.
+       ``CLIPPED`` is read right after ``SYMBOLS`` counts each symbol. In
+       revision 2 it must be clear after the first symbol, set after the
+       second (which the model says clips), and stay set over three more
+       reads, a ``STATUS`` write of all ones but bit 13 (which clears
+       ``SWAP_REFUSED``) and the third symbol. A write of bit 13 alone must
+       clear it and leave ``SWAP_REFUSED`` set. The last symbol sets it again,
+       an AHB reset alone leaves it and a core reset clears it. In revision 1
+       it reads zero throughout.
+     - interface, Other conflicts and Revisions; specification, Clip
+       threshold and iterations, Revisions
    * - ``+test=core_reset +seed=5``
      - A core reset while one symbol is read out, one is in the engine and
        one is half received. Register values after the reset, the rest of the
@@ -220,7 +238,9 @@ With Verilator, from the project root::
 The sign-off command runs the same twelve runs (``signoff run
 signoff/ittiri_cfr.toml --only design,bench``). The project's simulator runs
 the same file list and plusargs, and its command line is kept with the other
-tool settings in ``tools/``.
+tool settings in ``tools/``. The bench follows the revision that the design
+is built for. Revision 2 is built with ``+define+CFR_REVISION=2``
+(``-DCFR_REVISION=2`` in Verilator) on every file.
 
 Other plusargs help when a run fails:
 
@@ -249,6 +269,16 @@ symbol, a swap complete at the first beat's handshake or still waiting after
 ``sym_ready`` rose, the new map in the window after the swap, a first beat
 left untaken or opened during the map check with no map active, and
 transfers served one ``hclk`` edge earlier or later than stated.
+
+The revision checks were seen to fail on the RTL of commit c2a0c7c, which
+has revision 1 only, built with the bench and a package at revision 2. ``ID``
+read 0x43465201 and ``CLIPPED`` was never set (10 failed checks in
+``+test=threshold``). The bench held at revision 1 on the release 1.2 RTL
+built for revision 2 failed on bit 13 and on ``ID``. ``CLIPPED`` is read within about 200 ``clk`` cycles of ``SYMBOLS``
+counting a symbol, and the next symbol's first clip pass comes about 6,500
+cycles after that (model cycle estimate), so a read shows no sample of the
+next symbol. The bench fails a read that comes more than 3,000 cycles late,
+and did so when that limit was set to 20 cycles.
 
 Mutants
 -------
@@ -335,6 +365,10 @@ Not covered
   the address generation of every size (R2, R4).
 * The error vector limit (R11) and the EVM and PAPR figures (R1) are checked
   by the model. The bench compares samples only.
+* A set of ``CLIPPED`` in the same cycle as its clear, and the edge on which
+  it is set, are not visible at the ports. A flag set although no sample
+  exceeds the threshold is caught only at 0xFFFF, so a sample with a power
+  of exactly A² is not exercised.
 * The value of ``SAT_COUNT`` is not compared, because the vectors carry no
   saturation count. Only its agreement with ``SATURATED`` is checked.
 * Scan ports are held at zero. The scan shift simulation is a separate

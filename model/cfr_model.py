@@ -244,6 +244,16 @@ def magnitude_limit(x, limit):
     return np.where(over[..., None], limited, x)
 
 
+def sample_power(x):
+    x = np.asarray(x, dtype=np.int64)
+    return x[..., 0] * x[..., 0] + x[..., 1] * x[..., 1]
+
+
+def limited_count(x, limit):
+    """Samples that ML(x, A) scales, those whose power exceeds A²."""
+    return int(np.count_nonzero(sample_power(x) > int(limit) * int(limit)))
+
+
 # Butterflies and twiddles
 
 def butterfly(radix, x):
@@ -598,6 +608,8 @@ class CfrEngine:
         self.saturations = 0
         self.logs = []
         self.constraint_records = []
+        self.clip_counts = []
+        self.clip_powers = []
 
     # arithmetic
 
@@ -823,6 +835,8 @@ class CfrEngine:
         bank, row = region_address(IFFT_PLAN, 0, source)
         samples = self.read(log, "B", start[:, None], bank, row)
         if self.compute:
+            self.clip_counts.append(limited_count(samples, threshold))
+            self.clip_powers.append(sample_power(samples).ravel())
             samples = magnitude_limit(samples, threshold)
         bank, row = fft_address(np.stack([first, first + 1], axis=1))
         self.write(log, "A", start[:, None] + 12, bank, row, samples)
@@ -908,6 +922,8 @@ class CfrEngine:
             memory.forget()
         self.logs = []
         self.constraint_records = []
+        self.clip_counts = []
+        self.clip_powers = []
 
         self.load(users, received)
         self.dft(users, inverse=False)
@@ -1122,7 +1138,7 @@ def generate_case(folder, sample_width=None):
     engine = CfrEngine(sample_width)
     refusals = [check_map(entries)[1] for entries in maps]
 
-    jobs, beats_lines, expected, summary = [], [], [], []
+    jobs, beats_lines, expected, summary, clipped = [], [], [], [], []
     total_beats = 0
     symbols = description["symbols"]
     for number, symbol in enumerate(symbols):
@@ -1141,6 +1157,7 @@ def generate_case(folder, sample_width=None):
         before = engine.saturations
         words = engine.process_symbol(maps[map_index], indices, clip, sent)
         saturations = engine.saturations - before
+        clipped.append(list(engine.clip_counts))
         excess = constraint_excess(engine)
         if excess > 0:
             raise ModelError(f"symbol {number}: constraint error above the allowance by {excess:.2f}")
@@ -1169,6 +1186,8 @@ def generate_case(folder, sample_width=None):
     write_lines(folder / "beats.hex", header, beats_lines)
     write_lines(folder / "expected.hex", header, expected)
     write_lines(folder / "counts.hex", header, [f"{len(symbols):08x}", f"{total_beats:08x}", f"{len(maps):08x}"])
+    if description.get("clip_counts"):
+        write_lines(folder / "clipped.hex", header, ["".join(f"{count:04x}" for count in counts) for counts in clipped])
     info = [header, "", description.get("description", ""), "",
             f"SAMPLE_WIDTH {engine.sample_width}, {len(symbols)} symbols, {total_beats} beats, {len(maps)} maps", ""]
     for index, entries_of_map in enumerate(maps):
@@ -1190,6 +1209,12 @@ def generate_case(folder, sample_width=None):
                         f"{user.power:5d}  {user.unit:4d}  {user.allowance:5d}")
     info.append("")
     info.extend(summary)
+    if description.get("clip_counts"):
+        info.append("")
+        info.append("Samples limited in the clip pass of each iteration, and CLIPPED after the symbol alone:")
+        for number, counts in enumerate(clipped):
+            info.append(f"symbol {number}: {', '.join(str(count) for count in counts)}, "
+                        f"CLIPPED {'set' if any(counts) else 'clear'}")
     if description.get("notes"):
         info.append("")
         info.extend(description["notes"])
@@ -1247,6 +1272,8 @@ def corner_users():
 
 def clip_for_fraction(entries, seeds, fraction, sample_width=None):
     """Threshold that the first clip pass exceeds for about the given fraction of samples."""
+    # The users keep the unit step of 16 bits here, so below that width the threshold lies above the
+    # fraction: at 14 bits no sample of the cases made with it is limited (see clip_for_share).
     magnitudes = []
     users, _ = check_map(entries)
     received = beats_per_symbol(users)
@@ -1262,6 +1289,14 @@ def clip_for_fraction(entries, seeds, fraction, sample_width=None):
         samples = engine.memories["B"].read(bank, row).reshape(-1, 2)
         magnitudes.append(np.sqrt((samples.astype(np.float64) ** 2).sum(axis=-1)))
     return int(round(np.quantile(np.concatenate(magnitudes), 1 - fraction)))
+
+
+def clip_for_share(entries, seed, fraction, sample_width=None):
+    """Threshold that about the given fraction of the first clip pass's samples exceed, at the engine's width."""
+    users, _ = check_map(entries)
+    engine = CfrEngine(sample_width)
+    engine.process_symbol(entries, symbol_indices(seed, beats_per_symbol(users)), NO_CLIP)
+    return int(round(np.quantile(np.sqrt(engine.clip_powers[0].astype(np.float64)), 1 - fraction)))
 
 
 def search_worst():
@@ -1382,26 +1417,36 @@ def case_definitions(sample_width=None):
     threshold_users = [{"rb0": 5, "rbs": 60, "user": 3, "mod": 1, "evm": 28, "power": 128},
                        {"rb0": 65, "rbs": 64, "user": 7, "mod": 0, "evm": 36, "power": 128}]
     threshold_map = encode_map(threshold_users)
-    heavy = clip_for_fraction(threshold_map, [71], 0.10, sample_width)
-    light = clip_for_fraction(threshold_map, [72], 0.01, sample_width)
+    heavy = clip_for_share(threshold_map, 71, 0.10, sample_width)
+    light = clip_for_share(threshold_map, 72, 0.01, sample_width)
     cases["threshold"] = {
-        "description": "Three thresholds on one map: about 10% clipped, about 1% clipped, and 0xFFFF "
-                       "(no clipping).",
+        "description": "Three thresholds on one map: 0xFFFF (no clipping), about 10% clipped, 0xFFFF again, "
+                       "and about 1% clipped.",
+        "notes": ["clipped.hex holds the samples limited in the clip pass of iteration 1 (bits 31:16) and 2 (15:0).",
+                  "A symbol with any such sample sets CLIPPED in the metal revision."],
+        "clip_counts": True,
         "maps": [threshold_users],
-        "symbols": [{"map": 0, "clip": heavy, "seed": 71, "beats": None},
-                    {"map": 0, "clip": light, "seed": 72, "beats": None},
-                    {"map": 0, "clip": NO_CLIP, "seed": 73, "beats": None}]}
+        "symbols": [{"map": 0, "clip": NO_CLIP, "seed": 73, "beats": None},
+                    {"map": 0, "clip": heavy, "seed": 71, "beats": None},
+                    {"map": 0, "clip": NO_CLIP, "seed": 74, "beats": None},
+                    {"map": 0, "clip": light, "seed": 72, "beats": None}]}
     return cases
 
 
-def write_cases(sample_width=None):
-    for name, description in case_definitions(sample_width).items():
+def write_cases(sample_width=None, names=None):
+    definitions = case_definitions(sample_width)
+    unknown = sorted(set(names or []) - set(definitions))
+    if unknown:
+        raise ModelError(f"no case definition named {', '.join(unknown)}")
+    for name, description in definitions.items():
+        if names and name not in names:
+            continue
         folder = CASES_DIR / name
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "case.json").write_text(json.dumps(description, indent=2) + "\n")
     done = []
     for path in sorted(CASES_DIR.glob("*/case.json")):
-        if is_unit_case(path.parent):
+        if is_unit_case(path.parent) or (names and path.parent.name not in names):
             continue
         generate_case(path.parent, sample_width)
         done.append(path.parent.name)
@@ -1584,7 +1629,8 @@ def main(argv=None):
     commands = parser.add_subparsers(dest="command", required=True)
     case = commands.add_parser("case")
     case.add_argument("folder")
-    commands.add_parser("cases")
+    cases = commands.add_parser("cases")
+    cases.add_argument("names", nargs="*", help="defined cases to write, all cases when none is given")
     package = commands.add_parser("check-pkg")
     package.add_argument("path")
     commands.add_parser("banks")
@@ -1597,7 +1643,7 @@ def main(argv=None):
         print(f"wrote {arguments.folder}")
         return 0
     if arguments.command == "cases":
-        done = write_cases(arguments.sample_width)
+        done = write_cases(arguments.sample_width, arguments.names)
         print(f"wrote {len(done)} cases: {', '.join(done)}")
         return 0
     if arguments.command == "check-pkg":

@@ -14,7 +14,9 @@ package cfr_tb_pkg;
   localparam logic [15:0] MAP_BASE      = 16'h1000;
   localparam logic [15:0] TWIDDLE_BASE  = 16'h2000;
 
-  localparam logic [31:0] ID_VALUE = 32'h4346_5201;
+  // Revision of the design under test, from the design's package
+  localparam int REVISION = cfr_pkg::REVISION;
+  localparam logic [31:0] ID_VALUE = REVISION == 2 ? 32'h4346_5202 : 32'h4346_5201;
 
   // STATUS fields
   localparam int BUSY           = 0;
@@ -26,6 +28,7 @@ package cfr_tb_pkg;
   localparam int SHORT_SYMBOL   = 10;
   localparam int LONG_SYMBOL    = 11;
   localparam int SATURATED      = 12;
+  localparam int CLIPPED        = 13;
 
   localparam int SWAP_IDLE     = 0;
   localparam int SWAP_WAITING  = 2;

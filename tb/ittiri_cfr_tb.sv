@@ -448,6 +448,8 @@ module ittiri_cfr_tb;
 
   task automatic read_status(output logic [31:0] status);
     u_ahb.read(REG_STATUS, status);
+    if (REVISION == 1 && status[CLIPPED] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h: reserved bit 13 set in revision 1", status));
   endtask
 
   task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int spacing_clk,
@@ -1028,24 +1030,149 @@ module ittiri_cfr_tb;
     u_ahb.check(REG_SYMBOLS, 32'(case_symbols));
   endtask
 
-  // A CLIP write during a symbol applies from the next symbol on, whether that
-  // symbol is still to arrive or already waits in its incoming buffer
-  task automatic test_threshold();
-    bring_up("threshold");
-    run_symbol(0);
-    for (int s = 1; s < case_symbols; s++) begin
-      if (job_map(s) != current_map)
-        abort_run("case threshold must use one map");
-      wait_symbol_started(s - 1);
-      if (s == case_symbols - 1)
-        queue_symbol(s);
-      set_clip(job_clip(s));
-      u_ahb.check(REG_CLIP, 32'(job_clip(s)));
-      if (s != case_symbols - 1)
-        queue_symbol(s);
+  // CLIPPED of the metal revision, against the limited samples that the model counts
+  logic [31:0] clip_counts [0:MAX_SYMBOLS-1];
+  longint count_before_cycle = 0;
+
+  // The next symbol's first clip pass comes about 6,500 clk cycles after the
+  // symbol counted (cycle estimate of the threshold map), so a STATUS read
+  // ending within 3,000 cycles of the count shows no sample of the next symbol.
+  localparam int CLIPPED_WINDOW_CYCLES = 3000;
+
+  function automatic bit model_clips(int symbol);
+    return clip_counts[symbol] != 0;
+  endfunction
+
+  task automatic load_clip_counts();
+    string path;
+    path = {case_root, "/", case_name, "/clipped.hex"};
+    require_file(path);
+    for (int i = 0; i < MAX_SYMBOLS; i++)
+      clip_counts[i] = '0;
+    $readmemh(path, clip_counts);
+  endtask
+
+  // CLIPPED must read as set in the metal revision, and as zero in revision 1
+  task automatic check_clipped(input bit set, input string when, output logic [31:0] status);
+    bit expected;
+    expected = REVISION == 2 && set;
+    read_status(status);
+    if (status[CLIPPED] !== expected)
+      fail($sformatf("STATUS 0x%08h %s: CLIPPED %b, expected %b in revision %0d", status, when, status[CLIPPED],
+                     expected, REVISION));
+  endtask
+
+  // SYMBOLS polled until it counts symbol k; count_before_cycle is where the
+  // last read that saw the count below k began
+  task automatic wait_symbol_counted(input int k);
+    logic [31:0] symbols;
+    longint start;
+    longint read_start;
+    count_before_cycle = -CLIPPED_WINDOW_CYCLES - 1;
+    start = clk_cycles;
+    forever begin
+      read_start = clk_cycles;
+      u_ahb.read(REG_SYMBOLS, symbols);
+      if (symbols >= k)
+        break;
+      count_before_cycle = read_start;
+      if (clk_cycles - start > 80000)
+        abort_run($sformatf("SYMBOLS not at %0d within 80,000 clk cycles", k));
+      wait_clk(100);
     end
+    if (symbols != k)
+      fail($sformatf("SYMBOLS read %0d while waiting for %0d", symbols, k));
+  endtask
+
+  task automatic check_clipped_window(input int k);
+    if (clk_cycles - count_before_cycle > CLIPPED_WINDOW_CYCLES)
+      fail($sformatf("STATUS read %0d clk cycles after SYMBOLS counted %0d, too late to exclude the next symbol",
+                     clk_cycles - count_before_cycle, k));
+  endtask
+
+  task automatic refuse_swap();
+    logic [31:0] status;
+    request_swap(status);
+    if (!status[SWAP_REFUSED])
+      fail($sformatf("STATUS 0x%08h: a map of zeros not refused", status));
+  endtask
+
+  // CLIP written while the previous symbol is in the engine, before symbol s
+  // arrives or, with waiting set, while it waits in its incoming buffer
+  task automatic next_threshold(input int s, input bit waiting);
+    wait_symbol_started(s - 1);
+    if (waiting)
+      queue_symbol(s);
+    set_clip(job_clip(s));
+    u_ahb.check(REG_CLIP, 32'(job_clip(s)));
+    if (!waiting)
+      queue_symbol(s);
+  endtask
+
+  // A CLIP write during a symbol applies from the next symbol on, whether that
+  // symbol is still to arrive or already waits in its incoming buffer. Between
+  // the symbols CLIPPED is read, written and reset.
+  task automatic test_threshold();
+    logic [31:0] status;
+    bring_up("threshold");
+    load_clip_counts();
+    for (int s = 1; s < case_symbols; s++)
+      if (job_map(s) != job_map(0))
+        abort_run("case threshold must use one map");
+    if (case_symbols != 4 || job_clip(0) != 'hFFFF || job_clip(2) != 'hFFFF || model_clips(0) || !model_clips(1) ||
+        model_clips(2) || !model_clips(3))
+      abort_run("case threshold must hold symbols at 0xFFFF, clipping, at 0xFFFF and clipping, in that order");
+    note($sformatf("revision %0d, limited samples per symbol 0x%08h, 0x%08h, 0x%08h, 0x%08h", REVISION, clip_counts[0],
+                   clip_counts[1], clip_counts[2], clip_counts[3]));
+    check_clipped(1'b0, "after the power-on reset", status);
+
+    // Clear after a symbol at 0xFFFF
+    run_symbol(0);
+    next_threshold(1, 1'b0);
+    wait_symbol_counted(1);
+    check_clipped(1'b0, "after a symbol at 0xFFFF", status);
+    check_clipped_window(1);
+
+    // Set by a symbol that clips, and held across reads
+    wait_pending_unlocked();
+    for (int rb = 0; rb < RESOURCE_BLOCKS; rb++)
+      u_ahb.write(map_address(rb), 32'h0);
+    next_threshold(2, 1'b0);
+    wait_symbol_counted(2);
+    check_clipped(1'b1, "after a symbol that the model says clips", status);
+    check_clipped_window(2);
+    for (int i = 0; i < 3; i++)
+      check_clipped(1'b1, "on a further read", status);
+
+    // A write with bit 13 at 0 leaves it and clears the other sticky bits
+    refuse_swap();
+    u_ahb.write(REG_STATUS, ~(32'h1 << CLIPPED));
+    check_clipped(1'b1, "after a STATUS write with bit 13 at 0", status);
+    if (status[SWAP_REFUSED])
+      fail($sformatf("STATUS 0x%08h: SWAP_REFUSED not cleared by a write of 1", status));
+    refuse_swap();
+
+    // Held across a symbol at 0xFFFF, then cleared by a write of 1 alone
+    next_threshold(3, 1'b1);
+    wait_symbol_counted(3);
+    check_clipped(1'b1, "after a further symbol at 0xFFFF", status);
+    u_ahb.write(REG_STATUS, 32'h1 << CLIPPED);
+    check_clipped(1'b0, "after a STATUS write of 1 to bit 13", status);
+    check_clipped_window(3);
+    if (!status[SWAP_REFUSED])
+      fail($sformatf("STATUS 0x%08h: SWAP_REFUSED cleared by a write of 1 to bit 13 alone", status));
+    u_ahb.write(REG_STATUS, 32'h1 << SWAP_REFUSED);
+
+    // Set again; an AHB reset alone leaves it, a core reset clears it
+    wait_symbol_counted(4);
+    check_clipped(1'b1, "after the last symbol, which the model says clips", status);
+    ahb_reset_pulse();
+    check_clipped(1'b1, "after an AHB reset alone", status);
     wait_symbols_done(case_symbols);
-    u_ahb.check(REG_SYMBOLS, 32'(case_symbols));
+    core_reset_pulse();
+    wait_core_ready();
+    check_core_reset_values();
+    check_clipped(1'b0, "after a core reset", status);
   endtask
 
   // Transfer with a core reset asserted a given number of hclk cycles after its start
@@ -1534,6 +1661,9 @@ module ittiri_cfr_tb;
     u_sink.random_state = seed_state(seed, 2);
     note($sformatf("test %s, seed %0d, clk %0.4f ns, hclk %0.1f ns from %0.3f ns", test_name, seed, clk_period_ns,
                    HCLK_PERIOD_NS, hclk_phase_ns));
+    note($sformatf("revision %0d, ID 0x%08h", REVISION, ID_VALUE));
+    if (REVISION != 1 && REVISION != 2)
+      abort_run($sformatf("revision %0d, the bench knows 1 and 2", REVISION));
 
     high_ns = real'($rtoi(clk_period_ns * 500.0 + 0.5)) / 1000.0;
     fork

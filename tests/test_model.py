@@ -167,6 +167,55 @@ def test_magnitude_limit_matches_floating_point():
     assert np.all(direction[ideal > 256] < 0.01)
 
 
+# Samples limited in a clip pass (CLIPPED of the metal revision)
+
+def clip_count_problems():
+    problems = []
+    x = np.array([[3, 4], [-3, 4], [0, 0], [1, 0], [5, 0], [-5, 0]])
+    for limit, expected in ((5, 0), (4, 4), (1, 4), (0, 5), (model.NO_CLIP, 0)):
+        found = model.limited_count(x, limit)
+        if found != expected:
+            problems.append(f"threshold {limit}: {found} samples limited, expected {expected}")
+    _, engine = workload_symbol(8, model.NO_CLIP)
+    if engine.clip_counts != [0, 0]:
+        problems.append(f"threshold 0xFFFF: {engine.clip_counts} samples limited")
+    _, engine = workload_symbol(8, 0)
+    nonzero = [int(np.count_nonzero(power)) for power in engine.clip_powers]
+    if engine.clip_counts != nonzero:
+        problems.append(f"threshold 0: {engine.clip_counts} samples limited, {nonzero} not zero")
+    return problems
+
+
+def test_clip_counts():
+    assert clip_count_problems() == []
+
+
+def test_clip_count_check_fails_on_wrong_comparison(monkeypatch):
+    monkeypatch.setattr(model, "limited_count",
+                        lambda x, limit: int(np.count_nonzero(model.sample_power(x) >= int(limit) ** 2)))
+    assert clip_count_problems()
+
+
+def test_clip_share_sets_the_share_of_limited_samples():
+    entries = model.encode_map(model.workload_users())
+    for fraction in (0.10, 0.01):
+        threshold = model.clip_for_share(entries, 9, fraction, 14)
+        engine = model.CfrEngine(14)
+        engine.process_symbol(entries, model.symbol_indices(9, 192), threshold)
+        assert abs(engine.clip_counts[0] - fraction * model.FFT_SIZE) <= 0.2 * fraction * model.FFT_SIZE + 2
+
+
+def test_threshold_case_sets_and_leaves_clipped():
+    # The bench's threshold run needs symbols at 0xFFFF without and symbols at a threshold with limited samples
+    folder = ROOT / "tests" / "cases" / "threshold"
+    _, jobs = read_hex(folder / "jobs.hex")
+    _, clipped = read_hex(folder / "clipped.hex")
+    clips = [(int(job, 16) >> 32) & 0xFFFF for job in jobs]
+    limited = [int(line, 16) != 0 for line in clipped]
+    assert limited == [clip != model.NO_CLIP for clip in clips]
+    assert limited == [False, True, False, True]
+
+
 # Swap check
 
 def test_swap_check():
@@ -366,7 +415,10 @@ def test_case_check_fails_on_changed_vector(tmp_path):
     lines = (changed / "expected.hex").read_text().splitlines()
     lines[100] = f"{int(lines[100], 16) ^ 1:08x}"
     (changed / "expected.hex").write_text("\n".join(lines) + "\n")
-    assert stale_files(changed, tmp_path) == ["expected.hex"]
+    lines = (changed / "clipped.hex").read_text().splitlines()
+    lines[2] = f"{int(lines[2], 16) + 1:08x}"
+    (changed / "clipped.hex").write_text("\n".join(lines) + "\n")
+    assert stale_files(changed, tmp_path) == ["clipped.hex", "expected.hex"]
 
 
 @pytest.mark.parametrize("name", CASES)
@@ -392,6 +444,13 @@ def test_case_file_formats(name):
         value = int(job, 16)
         sent, full, flags = (value >> 16) & 0xFF, (value >> 8) & 0xFF, value & 0xFF
         assert flags == int(sent < full) | (int(sent > full) << 1)
+    if description.get("clip_counts"):
+        _, clipped = read_hex(folder / "clipped.hex")
+        assert len(clipped) == len(jobs) and all(len(line) == 8 for line in clipped)
+        assert all((int(line, 16) >> 16) <= model.FFT_SIZE and (int(line, 16) & 0xFFFF) <= model.FFT_SIZE
+                   for line in clipped)
+    else:
+        assert not (folder / "clipped.hex").exists()
 
 
 # Equal power per subcarrier for users of any size (second review, S1)
