@@ -23,9 +23,22 @@ read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x32.lef
 # Flip-flops must have a scan twin (SDFH), so the Q-output and falling-edge flops are barred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
+# SYNTH_CELLS confines a unit to the given cells, for the metal revision's patch on spare cells.
+if {[info exists ::env(SYNTH_CELLS)]} {
+    set_dont_use -quiet {*}
+    unset_dont_use $::env(SYNTH_CELLS)
+}
+
 # Registers keep their names, polarity and count, so that the layout can be proved against the RTL.
+# SYNTH_DEFINES sets macros of the RTL, such as the revision.
 set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "ittiri_cfr"}]
-read_rtl -top $top {*}$sources
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
