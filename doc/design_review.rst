@@ -326,3 +326,106 @@ fixes.
        events.
      - unit testbenches of the periphery and the segment setup, and their
        gate-mutant runs
+
+Spare cells and metal revision review
+-------------------------------------
+
+The spare-cell pool and the metal revision of release 1.2 change the
+architecture, so their plans were reviewed before the layout by a reviewer
+who had only the specification and the plans. The sections Revisions, Spare
+cells and Metal revision of the specification are the plans after these
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A cluster at a channel's mouth leaves the closed end of a 16 by 42 um
+       channel 42 um or more from every spare.
+     - serious
+     - After the grid, the row site farthest from every cluster gets a
+       cluster until none lies beyond 27 um, which puts clusters inside the
+       channels.
+     - ``make check-spares`` on every layout (every row site within 30 um
+       of each kind), seen failing on a pool of one cluster
+   * - S2
+     - A net that gains a pin and is routed again on M1 to M4 loses its M5
+       and M6 wiring, so the frozen masks change (the core reset, for
+       example).
+     - serious
+     - Only nets routed on M1 to M4 alone may gain or lose a pin. Each input
+       is taken from the register's QN net or a copy behind buffers that
+       meets this, and the mapping fails otherwise.
+     - the mapping script's check, the metal revision's frozen ``layers``
+       check and the project's layer comparison
+   * - S3
+     - With the grid anchored at the south-west corner and only centres
+       inside the core kept, the north-west corner lies 53.7 um from a
+       cluster, and a centre moved off a macro uncovers what it covered.
+     - moderate
+     - Centres within one pitch outside the core are pulled onto its edge,
+       and the gaps are filled as in S1.
+     - ``make check-spares``
+   * - S4
+     - The set net from the clipper's lanes to a flag near the register file
+       runs up to 310 um on M2 to M4, and misses setup at SS beyond about
+       255 um from a x1 driver.
+     - moderate
+     - The gates sit at the mean of what they join, so the lane gates stand
+       by the clipper and one net crosses the band; the new paths are timed
+       at SS, TT and FF, and a spare BUFx4 repairs a net that misses.
+     - the metal revision's timing reports and sign-off timing
+   * - S5
+     - With one AND2, one OR2 and one AO22 a cluster, a patch of about 25
+       gates spreads over clusters at least 27 um apart.
+     - moderate
+     - Spares are assigned by place, each gate at the mean of its
+       neighbours, over all clusters; the report gives each gate's spare and
+       place.
+     - the mapping report in the run records
+   * - S6
+     - If the read term were the flag and the target alone, the read data
+       register on the mailbox's gated clock would load it on a fetch tick
+       after the read was served.
+     - moderate
+     - Already handled: the read term holds the register's own load
+       condition (the ACCESS state and a read).
+     - the register file's unit bench and the equivalence checks
+   * - S7
+     - A spare register in use captures the flag, so patterns made for the
+       base would unload differently in the metal revision.
+     - moderate
+     - The project holds no test pattern set; its scan test is the shift
+       through every chain, which is unchanged by the metal change and runs
+       on the metal revision's netlist too. Patterns for production test are
+       left to the chip.
+     - the scan shift simulation of each revision
+   * - S8
+     - A whole-block proof of the patched layout against the revision 2 RTL
+       may stay undecided, as one did at release 1.1.
+     - moderate
+     - The sign-off command proves the final netlist register by register
+       against the revision 2 RTL and its synthesized netlist; an undecided
+       point fails and would be listed.
+     - the metal revision's ``equiv`` and ``rtl`` checks
+   * - S9
+     - A cluster's TIELOx1 ties its own spare inputs, so it is no free spare;
+       bit 0 and bit 1 could instead swap their own ties.
+     - minor
+     - Bit 0's loads move to the nearest low tie net, which may be bit 1's
+       own tie, and bit 1's to a free spare TIEHIx1.
+     - the testbench's ``ID`` check on the metal revision, ``equiv`` and
+       ``rtl``
+   * - S10
+     - The flag was said to be set after the sample left the clipper, which
+       contradicts taking the set from the third stage.
+     - minor
+     - The specification now names the edge: the one on which the limited
+       sample enters the clipper's output register.
+     - the register file's and clipper's unit benches

@@ -724,30 +724,31 @@ revision 1, bit 13 is reserved and reads zero.
 The set is taken from the clipper's lanes at their third stage, where each
 lane's comparison of P with A² is registered, qualified by the engine's lane
 control of the same sample (a sample issued in a clip pass). The flag is set
-on the clock edge after the sample leaves the clipper, ahead of the sample's
-write to set A.
+on the clock edge on which the limited sample enters the clipper's output
+register, before the sample is written to set A.
 
 The revision byte of ``ID`` (bits 7:0) comes from eight tie cells, one a
 bit, in the register file (``u_regs.g_revision[k].u_tie``, the
 ``cfr_tie_cell`` wrapper). Synthesis and placement keep them, and the read
 path of those bits stays in gates, so that a later revision byte is a change
-of metal: a bit's input is moved from its own tie cell to a spare tie cell
-of the other value. The other 24 bits are constants of the RTL.
+of metal: a bit's loads are moved from its own tie cell to the nearest tie
+cell of the other value (another bit's own, or a spare). The other 24 bits
+are constants of the RTL.
 
 Spare cells
 -----------
 
 The base revision holds a pool of unused cells so that a later change of
 function can be made in metal alone. The pool is placed in clusters, and
-every cluster holds the same 19 cells:
+every cluster holds the same 15 cells, 8.1 um of one row:
 
 ===============  =====  ==========================================================
 Cell             Count  Use
 ===============  =====  ==========================================================
-SDFHx1           2      register; with a NOR2 or AND2 ahead of D, a register with
+SDFHx1           1      register; with a NOR2 or AND2 ahead of D, a register with
                         the core reset
-NAND2x1          3      any two-input function with the inverters and the others
-NOR2x1           3      (A and not B is a NOR2 of not A and B, and so on)
+NAND2x1          2      any two-input function with the inverters and the others
+NOR2x1           2      (A and not B is a NOR2 of not A and B, and so on)
 AND2x2           1
 OR2x2            1
 XOR2x1           1
@@ -759,23 +760,22 @@ TIELOx1          1      ties every spare input of the cluster low
 TIEHIx1          1      a high tie for a change (an ``ID`` bit, a held input)
 ===============  =====  ==========================================================
 
-The mix gives a small change its parts in one place. The change of the metal
-revision, a sticky status bit with a set, a clear and a read term, takes one
-register and about twenty gates; one cluster holds a register with reset, a
-multiplexer, three levels of two-input logic and a buffer, and the clusters
-nearest a change together hold the rest. Two registers a cluster allow a
-two-bit state or counter.
-
-The clusters stand on a staggered grid: centres at (x0 + 27 (i + j), y0 + 27
-(i - j)) um over the core, so that every point of the core lies within 27 um
-of a centre, measured along x plus along y. The 3 um left to the 30 um goal
-covers a cluster's own width, about 12 um of row in two rows. A centre that
-falls on a macro or its halo moves to the nearest free rows, which puts a
-cluster in each macro channel mouth and keeps the register file's corner
-(north-west) covered. The pool is then about 40 clusters, 760 cells, near 1%
-of the standard cells; the exact count is given by the run records. A check
-holds every row site of the core, channels included, within 30 um of a cell
-of each kind listed above.
+The count is set by the reach. Every row site of the core, the macro
+channels and the corners included, must lie within 30 um (along x plus along
+y) of a cell of each kind, and half a cluster is 4 um wide, so every site
+must lie within 27 um of a cluster's centre. The clusters first stand on a
+staggered grid, centres at (x0 + 27 (i + j), y0 + 27 (i - j)) um, which
+would cover an open core exactly; centres outside the core are pulled onto
+its edge, and a centre on a macro or its halo moves to the nearest free row.
+Those moves leave gaps along the macro rows and in the channels, so the
+site farthest from every cluster then gets a cluster of its own until none
+lies beyond 27 um. With the release floorplan that gives 56 clusters, 840
+cells, about 1.1% of the standard cells. The mix is kept small for that
+count: one cluster holds a register with reset, a multiplexer, two levels
+of two-input logic and a buffer, and a larger change takes the clusters
+around it, which stand about 27 um apart. The change of the metal revision,
+a sticky status bit with a set, a clear and a read term, took 22 gates and
+the register from clusters around the register file and the clipper.
 
 The pool is created after the first global placement, before the scan chains
 are stitched, at fixed places (placement status FIRM), so that neither the
@@ -788,8 +788,9 @@ builder takes them as sinks, and they are stitched into the scan chains by
 location like every other register. Using a spare register therefore changes
 no clock cell or net and no chain: only its data input is moved. The
 registers have no reset of their own, like all registers of the core, and a
-register with the core reset takes a gate of the cluster ahead of its data
-input.
+register with the core reset takes a gate ahead of its data input. A check
+(``make check-spares``) holds every row site of a layout within 30 um of a
+spare of each kind, and fails on a pool of one cluster.
 
 Metal revision
 --------------
@@ -801,16 +802,25 @@ M1 to M4 and the vias between them, so that M5, M6, M7 and the vias V4 to V6
 are the base revision's masks.
 
 The patch is taken from the revision 2 RTL, not computed by a tool. The RTL
-of the flag (``cfr_clip_status``) is synthesized alone to the cluster's cell
-kinds; its inputs are registers of the base layout (the clipper lanes'
-third-stage comparisons, the engine's lane control at the same stage, the
-register file's mailbox state, target, direction, error and write data bit
-13, and the core reset), and its outputs are the flag and its read term. A
-script maps each gate onto the nearest free spare of its kind, the flag onto
-a spare register near the register file, and the read term onto an OR2 ahead
-of the read data register of bit 13, whose old input becomes the OR2's other
-input. ``ID`` bit 0 moves to a spare TIELOx1 and bit 1 to a spare TIEHIx1.
-Every other net is held in the router as a fixed obstacle, and only the new
-and changed nets are routed, on M1 to M4. The equivalence checks prove the
-result against the revision 2 RTL and its synthesized netlist, and it is
-timed at SS, TT and FF like the base.
+of the flag (``cfr_clip_status``) is synthesized alone, restricted to the
+spare cells' kinds, inside a wrapper (``clip_status_patch``) that takes every
+input inverted, as the base layout's scan flops give it on QN, and ORs the
+read term into the read data register's input. The inputs are registers of
+the base layout: the clipper lanes' third-stage comparisons, the engine's lane
+control at the same stage, the register file's mailbox state, target,
+direction, error and write data bit 13, and the core reset. A script
+(``eco/metal/map_patch.py``) places each gate at the mean of what it joins,
+takes the nearest free spare of its kind, gives the flag a spare register, and
+takes each input from the register's QN net or from a copy of it behind
+buffers, whichever of those routed on M1 to M4 alone lies nearest the loads.
+The read data register of bit 13 gets the OR2's output, and its old input
+becomes the OR2's other input. ``ID`` bit 0's loads move to the nearest
+TIELOx1 net and bit 1's to the nearest free spare TIEHIx1.
+
+A net that gains or loses a pin is routed again, so every such net must be
+routed on M1 to M4 alone in the base; the script fails otherwise, rather
+than touch an upper layer. Every other net is held in the router as a fixed
+obstacle, and only the new and changed nets are routed, on M2 to M4 with the
+cells' M1 pins. The equivalence checks prove the result against the revision
+2 RTL and its synthesized netlist, and it is timed at SS, TT and FF like the
+base.

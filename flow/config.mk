@@ -32,7 +32,7 @@ OUTLINE = python3 $(FLOW_DIR)/outline.py --cell-area $(OUTLINE_CELL_AREA) --util
 	--aspect $(OUTLINE_ASPECT) --margin $(OUTLINE_MARGIN)
 export DIE_AREA := $(shell $(OUTLINE) die)
 export CORE_AREA := $(shell $(OUTLINE) core)
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Macros: rows along the north and south edges, 16 um channels (14 um of rows inside 1 um halos)
@@ -53,6 +53,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_HCLK = 1
+# Spare-cell clusters on a staggered grid, every point within the pitch (um, along x plus along y) of a
+# centre. Centres that macros push aside leave gaps, and a site left farther than the reach from every
+# cluster gets a cluster of its own. 27 um leaves 3 um of the 30 um goal for half a cluster's width.
+export SPARE_PITCH = 27
+export SPARE_REACH = 27
 
 # Repair of slew and capacitance keeps a quarter of the limit in hand: detailed routing lengthened
 # some scan-enable nets beside the M7 bands by about a fifth over the global-route estimate.

@@ -14,6 +14,9 @@ if {$placed < [llength [$block getInsts]] / 2} {
     global_placement -skip_io -density [place_density_with_lb_addon]
 }
 
+# The spare cells' registers join the chains like every other register.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Follows a clock net back through buffers, inverters and clock gates to its port
 proc clock_port {net} {
     while {$net ne "NULL"} {
@@ -178,9 +181,9 @@ foreach chain $chains {
 }
 close $report
 
-# Tie cells that drove only the scan outputs
+# Tie cells that drove only the scan outputs (the spare pool's stay)
 foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
+    if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
         set net [[lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0] getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
             odb::dbInst_destroy $inst
