@@ -15,6 +15,9 @@ ECO_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 ECO_GDS ?= $(ECO_RESULTS)/6_final.gds
 ECO_FUNC_SDC ?= eco/sample_share.sdc constraints/func.sdc
 
+# The metal revision's layout is written by eco/metal/metal.mk.
+METAL_VIEW_RESULTS ?= $(abspath build/metal)/orfs/results/asap7/ittiri_cfr/metal
+
 VIEWS_SHIFT_SDC ?= constraints/shift.sdc
 
 # Views of one revision: $(call write_views,REVISION,DATABASE,GDS,FUNC_SDC)
@@ -23,7 +26,7 @@ REVISION=$(1) DATABASE=$(2) GDS=$(3) OUT=$(VIEWS)/$(1) FUNC_SDC="$(4)" SHIFT_SDC
 	LAYOUT_EXE=$(LAYOUT_EXE) PYTHON=$(PYTHON) THREADS=$(VIEWS_THREADS) flow/views/write_views.sh
 endef
 
-.PHONY: views views-base views-eco views-bad
+.PHONY: views views-base views-eco views-metal views-bad
 
 views-base:
 	$(call write_views,base,$(BASE_DATABASE),$(BASE_GDS),$(BASE_FUNC_SDC))
@@ -31,6 +34,10 @@ views-base:
 views-eco:
 	@test -d $(ECO_RESULTS) || { echo "views-eco: no ECO revision at $(ECO_RESULTS); set ECO_RESULTS to its results folder"; exit 1; }
 	$(call write_views,eco,$(ECO_DATABASE),$(ECO_GDS),$(ECO_FUNC_SDC))
+
+views-metal:
+	@test -d $(METAL_VIEW_RESULTS) || { echo "views-metal: no metal revision at $(METAL_VIEW_RESULTS)"; exit 1; }
+	$(call write_views,metal,$(METAL_VIEW_RESULTS)/6_final.odb,$(METAL_VIEW_RESULTS)/6_final.gds,$(BASE_FUNC_SDC))
 
 views: views-base $(if $(wildcard $(ECO_RESULTS)),views-eco)
 	@$(if $(wildcard $(ECO_RESULTS)),true,echo "views: no ECO revision at $(ECO_RESULTS), so only the base revision's views were written")

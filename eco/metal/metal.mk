@@ -1,0 +1,124 @@
+# Metal revision: the revision 2 RTL synthesized, the patch mapped onto the base layout's spare cells,
+# the changed nets routed on M2 to M4 with every other wire held, and its GDS, database and timing
+
+METAL_REVISION_BUILD ?= build/metal
+METAL_DESIGN_JSON = design_metal.json
+METAL_DEFINES = CFR_REVISION=2
+METAL_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(METAL_DESIGN_JSON)'))['files']))" 2>/dev/null)
+METAL_STAMPS = $(METAL_REVISION_BUILD)/stamps
+METAL_MAP = $(METAL_REVISION_BUILD)/map
+METAL_LAYOUT_WORK = $(abspath $(METAL_REVISION_BUILD))/orfs
+METAL_LAYOUT = $(METAL_LAYOUT_WORK)/results/asap7/ittiri_cfr/metal
+METAL_REPORTS = $(METAL_REVISION_BUILD)/reports
+# The cells of a spare cluster, and the plain flop that the patch's register is synthesized to
+METAL_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R \
+	XNOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx4_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R \
+	DFFHQNx1_ASAP7_75t_R
+METAL_PATCH_FILES = rtl/cfr_pkg.sv rtl/cfr_clip_status.sv eco/metal/clip_status_patch.sv
+# With METAL_UPPER_TAPS = 1, a register whose every copy runs above M4 may be tapped all the same. Its
+# net is then routed again on M2 to M4 like the others, so it loses its upper wiring: the mask rule
+# (M5 to M7 and V4 to V6 unchanged) is given up on M5 and V4.
+METAL_UPPER_TAPS ?= 1
+ifeq ($(METAL_UPPER_TAPS),1)
+METAL_MAP_ARGS = --upper-taps
+METAL_ROUTE_MAX_LAYER = $(METAL_MAX_LAYER)
+METAL_LAYERS_ALLOWED = M1 M2 M3 M4 M5 V1 V2 V3 V4
+else
+METAL_MAP_ARGS =
+METAL_ROUTE_MAX_LAYER = $(METAL_MAX_LAYER)
+METAL_LAYERS_ALLOWED = $(METAL_ALLOWED)
+endif
+
+.PHONY: metal-synth metal-patch metal-map metal-eco metal-timing-final check-design-metal design-metal
+
+# The metal revision's design file is design.json with the revision set
+design-metal:
+	$(PYTHON) -c "import json; d = json.load(open('design.json')); d['defines'] = {'CFR_REVISION': '2'}; \
+		open('$(METAL_DESIGN_JSON)', 'w').write(json.dumps(d, indent=1) + '\n')"
+
+check-design-metal:
+	$(PYTHON) -c "import json, sys; d = json.load(open('design.json')); d['defines'] = {'CFR_REVISION': '2'}; \
+		sys.exit(0 if json.dumps(d, indent=1) + '\n' == open('$(METAL_DESIGN_JSON)').read() else 'design_metal.json is stale: make design-metal')"
+
+$(METAL_STAMPS)/synth: FORCE
+	$(call stamp,$(METAL_DEFINES),$(METAL_DESIGN_JSON) $(METAL_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(METAL_STAMPS)/patch: FORCE
+	$(call stamp,$(METAL_SPARE_CELLS),$(METAL_PATCH_FILES) eco/metal/patch.sdc tools/synth.tcl tools/tools.mk)
+
+$(METAL_STAMPS)/map: $(METAL_STAMPS)/patch $(STAMPS)/final FORCE
+	$(call stamp,$(METAL_UPPER_TAPS),$(METAL_STAMPS)/patch $(STAMPS)/final eco/metal/map_patch.py eco/metal/apply_patch.tcl \
+		eco/metal/route_patch.tcl eco/metal/splice_def.py eco/metal/patched_db.tcl)
+
+# The whole revision 2 design, the reference of its equivalence checks
+metal-synth: $(METAL_REVISION_BUILD)/synth/ittiri_cfr.v
+
+$(METAL_REVISION_BUILD)/synth/ittiri_cfr.v: $(METAL_STAMPS)/synth
+	rm -rf $(METAL_REVISION_BUILD)/synth.new && mkdir -p $(METAL_REVISION_BUILD)/synth.new
+	SYNTH_DEFINES="$(METAL_DEFINES)" $(call synthesize,$(METAL_REVISION_BUILD)/synth.new,constraints/func.sdc,$(METAL_RTL_FILES))
+	rm -rf $(METAL_REVISION_BUILD)/synth && mv $(METAL_REVISION_BUILD)/synth.new $(METAL_REVISION_BUILD)/synth
+
+# The flag's logic alone, in the spare cells' kinds
+metal-patch: $(METAL_REVISION_BUILD)/patch/clip_status_patch.v
+
+$(METAL_REVISION_BUILD)/patch/clip_status_patch.v: $(METAL_STAMPS)/patch
+	rm -rf $(METAL_REVISION_BUILD)/patch && mkdir -p $(METAL_REVISION_BUILD)/patch
+	SYNTH_TOP=clip_status_patch SYNTH_DEFINES="$(METAL_DEFINES)" SYNTH_CELLS="$(METAL_SPARE_CELLS)" \
+		$(call synthesize,$(METAL_REVISION_BUILD)/patch,eco/metal/patch.sdc,$(METAL_PATCH_FILES))
+	cat $(METAL_REVISION_BUILD)/patch/cells.rpt
+
+# Spares, taps and ties for the patch, and the edits
+metal-map: $(METAL_MAP)/edits.tcl
+
+$(METAL_MAP)/edits.tcl: $(METAL_STAMPS)/map $(METAL_REVISION_BUILD)/patch/clip_status_patch.v $(RESULTS)/6_final.def
+	mkdir -p $(METAL_MAP)
+	$(PYTHON) eco/metal/map_patch.py --patch $(METAL_REVISION_BUILD)/patch/clip_status_patch.v --def $(RESULTS)/6_final.def \
+		--lef $(filter %_1x_220121a.lef,$(METAL_LEFS)) --tcl $@.new --nets $(METAL_MAP)/changed_nets.txt \
+		--report $(METAL_MAP)/spares.txt $(METAL_MAP_ARGS)
+	mv $@.new $@
+
+# Edited base, routed changes, patched DEF in the flow's folder layout, GDS and database
+$(METAL_MAP)/edited.def: $(METAL_MAP)/edits.tcl
+	BASE_ODB=$(RESULTS)/6_final.odb EDITS=$< CHANGED_NETS=$(METAL_MAP)/changed_nets.txt EDITED_DEF=$@ \
+		ROUTE_NETS=$(METAL_MAP)/route_nets.txt \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/apply_patch.tcl > $(METAL_MAP)/apply_patch.log 2>&1 \
+		|| { tail -20 $(METAL_MAP)/apply_patch.log; rm -f $@; exit 1; }
+	grep -E '^changed nets' $(METAL_MAP)/apply_patch.log
+
+$(METAL_MAP)/routed.def: $(METAL_MAP)/edited.def
+	rm -f $@
+	LEF_FILES="$(METAL_LEFS)" EDITED_DEF=$< NET_LIST=$(METAL_MAP)/route_nets.txt MIN_LAYER=$(METAL_MIN_LAYER) \
+		MAX_LAYER=$(METAL_ROUTE_MAX_LAYER) THREADS=$(NUM_CORES) OUTPUT_DEF=$@ REPORT_DIR=$(METAL_MAP) \
+		GUIDE_MARGIN=$(METAL_GUIDE_MARGIN) \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/route_patch.tcl > $(METAL_MAP)/route_patch.log 2>&1 \
+		|| { tail -30 $(METAL_MAP)/route_patch.log; rm -f $@; exit 1; }
+	grep -E '^(changed nets|held nets|guides|router violations|wiring faults)' $(METAL_MAP)/route_patch.log
+
+$(METAL_LAYOUT)/6_final.def: $(METAL_MAP)/routed.def
+	mkdir -p $(@D)
+	$(METAL_PYTHON)/splice_def.py --edited $(METAL_MAP)/edited.def --routed $< --nets $(METAL_MAP)/route_nets.txt --output $@.new
+	$(METAL_PYTHON)/check_layers.py $(RESULTS)/6_final.def $@.new --lef $(METAL_TECH_LEF) --allow $(METAL_LAYERS_ALLOWED) \
+		--nets $(METAL_MAP)/changed_nets.txt | tee $(METAL_MAP)/layers.txt
+	mv $@.new $@
+
+$(METAL_LAYOUT)/6_final.gds: $(METAL_LAYOUT)/6_final.def
+	mkdir -p $(METAL_LAYOUT_WORK)/logs/asap7/ittiri_cfr/metal
+	$(ORFS) WORK_HOME=$(METAL_LAYOUT_WORK) FLOW_VARIANT=metal do-gds > $(METAL_MAP)/gds.log 2>&1 || { tail -20 $(METAL_MAP)/gds.log; exit 1; }
+	$(METAL_KLAYOUT_PYTHON) eco/metal/check_gds_vias.py --gds $@ --def $< --nets $(METAL_MAP)/route_nets.txt \
+		--lef $(METAL_TECH_LEF) --lyt $(METAL_PLATFORM)/KLayout/asap7.lyt
+
+$(METAL_LAYOUT)/6_final.odb: $(METAL_LAYOUT)/6_final.def eco/metal/patched_db.tcl
+	LEF_FILES="$(METAL_LEFS)" PATCHED_DEF=$< THREADS=$(NUM_CORES) OUTPUT_ODB=$@ REPORT_DIR=$(METAL_MAP) \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/patched_db.tcl > $(METAL_MAP)/patched_db.log 2>&1 \
+		|| { tail -20 $(METAL_MAP)/patched_db.log; rm -f $@; exit 1; }
+	grep -E '^(wiring faults|rule violations)' $(METAL_MAP)/patched_db.log
+
+# Timing of the metal revision at every corner, and its netlist for the scan shift
+metal-timing-final: $(METAL_REPORTS)/final/summary_slow.rpt
+
+$(METAL_REPORTS)/final/summary_slow.rpt: $(METAL_LAYOUT)/6_final.odb
+	$(call report_layout_at,$<,extracted)
+	LAYOUT_ODB=$< OUTPUT_NETLIST=$(METAL_LAYOUT)/6_final.v $(LAYOUT_EXE) -exit eco/metal/write_netlist.tcl \
+		> $(METAL_MAP)/netlist.log 2>&1 || { tail -5 $(METAL_MAP)/netlist.log; exit 1; }
+
+metal-eco: metal-synth $(METAL_LAYOUT)/6_final.gds metal-timing-final
