@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 CLOCK_ESTIMATE_LAYERS = $(shell sed -n 's/^export CLOCK_ESTIMATE_LAYERS = //p' flow/config.mk)
 
-.PHONY: drc-seeds drc-windows drc-windows-bad gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
+.PHONY: check-spares check-spares-bad drc-seeds drc-windows drc-windows-bad gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
 	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state signoff FORCE \
 	cts route final gds
 
@@ -37,11 +37,11 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(NUM_CORES),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stamp,$(NUM_CORES),$(STAMPS)/synth flow/config.mk flow/outline.py flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	$(call stamp,$(NUM_CORES),$(STAMPS)/synth flow/config.mk flow/outline.py flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 		flow/blockages.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl)
 
 $(STAMPS)/global-place: $(STAMPS)/floorplan FORCE
-	$(call stamp,,$(STAMPS)/floorplan flow/scan_stitch.tcl)
+	$(call stamp,,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/spares.tcl)
 
 $(STAMPS)/place: $(STAMPS)/global-place FORCE
 	$(call stamp,,$(STAMPS)/global-place)
@@ -152,10 +152,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
 # Timing of a layout at both corners, one session each: $(call report_layout,STAGE,PARASITICS)
-define report_layout
+report_layout = $(call report_layout_at,$(RESULTS)/$(1).odb,$(2))
+
+define report_layout_at
 mkdir -p $(@D)
 for corner in fast slow typical; do \
-	LAYOUT_ODB=$(RESULTS)/$(1).odb CORNER=$$corner PARASITICS=$(2) REPORT_DIR=$(@D) SDC_FILE=constraints/func.sdc \
+	LAYOUT_ODB=$(1) CORNER=$$corner PARASITICS=$(2) REPORT_DIR=$(@D) SDC_FILE=constraints/func.sdc \
 		CLOCK_ESTIMATE_LAYERS="$(CLOCK_ESTIMATE_LAYERS)" \
 		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/report_layout.tcl > $(@D)/timing_$$corner.log 2>&1 \
 		|| { tail -20 $(@D)/timing_$$corner.log; exit 1; }; \
@@ -190,9 +192,22 @@ check-floorplan-bad:
 	done
 	@echo "the floorplan check failed on tests/cases/bad_floorplan.def, as it must"
 
+# Spare-cell pool: every row site within 30 um of a spare of each kind
+SPARES_DEF ?= $(RESULTS)/6_final.def
+
+check-spares:
+	$(PYTHON) flow/check_spares.py $(SPARES_DEF)
+
+check-spares-bad:
+	mkdir -p $(REPORTS)
+	! $(PYTHON) flow/check_spares.py tests/cases/spares/sparse.def > $(REPORTS)/check_spares_bad.txt
+	grep -q "^FAIL register .* 99.4 um" $(REPORTS)/check_spares_bad.txt
+	@echo "the spare-cell check failed on tests/cases/spares/sparse.def, as it must"
+
 # CI: synthesis to global placement, then the checks, the early sign-off run and the proof on that layout
-ci-flow: timing-global-place check-floorplan-bad
+ci-flow: timing-global-place check-floorplan-bad check-spares-bad
 	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def --global-placement
+	$(PYTHON) flow/check_spares.py $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/ittiri_cfr.toml --early $(RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early_global_place -j $(NUM_CORES)
 	$(call prove_equal,$(BUILD)/equivalence_global_place,$(RESULTS)/3_3_place_gp.v,$(BUILD)/synth,$(RTL_FILES))
 
@@ -221,32 +236,40 @@ gate-mutants:
 	$(MAKE) -C tb/unit_periphery gate-mutants survivor-mutants
 	$(MAKE) -C tb/unit gate-mutants
 
-# The RTL of this release against release 1.0's, at the ports: each changed unit is proved equal to its
-# 1.0 version with its clock gates read as enables, and every other file is 1.0's but for the top's
-# test enable connections.
+# Release 1.1's RTL against release 1.0's, at the ports: each unit that 1.1 changed is proved equal to
+# its 1.0 version with its clock gates read as enables, and every other file is 1.0's but for the top's
+# test enable connections. Both releases are taken from their commits.
 RELEASE_BASE = 28d5488
 RELEASE_BASE_DIR = build/release_base
+RELEASE_CURRENT = acb0136
+RELEASE_CURRENT_DIR = build/release_current
 RELEASE_UNITS = cfr_registers cfr_pass_sequencer cfr_input_stage cfr_output_reorder
 RELEASE_UNIT_FILES = rtl/cfr_registers.sv rtl/cfr_map_checker.sv rtl/cfr_pass_sequencer.sv rtl/cfr_segment_setup.sv \
 	rtl/cfr_address_generator.sv rtl/cfr_input_stage.sv rtl/cfr_output_reorder.sv
+RELEASE_CURRENT_FILES = $$($(PYTHON) -c "import json; print(' '.join('$(RELEASE_CURRENT_DIR)/' + name \
+	for name in json.load(open('$(RELEASE_CURRENT_DIR)/design.json'))['files']))")
 
 release-base:
 	rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)
 	git archive $(RELEASE_BASE) rtl design.json | tar -x -C $(RELEASE_BASE_DIR)
+	rm -rf $(RELEASE_CURRENT_DIR) && mkdir -p $(RELEASE_CURRENT_DIR)
+	git archive $(RELEASE_CURRENT) rtl design.json | tar -x -C $(RELEASE_CURRENT_DIR)
 
 equivalence-release: release-base
-	$(PYTHON) tb/proofs/release_diff.py --base $(RELEASE_BASE_DIR) --proved $(RELEASE_UNIT_FILES)
-	$(call prove_units_release,build/equivalence_release,$(RELEASE_BASE_DIR)/rtl,$(RELEASE_UNITS),$(RTL_FILES))
+	cd $(RELEASE_CURRENT_DIR) && $(PYTHON) $(abspath tb/proofs/release_diff.py) --base $(abspath $(RELEASE_BASE_DIR)) \
+		--proved $(RELEASE_UNIT_FILES)
+	$(call prove_units_release,build/equivalence_release,$(RELEASE_BASE_DIR)/rtl,$(RELEASE_UNITS),$(RELEASE_CURRENT_FILES))
 
 # Seen failing once: the first user table's gate loses its final-result term, so the table keeps a
 # stale user count and RB total, and the register file's proof must find the difference.
 RELEASE_BAD = build/equivalence_release_bad
 equivalence-release-bad: release-base
 	rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)
-	cp -r rtl $(RELEASE_BAD)/rtl
+	cp -r $(RELEASE_CURRENT_DIR)/rtl $(RELEASE_CURRENT_DIR)/design.json $(RELEASE_BAD)/
 	sed -i 's/ | (close_valid \& close_has_slot) | finish\[1\];/ | (close_valid \& close_has_slot);/' $(RELEASE_BAD)/rtl/cfr_map_checker.sv
-	! cmp -s rtl/cfr_map_checker.sv $(RELEASE_BAD)/rtl/cfr_map_checker.sv
-	status=0; $(call prove_units_release,$(RELEASE_BAD)/proof,$(RELEASE_BASE_DIR)/rtl,cfr_registers,$(addprefix $(RELEASE_BAD)/,$(RTL_FILES))) \
+	! cmp -s $(RELEASE_CURRENT_DIR)/rtl/cfr_map_checker.sv $(RELEASE_BAD)/rtl/cfr_map_checker.sv
+	status=0; $(call prove_units_release,$(RELEASE_BAD)/proof,$(RELEASE_BASE_DIR)/rtl,cfr_registers,$$($(PYTHON) -c "import json; \
+		print(' '.join('$(RELEASE_BAD)/' + name for name in json.load(open('$(RELEASE_BAD)/design.json'))['files']))")) \
 		> $(RELEASE_BAD)/proof.log 2>&1 || status=$$?; \
 	tail -1 $(RELEASE_BAD)/proof.log; \
 	test $$status -eq 1 && echo "the release proof fails on the mutated gate enable, as it must"
@@ -254,7 +277,7 @@ equivalence-release-bad: release-base
 # More draws of the sign-off DRC check's windows on both revisions, after make signoff, and the
 # windows that all draws together covered
 DRC_SEEDS = 11 12 13 14
-DRC_CONFIGS = ittiri_cfr ittiri_cfr_eco
+DRC_CONFIGS ?= ittiri_cfr_metal
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 drc-seeds:
@@ -275,7 +298,8 @@ drc-windows-bad:
 	grep -q "no drc check" build/drc_windows_bad.log && echo "the window count fails on a run without the drc check, as it must"
 
 # Four-state reset check: no control output unknown once the resets have acted, through one symbol
-FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
+FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 
 fourstate:
 	mkdir -p build/fourstate
@@ -290,7 +314,8 @@ signoff-function:
 
 # The test command of continuous integration
 ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
-	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad
+	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -310,14 +335,15 @@ BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',
 
 bench-four-state:
 	mkdir -p build/bench_four_state
-	printf '%s\n' $(BENCH_FILES) tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv > build/bench_four_state/files.f
+	printf '%s\n' $(BENCH_FILES) tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/TIEHIx1_ASAP7_75t_R.sv \
+		tb/models/TIELOx1_ASAP7_75t_R.sv > build/bench_four_state/files.f
 	for run in $(BENCH_RUNS); do \
 		log=build/bench_four_state/$$run.log; \
 		$(call simulate_run,build/bench_four_state/files.f,ittiri_cfr_tb,$$(echo $$run | tr ',' ' ') +period_ns=0.9434,$$log); \
 		tail -n 1 $$log | grep -qx "BENCH PASS" || { echo "$$run failed"; exit 1; }; \
 		echo "$$run: BENCH PASS"; \
 	done
-	printf '%s\n' $(RTL_FILES) tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	printf '%s\n' $(RTL_FILES) $(FOURSTATE_MODELS) \
 		tb/cfr_tb_pkg.sv tb/cfr_tb_ahb_master.sv tb/ittiri_cfr_reset_tb.sv > build/bench_four_state/reset_files.f
 	for run in +test=short_reset,+seed=2 +test=restart,+seed=1; do \
 		log=build/bench_four_state/reset_$$run.log; \
@@ -397,24 +423,29 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 # SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
 SIGNOFF_ARGS ?=
 
-signoff: final gds check-floorplan eco views-base views-eco
+signoff: final gds check-floorplan eco metal-eco views-base views-eco views-metal
 	status=0; \
-	for config in ittiri_cfr ittiri_cfr_eco; do \
+	for config in ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal; do \
 		signoff run signoff/$$config.toml --out build/signoff/$$config -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) views-signoff-ir || status=1; \
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(ECO_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) flow/check_targets.py $(METAL_LAYOUT)/6_final.def || status=1; \
+	$(PYTHON) flow/check_spares.py $(RESULTS)/6_final.def || status=1; \
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) scan-shift NETLIST=$(METAL_LAYOUT)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) check-eco check-eco-bad fourstate bench-four-state || status=1; \
+	$(MAKE) metal-route-test check-design-metal || status=1; \
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
+	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
 	exit $$status
 
 # The hand-off's IR-drop report and maps are the sign-off run's, at the workload's power
 views-signoff-ir:
-	for revision in base:ittiri_cfr eco:ittiri_cfr_eco; do \
+	for revision in base:ittiri_cfr eco:ittiri_cfr_eco metal:ittiri_cfr_metal; do \
 		view=build/views/$${revision%%:*}/ir/signoff; run=build/signoff/$${revision#*:}; \
 		mkdir -p $$view; \
 		for net in VDD VSS; do \
@@ -431,6 +462,11 @@ views-signoff-ir:
 
 validate-eco:
 	signoff validate signoff/ittiri_cfr_eco.toml
+
+.PHONY: validate-metal
+
+validate-metal:
+	signoff validate signoff/ittiri_cfr_metal.toml
 
 # Proofs that the surviving mutants 4 and 30 change no output, and their failure on a mutated bit or
 # sample width that does reach an output
@@ -465,3 +501,7 @@ check-supply-sources-bad:
 -include flow/views.mk
 -include flow/picture.mk
 -include flow/power.mk
+-include flow/hold.mk
+METAL_BUILD ?= build/metal_test
+-include eco/metal/route.mk
+-include eco/metal/metal.mk
