@@ -29,7 +29,7 @@ METAL_ROUTE_MAX_LAYER = $(METAL_MAX_LAYER)
 METAL_LAYERS_ALLOWED = $(METAL_ALLOWED)
 endif
 
-.PHONY: metal-synth metal-patch metal-map metal-eco metal-timing-final check-design-metal design-metal
+.PHONY: metal-synth metal-patch metal-map metal-eco metal-timing-final metal-patch-timing check-design-metal design-metal
 
 # The metal revision's design file is design.json with the revision set
 design-metal:
@@ -121,4 +121,18 @@ $(METAL_REPORTS)/final/summary_slow.rpt: $(METAL_LAYOUT)/6_final.odb
 	LAYOUT_ODB=$< OUTPUT_NETLIST=$(METAL_LAYOUT)/6_final.v $(LAYOUT_EXE) -exit eco/metal/write_netlist.tcl \
 		> $(METAL_MAP)/netlist.log 2>&1 || { tail -5 $(METAL_MAP)/netlist.log; exit 1; }
 
-metal-eco: metal-synth $(METAL_LAYOUT)/6_final.gds metal-timing-final
+# The new paths at SS and FF
+METAL_FLAG_REGISTER = $$(awk '/clipped/ {print $$3}' $(METAL_MAP)/spares.txt)
+
+metal-patch-timing: $(METAL_REPORTS)/final/summary_slow.rpt
+	mkdir -p $(METAL_REPORTS)/patch
+	for corner in slow fast; do \
+		LAYOUT_ODB=$(METAL_LAYOUT)/6_final.odb CORNER=$$corner PARASITICS=extracted REPORT_DIR=$(METAL_REPORTS)/patch \
+			SDC_FILE=constraints/func.sdc CLOCK_ESTIMATE_LAYERS="$(CLOCK_ESTIMATE_LAYERS)" \
+			FLAG_REGISTER=$(METAL_FLAG_REGISTER) \
+			$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/report_patch.tcl > $(METAL_REPORTS)/patch/$$corner.log 2>&1 \
+			|| { tail -20 $(METAL_REPORTS)/patch/$$corner.log; exit 1; }; \
+		grep -E "^ *-?[0-9.]+ +slack" $(METAL_REPORTS)/patch/patch_paths_$$corner.rpt | sed "s/^/$$corner: /"; \
+	done
+
+metal-eco: metal-synth $(METAL_LAYOUT)/6_final.gds metal-timing-final metal-patch-timing
