@@ -49,12 +49,18 @@ foreach net [$block getNets] {
     }
 }
 
-# Each SRAM gets a buffer of its own in front of its clock pin, fed from the tree above the leaf of its
-# clock whose driver stands nearest, and placed at the driver of the net that feeds it, so that no
-# shared clock net is stretched out to the macro row. The feed moves up the tree a level at a time
-# until the SRAM's clock leads that leaf's registers by SRAM_CLOCK_LEAD: the 50 ps of hold at the SRAM inputs
-# then come from the lead rather than from hold buffers, and the read paths gain the same time. The
-# inputs are registered at the macro rows, so their setup has the lead to spare.
+# Each SRAM gets a chain of buffers of its own in front of its clock pin, fed from the tree above the
+# leaf of its clock whose driver stands nearest. The first buffer stands at the driver of the net that
+# feeds it, so that no shared clock net is stretched out to the macro row, and the last beside the clock
+# pin. The feed moves up the tree a level at a time until the SRAM's clock leads that leaf's registers
+# by SRAM_CLOCK_LEAD: the 50 ps of hold at the SRAM inputs then come from the lead rather than from hold
+# buffers, and the read paths gain the same time.
+# The estimate prices the net from a lone buffer to the clock pin (60 to 160 um long, with the pin's
+# 25 fF at its end) as a signal wire, at about twice the delay that extraction gives it, so a lone
+# buffer's lead at this stage said little of the routed one: in release 1.1 u_work_a1 lagged by 17 ps
+# here and led by 30 ps routed, and u_outgoing3 led by 60 and 119 ps (SS). With a buffer beside the
+# pin the long wire drives one buffer input, its share of the delay falls, and the lead holds to within
+# about 15 ps after routing.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -77,6 +83,7 @@ proc arrival {pin} {
 
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(SRAM_CLOCK_LEAD)
+set tolerance $::env(SRAM_CLOCK_LEAD_TOLERANCE)
 set feeds {}
 foreach {name source} $::sram_clock_nets {
     set inst [$block findInst $name]
@@ -96,27 +103,55 @@ foreach {name source} $::sram_clock_nets {
     set feed [[$leaf_buffer findITerm A] getNet]
     $pin connect $feed
     set wrapper [lindex [split $name .] 0]
-    lassign [lrange [[[driver_of $feed] findITerm Y] getAvgXY] 1 2] buffer_x buffer_y
+
+    # The pin buffer goes on the side of the macro that the pin lies on, clear of the halo.
+    set box [$inst getBBox]
+    set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -2.0 : 2.0}]
     insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x / double($dbu) + $side}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${wrapper}_clock_pin_buffer -net_name ${wrapper}_clock_pin
+    set pin_buffer [driver_of [$pin getNet]]
+    lassign [lrange [[[driver_of $feed] findITerm Y] getAvgXY] 1 2] buffer_x buffer_y
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$pin_buffer getName]/A] \
         -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu) + 1.0}]] \
         -buffer_name ${wrapper}_clock_buffer -net_name ${wrapper}_clock
-    lappend feeds $name $leaf_buffer $feed
+    lappend feeds $name $leaf_buffer $feed [list [driver_of [[$pin_buffer findITerm A] getNet]] $pin_buffer]
 }
 
-proc feed_buffer {buffer net} {
+# The first buffer of a chain stands at the driver of the net that feeds it, with any delay stages
+# stacked beside it.
+proc feed_chain {chain net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    set first [lindex $chain 0]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
     lassign [lrange [[[driver_of $net] findITerm Y] getAvgXY] 1 2] x y
-    $buffer setLocation $x [expr {$y + $dbu}]
+    set step 0
+    foreach buffer [lrange $chain 0 end-1] {
+        incr step
+        $buffer setLocation $x [expr {$y + $step * $dbu}]
+    }
     estimate_parasitics -placement
+}
+
+proc add_delay_stage {name chain} {
+    set wrapper [lindex [split $name .] 0]
+    set first [lindex $chain 0]
+    set net [get_nets [[[$first findITerm Y] getNet] getName]]
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net $net \
+        -buffer_name ${wrapper}_clock_delay -net_name ${wrapper}_clock_delay]
+    return [linsert $chain 1 $buffer]
 }
 
 # The climb stops at the first level that meets the lead or at the root's output, and the level whose
 # lead comes nearest SRAM_CLOCK_LEAD is kept, since one level can overshoot by tens of picoseconds.
+# Where no level comes within SRAM_CLOCK_LEAD_TOLERANCE, a delay stage goes after the first buffer and
+# the climb starts again, until a level comes that near or even the highest level lags the target
+# (at most six delay stages), and the nearest of all is kept. Beside u_work_a1 and u_work_a2 the level
+# above their leaf steps away from the macro row, so every level but the root lands late and the root
+# too early by 80 ps or more: there the root feeds them through delay stages.
 estimate_parasitics -placement
-foreach {name leaf_buffer feed} $feeds {
-    set buffer [driver_of [[[$block findInst $name] findITerm clk] getNet]]
+foreach {name leaf_buffer feed chain} $feeds {
     set leaf_net [[$leaf_buffer findITerm Y] getNet]
     set register_arrivals {}
     foreach iterm [$leaf_net getITerms] {
@@ -126,24 +161,37 @@ foreach {name leaf_buffer feed} $feeds {
         }
     }
     set leaf_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-    set candidates [list [list [expr {abs($leaf_arrival - $lead - [arrival $name/clk])}] $feed 1]]
-    set levels 1
-    while {[arrival $name/clk] > $leaf_arrival - $lead} {
-        set higher [[[driver_of $feed] findITerm A] getNet]
-        if {[driver_of $higher] eq "NULL"} {
+    set candidates {}
+    while {1} {
+        set level_feed $feed
+        feed_chain $chain $level_feed
+        set levels 1
+        lappend candidates [list [expr {abs($leaf_arrival - $lead - [arrival $name/clk])}] [llength $chain] $level_feed $levels]
+        while {[arrival $name/clk] > $leaf_arrival - $lead} {
+            set higher [[[driver_of $level_feed] findITerm A] getNet]
+            if {[driver_of $higher] eq "NULL"} {
+                break
+            }
+            feed_chain $chain $higher
+            set level_feed $higher
+            incr levels
+            lappend candidates [list [expr {abs($leaf_arrival - $lead - [arrival $name/clk])}] [llength $chain] $level_feed $levels]
+        }
+        set candidates [lsort -real -index 0 $candidates]
+        if {[lindex $candidates 0 0] <= $tolerance || [arrival $name/clk] > $leaf_arrival - $lead || [llength $chain] >= 8} {
             break
         }
-        feed_buffer $buffer $higher
-        set feed $higher
-        incr levels
-        lappend candidates [list [expr {abs($leaf_arrival - $lead - [arrival $name/clk])}] $feed $levels]
+        set chain [add_delay_stage $name $chain]
     }
-    lassign [lindex [lsort -real -index 0 $candidates] 0] distance best levels
-    if {$best ne $feed} {
-        feed_buffer $buffer $best
+    lassign [lindex $candidates 0] distance stages best levels
+    set surplus [expr {[llength $chain] - $stages}]
+    if {$surplus > 0} {
+        remove_buffers [lrange $chain 1 $surplus]
+        set chain [lreplace $chain 1 $surplus]
     }
-    puts [format "SRAM %s: clock %.1f ps, %.1f ps before the registers of the leaf %s, fed %d levels above it" \
-        $name [arrival $name/clk] [expr {$leaf_arrival - [arrival $name/clk]}] [$leaf_buffer getName] $levels]
+    feed_chain $chain $best
+    puts [format "SRAM %s: clock %.1f ps, %.1f ps before the registers of the leaf %s, fed %d levels above it through %d buffers" \
+        $name [arrival $name/clk] [expr {$leaf_arrival - [arrival $name/clk]}] [$leaf_buffer getName] $levels $stages]
 }
 detailed_placement
 
@@ -174,6 +222,9 @@ foreach net [$block getNets] {
     }
 }
 puts "Clock trunk nets at $trunk_width times the width and $trunk_spacing times the spacing: $trunk_nets"
+
+# Scan chains by gated branch, so that the hold repair below sees their new hops
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
