@@ -50,10 +50,10 @@ $(STAMPS)/timing-%: $(STAMPS)/% FORCE
 	$(call stamp,,$(STAMPS)/$* constraints/func.sdc flow/report_place.tcl)
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/report_layout.tcl)
+	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_layout.tcl)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/decap.tcl)
+	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/route_repair.tcl flow/decap.tcl)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stamp,,$(STAMPS)/route flow/report_layout.tcl)

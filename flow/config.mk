@@ -82,9 +82,10 @@ export M7_BAND_MARGIN = 0.5
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The trees are built of plain buffers, a BUFx24 at each root beside its clock pin on the north edge, and
-# get no rule of the builder's own: cts_finish.tcl gives the trunk levels theirs.
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+# The trees are built of plain buffers up to BUFx12f, a BUFx24 at each root beside its clock pin on the
+# north edge, and get no rule of the builder's own: cts_finish.tcl gives the trunk levels theirs. With
+# BUFx16f and BUFx24 in the list as well, the routed clk tree spread over 22 ps against 15 ps without.
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 export CLOCK_MAX_SKEW = 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CLOCK_MAX_SKEW) -root_buf $(CLOCK_ROOT_BUFFER) \
@@ -104,6 +105,9 @@ export CLOCK_GATE_SPAN = 250
 # SRAM clocks lead the registers beside them by this much (ps, SS), through a buffer of their own
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
+# An SRAM whose clock lead misses SRAM_CLOCK_LEAD by more than this (ps, SS) gets delay stages in its
+# clock buffer chain, see cts_finish.tcl
+export SRAM_CLOCK_LEAD_TOLERANCE = 15
 export CTS_SETUP_MARGIN = 0
 # Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
 export CTS_HOLD_MARGIN = 10
@@ -112,6 +116,9 @@ export INPUT_HOLD_MARGIN = 10
 
 # Routing: the clock trunk layers before global routing, decap before detailed routing, plain fillers after it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# Slew margin (%) of the last repair on global-route wires, see route_repair.tcl
+export ROUTE_SLEW_MARGIN = 40
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_SHARE = 0.2
 # Fillers of all three thresholds, because a gap beside an LVT or SLVT cell needs a filler of that implant.

@@ -284,7 +284,7 @@ def main():
         pairs.sort()
         for length, index, spare in pairs:
             if assigned[index] is None and spare not in taken:
-                if gates[index][1] in SPARE_OF_CELL and not low(pin_net[(spare, "QN")]):
+                if gates[index][1] in SPARE_OF_CELL and not wired_low(pin_net[(spare, "QN")]):
                     continue
                 assigned[index] = spare
                 taken.add(spare)

@@ -98,7 +98,8 @@ $(METAL_LAYOUT)/6_final.def: $(METAL_MAP)/routed.def
 	mkdir -p $(@D)
 	$(METAL_PYTHON)/splice_def.py --edited $(METAL_MAP)/edited.def --routed $< --nets $(METAL_MAP)/route_nets.txt --output $@.new
 	$(METAL_PYTHON)/check_layers.py $(RESULTS)/6_final.def $@.new --lef $(METAL_TECH_LEF) --allow $(METAL_LAYERS_ALLOWED) \
-		--nets $(METAL_MAP)/changed_nets.txt | tee $(METAL_MAP)/layers.txt
+		--nets $(METAL_MAP)/changed_nets.txt > $(METAL_MAP)/layers.txt || { cat $(METAL_MAP)/layers.txt; exit 1; }
+	cat $(METAL_MAP)/layers.txt
 	mv $@.new $@
 
 $(METAL_LAYOUT)/6_final.gds: $(METAL_LAYOUT)/6_final.def
