@@ -1,7 +1,6 @@
 # Slew and capacitance repaired once more on global-route wires, after the timing repair and the power
-# recovery of that stage, with more in hand than before: one scan-enable inverter (INVx1, nine loads)
-# that met the stage's margin on global-route wires came out 9% over the slew limit at SS once detailed
-# routing had lengthened its net.
+# recovery of that stage, with more of the limit in hand than the stage's own repair keeps, for nets
+# that detailed routing lengthens.
 
 global_route -start_incremental
 repair_design -verbose -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

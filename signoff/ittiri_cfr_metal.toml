@@ -8,7 +8,7 @@ design = "design_metal.json"
 
 [vars]
 base = "build/flow/orfs/results/asap7/ittiri_cfr/base/6_final"
-layout = "build/metal/layout/ittiri_cfr_metal"
+layout = "build/metal/orfs/results/asap7/ittiri_cfr/metal/6_final"
 
 # The metal revision's RTL, synthesized on its own, is the reference of the equivalence checks.
 [files]
