@@ -412,23 +412,20 @@ def main():
         loads = [(name, pin) for name, pin in nets[old_net][0] if name != tie]
         if not loads:
             raise MapError(f"{old_net}: the ID tie {tie} has no load")
+        # The nearest tie of the new value that already drives a net on M1 to M4: another bit's own tie
+        # (bit 0's high tie for bit 1) or a spare cluster's low tie. A spare tie with no net at all would
+        # count as an added cell.
         here = centre(tie)
-        if new_cell == "TIELOx1_ASAP7_75t_R":
-            choices = [(distance(here, centre(name)), pin_net[(name, "L")]) for name, (cell, place) in components.items()
-                       if cell == new_cell and (name, "L") in pin_net and low(pin_net[(name, "L")])]
-            new_net = min(choices)[1]
-        else:
-            unused = [(distance(here, centre(name)), name) for name, (cell, place) in components.items()
-                      if cell == new_cell and SPARE_NAME.match(name) and (name, "H") not in pin_net]
-            spare = min(unused)[1]
-            new_net = f"metal_id_bit_{bit}"
-            connect(spare, "H", new_net)
-            report.append((f"ID bit {bit}", new_cell, spare, centre(spare)))
+        output = TIE_OUTPUT[new_cell]
+        choices = [(distance(here, centre(name)), pin_net[(name, output)], name) for name, (cell, place) in components.items()
+                   if cell == new_cell and (name, output) in pin_net and wired_low(pin_net[(name, output)])]
+        if not choices:
+            raise MapError(f"ID bit {bit}: no {new_cell} drives a net on M1 to M4")
+        length, new_net, new_tie = min(choices)
         for name, pin in loads:
             connect(name, pin, new_net)
         changed.add(old_net)
-        if new_cell == "TIELOx1_ASAP7_75t_R":
-            report.append((f"ID bit {bit}", new_cell, f"tie of net {new_net}", None))
+        report.append((f"ID bit {bit}", new_cell, new_tie, centre(new_tie)))
 
     upper = sorted(net for net in changed if net in nets and not wired_low(net))
     if upper and not arguments.upper_taps:
