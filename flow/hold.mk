@@ -34,3 +34,17 @@ hold-breakdown-bad:
 	! $(PYTHON) flow/hold_buffers.py $(HOLD_BAD)/hold_buffers.tsv > $(HOLD_BAD)/listing.log 2>&1
 	grep "hold_buffers: .*hold_buffers.tsv is missing" $(HOLD_BAD)/listing.log
 	@echo "the hold breakdown failed on a missing database, a database without hold buffers and a missing listing, as it must"
+
+# The ten worst setup endpoints at SS with their start points, on the sign-off run's SS wires
+WORST_SETUP_SPEF ?= build/signoff/ittiri_cfr/parasitics/SS.spef
+
+.PHONY: worst-setup
+
+worst-setup:
+	@test -f $(WORST_SETUP_SPEF) || { echo "worst-setup: $(WORST_SETUP_SPEF) is missing"; exit 1; }
+	mkdir -p $(HOLD_OUT)
+	LAYOUT_ODB=$(HOLD_DATABASE) SPEF=$(WORST_SETUP_SPEF) SDC_FILE=constraints/func.sdc REPORT=$(HOLD_OUT)/worst_setup.rpt \
+		$(LAYOUT_EXE) -exit -threads $(HOLD_THREADS) flow/worst_setup.tcl > $(HOLD_OUT)/worst_setup.log 2>&1 \
+		|| { tail -5 $(HOLD_OUT)/worst_setup.log; exit 1; }
+	sed -n '1,/^$$/d; /^Endpoint/,/^$$/p' $(HOLD_OUT)/worst_setup.rpt | head -13
+	grep -E "^Startpoint" $(HOLD_OUT)/worst_setup.rpt | head -10
