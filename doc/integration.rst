@@ -197,20 +197,57 @@ Test
 
 ``test_mode`` is reserved: nothing in the block reads it, and the top ties it
 low. In scan shift (``scan_en`` high, both resets released, 100 MHz), 17
-chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 581 or
-582 flops and one on ``hclk`` of 88 flops. The chains of the clk domain
-invert. ``scan_out`` is low in functional mode. The ECO revision keeps every
-chain as it is.
+chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 584 or
+585 flops, the spare registers included, and one on ``hclk`` of 88 flops.
+The chains of the clk domain invert. ``scan_out`` is low in functional mode.
+The ECO and metal revisions keep every chain as it is. The project holds no
+test pattern set: patterns for production test must be made for each
+revision, since a spare register in use captures its new function.
+
+Spare cells and later metal changes
+-----------------------------------
+
+The base revision holds 56 clusters of 15 spare cells (specification, Spare
+cells), every row site within 30 um of a spare of each kind. A cluster is
+one row of cells named ``spare_<cluster>_<kind>_<n>``, the kinds being
+``register``, ``nand``, ``nor``, ``and``, ``or``, ``xor``, ``xnor``,
+``andor`` (AO22), ``inverter``, ``buffer``, ``tie_low`` and ``tie_high``.
+Every gate input is tied to the cluster's ``spare_<cluster>_tie_low`` net.
+The spare registers are clocked from ``clk`` and sit on the scan chains.
+
+A later change of function in metal is made as the metal revision was:
+
+1. Write the change into the RTL behind the revision setting, as a module
+   whose inputs are registers of the base layout, and into the
+   specification.
+2. Synthesize that module alone in the spare kinds (``SYNTH_CELLS`` in the
+   synthesis settings), inside a wrapper that takes the registers' inverted
+   outputs, as ``eco/metal/clip_status_patch.sv`` does.
+3. Map it with ``eco/metal/map_patch.py``, which picks spares near the mean
+   of what each gate joins and taps each register where its net, or a copy
+   behind buffers or an inverter, runs on M1 to M4 alone. Nets that gain or
+   lose a pin are routed again; any such net with wiring above M4 changes
+   an upper mask, and the script says which.
+4. Route with ``make metal-eco``, which holds every other wire, and sign off
+   with a configuration like ``signoff/ittiri_cfr_metal.toml``, whose
+   ``[frozen]`` table holds the cells, pins, outline and clock tree.
+
+A spare register's own QN net is a hop of its scan chain; one whose hop runs
+above M4 is passed over. The table below gives the clusters of the release
+layout and the spares that the metal revision uses.
+
+.. include:: spare_map.rst
 
 Hand-off views
 --------------
 
-``make views-base`` and ``make views-eco`` (both run by ``make signoff``)
-write the views of each revision from its own routed database into
-``build/views/base`` and ``build/views/eco``. A README in each folder names
-the commit and database it came from. For release 1.1 they were built again
-by the release run (``make signoff`` on commit dad335f), since the clock
-gates change the netlist, the tree and the timing models.
+``make views-base``, ``make views-eco`` and ``make views-metal`` (all run
+by ``make signoff``) write the views of each revision from its own routed
+database into ``build/views/base``, ``build/views/eco`` and
+``build/views/metal``. A README in each folder names the commit and database
+it came from. For release 1.2 all three were built by the release run, since
+the spare cells, the clock tree and the metal change alter the netlist, the
+tree and the timing models.
 
 ==============  ===============================  ==============================================
 View            File                             Notes

@@ -511,6 +511,9 @@ release 1.0 was signed off on it. A later RTL change needs a reason from a
 report, a review or a failing test. Release 1.1 reopened it once, for the
 clock gates of the section Clock gating, on the evidence of release 1.0's
 power report; the outline below stays as derived from the frozen netlist.
+Release 1.2 reopened it for the metal revision's function (section
+Revisions), on the reason of that release: revision 1 keeps the function of
+release 1.1, and only the ``ID`` byte's read path now starts at tie cells.
 
 The frozen netlist has 10,306 um2 of standard cells after synthesis, about
 700 um2 more once the flops become scan flops, and 11,236 um2 of SRAMs:
@@ -617,8 +620,9 @@ band at the centre of the core, and the net from the pin, the first trunk
 level, runs about 90 um south to it. From the root the tree builder grows the
 tree to every register, with one subtree behind each clock gate, balanced
 against the free branches. It may use plain RVT buffers only (BUFx4, BUFx6f,
-BUFx8, BUFx12f, BUFx16f and BUFx24) and no inverters, so both edges see the
-same cells. The trunk levels, the clock nets that reach no register (the
+BUFx8 and BUFx12f) and no inverters, so both edges see the same cells. With
+BUFx16f and BUFx24 in the list as well, as in release 1.1, the routed tree
+spread 6 ps wider. The trunk levels, the clock nets that reach no register (the
 nets from the pins included), are routed on M5 and M6 only, at twice the
 usual spacing and the usual width; the clock wires' estimate before routing
 is taken from the same two layers, so the tree is balanced on the resistance
@@ -633,15 +637,24 @@ gave a wider tree (26 ps against 20 ps) with a later mean arrival.
 
 The SRAM clock pins are taken off the clock net before the tree is built, or
 the builder would give them a tree of their own clocked well ahead of the
-registers beside them. Afterwards each SRAM gets a BUFx8 of its own, placed
-at the driver of the clock net that feeds it, so that no shared clock net is
-stretched out to the macro rows. The feed starts at the net above the
-register leaf nearest the SRAM's clock pin and moves up the tree a level at a
-time until the SRAM's clock leads that leaf's registers by about 40 ps at SS.
-The lead covers the SRAM inputs' 50 ps of hold, which would otherwise take
-hold buffers on every address and write data input, and gives the read paths
-the same time. The inputs are registered at the macro rows, so their setup
-has the lead to spare.
+registers beside them. Afterwards each SRAM gets a chain of BUFx8 buffers of
+its own, one at the driver of the clock net that feeds it, so that no shared
+clock net is stretched out to the macro rows, and one beside its clock pin.
+The feed starts at the net above the register leaf nearest the SRAM's clock
+pin and moves up the tree a level at a time until the SRAM's clock leads that
+leaf's registers by about 40 ps at SS; where no level comes within 15 ps of
+that, delay stages are added to the chain and the climb is repeated. The lead
+covers the SRAM inputs' 50 ps of hold, which would otherwise take hold
+buffers on every address and write data input, and gives the read paths the
+same time. The inputs come from the engine's registers in the middle band,
+whose setup has the lead to spare.
+
+The scan chains are stitched by location after the first placement, and
+re-ordered once the tree is built: each chain keeps its registers, ports and
+last register, and runs through one gated branch after another. A hop
+between two gated branches shares only the top of the tree, so the derates
+act on nearly its whole insertion delay and the hop needs hold buffers that a
+hop within one subtree does not.
 
 ``hclk`` enters beside ``clk`` and has its own tree for its 88 registers, from
 a BUFx24 root next to the AHB logic in the north-west.
@@ -649,24 +662,24 @@ a BUFx24 root next to the AHB logic in the north-west.
 The port budgets count from the mean clock arrival at the registers, so the
 registers on port paths must stay near that mean (within 5% of the period,
 47.2 ps, at every corner, and within 20 ps by our own aim). The table gives
-the tree as routed and extracted (release 1.1 sign-off run, see the run
+the tree as routed and extracted (release 1.2 sign-off run, see the run
 records):
 
 =========================  ==========  ==========  ==========
 Figure                     SS          TT          FF
 =========================  ==========  ==========  ==========
-``clk`` mean insertion     310 ps      223 ps      173 ps
-``hclk`` mean insertion    114 ps      81 ps       62 ps
+``clk`` mean insertion     326 ps      233 ps      181 ps
+``hclk`` mean insertion    106 ps      75 ps       58 ps
 =========================  ==========  ==========  ==========
 
-Over all corners the ``clk`` registers' arrivals spread over 22.2 ps, above
-the tree builder's 20 ps target, and the port register farthest from the
-mean lies 6.9 ps from it, in both revisions. Release 1.0's tree, without the
-new gates and the SRAM lead, measured 23.3 and 8.9 ps. In the release
-layout 13 of the 17 SRAMs lead their leaf's registers by 25 to 60 ps at SS;
-``u_outgoing1`` and ``u_outgoing2`` lead by 5 ps, and ``u_work_a2`` and
-``u_work_a1`` lag by 2 and 17 ps, where no level of the tree came nearer the
-target.
+Over all corners the ``clk`` registers' arrivals spread over 21.9 ps, still
+above the tree builder's 20 ps target (22.2 ps at release 1.1, 23.3 ps at
+1.0). The earliest registers are the map checker's, behind its gate, and the
+latest the address generator's write delay line on the free tree; the builder
+balances gated branches against free ones only coarsely. The port register
+farthest from the mean is a spare register that heads a scan chain, 10.9 ps
+from the mean at TT (6.9 ps at 1.1). Every SRAM leads the registers of its
+leaf by 18 to 52 ps at SS.
 
 ECO revision
 ------------

@@ -240,7 +240,11 @@ signoff/ittiri_cfr.toml --only design,bench``). The project's simulator runs
 the same file list and plusargs, and its command line is kept with the other
 tool settings in ``tools/``. The bench follows the revision that the design
 is built for. Revision 2 is built with ``+define+CFR_REVISION=2``
-(``-DCFR_REVISION=2`` in Verilator) on every file.
+(``-DCFR_REVISION=2`` in Verilator) on every file; the sign-off command does
+so from ``design_metal.json``, so the metal revision's configuration runs the
+bench, coverage and mutants on the revision 2 design. In the release 1.2 run
+the main bench caught 28 of 30 and 20 of 20 mutants there, with 98.4% of
+lines and 97.9% of branches (27 of 30 and 20 of 20 on revision 1).
 
 Other plusargs help when a run fails:
 

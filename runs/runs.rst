@@ -197,3 +197,30 @@ ideal. Area is the placed design area with the SRAMs.
      - 1 edge (global route)
      - 0 (233 of 459 windows in five draws)
      - 22,338
+   * - `Spare pool and ID ties, 1.1 clock tree <release_1.2.rst>`_
+     - 54a9fcd
+     - GDS, sign-off of the base (electrical failed)
+     - +16.5 (flow, SS)
+     - 0
+     - +8.0 (FF, flow)
+     - 
+     - 0
+     - 
+   * - `Smaller clock buffers, SRAM chains, scan order <release_1.2.rst>`_
+     - 119d210 (flow of the record)
+     - GDS, sign-off parasitics, electrical, slack, clocks; metal revision frozen, equiv, rtl
+     - +19.2 (flow, SS)
+     - 0
+     - +9.5 (FF, flow)
+     - 1 edge (global route)
+     - 0
+     - 22,079
+   * - `Release 1.2 run, three revisions, PASS <release_1.2.rst>`_
+     - b0aa8ed
+     - GDS, sign-off, release
+     - +29.0
+     - 0
+     - +9.3 (FF)
+     - 1 edge (global route)
+     - 0 (sign-off draw)
+     - 22,079

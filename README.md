@@ -13,77 +13,99 @@ a 400 MHz clock.
 
 ![Routed layout of the base revision: the SRAM macros by instance, the standard cells, the 15 M7 bands kept for the top's buses and the pin groups](runs/layout_labelled.png)
 
-Two revisions are delivered, and **both are signed off**. The base revision
-has the sample output on the east edge at a 40% budget. The ECO revision,
-for the next stepping, moves the sample interface's 34 pins to the east half
-of the south edge at a 52% budget, by a script on the base revision's routed
-database (`runs/layout_eco_labelled.png` shows it).
+Three revisions are delivered, and **all three are signed off**. The base revision
+has the sample output on the east edge at a 40% budget and holds a pool of
+840 spare cells. The ECO revision, for the next stepping, moves the sample
+interface's 34 pins to the east half of the south edge at a 52% budget, by a
+script on the base revision's routed database (`runs/layout_eco_labelled.png`
+shows it). The metal revision adds the `STATUS.CLIPPED` flag and a new `ID`
+on the base's spare cells, in metal alone (`make metal-eco`).
+
+| Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
+|---|---|---|---|---|
+| base | 1 | 0x43465201 | the present stepping | |
+| ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 5 cells added and 36 moved |
+| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M5 and V1 to V4 only | `STATUS` bit 13 `CLIPPED`; 27 spare cells wired in, M1 to M4 rerouted, M5 and V4 on two nets; no cell added, removed, moved or resized |
 
 Releases: 1.0 is commit 28d5488, with the figures of its release run on
-commit 472595e. 1.1 adds clock gates for power (specification, Clock gating;
-run records, Power recovery, release 1.1) and is the commit that records its
-release run; that run was one `make signoff` on a clean checkout of commit
-dad335f with an empty build folder, which built both revisions to GDS, wrote
-the hand-off views and ended with SIGNOFF PASS for each configuration, with
-the project's own checks passing; `signoff run --release` then passed on
-both.
+commit 472595e. 1.1 (clock gates for power) is commit acb0136, with figures
+from a run on dad335f. 1.2 (spare cells, the metal revision, and the clock
+tree, hold and setup findings of the 1.1 review; run records, release 1.2)
+is the commit that records its release run: one `make signoff` on a clean
+checkout of commit b0aa8ed with an empty build folder, which built all three
+revisions to GDS, wrote their hand-off views and ran the sign-off command and
+the project's own checks on each; `signoff run --release` then ran on each
+configuration.
 
 ## Targets and results
 
-Figures are from the release 1.1 run (`make signoff SIGNOFF_ARGS=--record`,
-commit dad335f), recorded in `runs/signoff.csv`; release 1.0's are given
+Figures are from the release 1.2 run (`make signoff SIGNOFF_ARGS=--record`,
+commit b0aa8ed), recorded in `runs/signoff.csv`; release 1.1's are given
 where they changed. The last column names the check. Slack is at SS for
 setup and FF for hold, on extracted wires with 5% OCV.
 
-| Target (specification) | Limit | Base revision | ECO revision | Check |
-|---|---|---|---|---|
-| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.38 mW (28.01 mW at 1.0) | 22.38 mW | `make power-breakdown` |
-| Setup, both modes | >= 0 | +21.6 ps (+34.4 at 1.0) | +21.6 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | >= 0 | +9.7 ps (FF) | +9.7 ps (FF) | sign-off `slack` |
-| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +107.5 ps, outputs +113.8 ps | `make eco`, `make check-eco` |
-| Port budgets, drivers, loads, derates | limits file | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 6.9 ps (8.9 at 1.0) | 6.9 ps | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 22.2 ps (23.3 at 1.0), 310 ps, 26.9 ps | same | sign-off `clocks` |
-| Static IR drop | <= 3% per rail | 1.62% VDD, 1.73% VSS | same | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in 233 of 459 windows (five draws), 0 router violations | same | sign-off `drc`, `lvs`, `routing`; `make drc-windows` |
-| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | sign-off `goals` |
-| Cells added and moved by the ECO | <= 1,500 each | | 7 added, 48 moved | sign-off `frozen`, `goals` |
-| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | sign-off `frozen`, `equiv`, `rtl` |
-| Same function as release 1.0 | equal at the ports | four changed units proved equal, the rest unchanged | same RTL | `make equivalence-release` |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | sign-off `bench` |
-| Coverage | 90% | 98.4% lines, 97.9% branches | same | sign-off `coverage` |
-| Mutants | 85% and 70% | 27 of 30, 20 of 20 (26 of 30 and 20 of 20 by the main testbench alone, which binds at a release) | same | sign-off `mutants` |
-| SLVT share | <= 28% of cells | 13.2% of 78,567 (16.4% at 1.0) | 13.4% of 78,574 | `flow/check_targets.py` |
-| Utilization and outline | 52%, 1.6:1 | 51.3% at the floorplan, on the outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | `make check-floorplan` |
-| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | `make check-floorplan`, `flow/m7_bands.py` |
-| Scan chains | 16 on `clk`, 1 on `hclk` | 581 or 582 flops, 88 on `hclk`; all 17 shift | same | `make scan-shift` |
-| No unknown control output after reset | | none | same RTL | `make fourstate` |
-| Power at the workload | | 105.2 mW (82.9 mW SRAMs, an estimate) | 105.2 mW | sign-off `power` |
-| Cell count | about 50,000 | 78,567 standard cells, 1.57 times the plan | 78,574 | `flow/check_targets.py` |
+| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Check |
+|---|---|---|---|---|---|
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.80 mW, the spare cells in (22.38 at 1.1, 28.01 at 1.0) | 22.80 mW | 22.81 mW | `make power-breakdown` |
+| Setup, both modes | >= 0 | +29.0 ps (+21.6 at 1.1, +34.4 at 1.0) | +29.0 ps | +29.0 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | sign-off `slack` |
+| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +245.4 ps from the flag; hold +23.7 ps | `make metal-patch-timing` |
+| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +42.0 ps, outputs +99.2 ps | 40% | `make eco`, `make check-eco` |
+| Port budgets, drivers, loads, derates | limits file | pass | pass | pass | sign-off `sdc`, `constrained` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps (6.9 at 1.1) | 10.9 ps | 10.8 ps | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 21.9 ps (22.2 at 1.1), 326 ps, 24.1 ps | 21.1 ps | 21.9 ps | sign-off `clocks` |
+| SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | flow reports |
+| Hold buffers | | 1,472 (4,221 at 1.1) | | | `make hold-breakdown` |
+| Static IR drop | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same | sign-off `drc`, `lvs`, `routing` |
+| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | sign-off `goals` |
+| Cells added and moved by the ECO | <= 1,500 each | | 5 added, 36 moved | | sign-off `frozen`, `goals` |
+| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets rerouted | sign-off `frozen`, `goals` |
+| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | M6, M7, V5, V6 unchanged; M5 and V4 differ on two nets (open) | sign-off `frozen`, `make metal-eco` |
+| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | sign-off `frozen`, `equiv`, `rtl` |
+| Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | `make check-spares` |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, and ID and `CLIPPED` checked | sign-off `bench` |
+| Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | sign-off `coverage` |
+| Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | sign-off `mutants` |
+| SLVT share | <= 28% of cells | 14.3% of 77,138 (13.2% at 1.1) | 14.3% of 77,142 | 14.3% of 77,138 | `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | `make check-floorplan` |
+| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | `make check-floorplan`, `flow/m7_bands.py` |
+| Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | `make scan-shift` |
+| No unknown control output after reset | | none | same RTL | not run on revision 2 | `make fourstate` |
+| Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | sign-off `power` |
+| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,142 | 77,138 | `flow/check_targets.py` |
 
 ## Status
 
 Closed: the specification, interface specification, design review,
 verification plan and integration notes (`doc/`); the bit-exact model; the
-RTL, frozen at commit 5cef424 and reopened once for the clock gates of
-release 1.1; the testbench and a second testbench for short resets and
-restarts; constraints for `func` and `shift`; synthesis, floorplan on the
-outline of the frozen netlist, power grid, scan, placement, designed clock
-trees with placed gates and leading SRAM clocks, routing and GDS; the ECO
-revision; the hand-off views; the sign-off of both revisions at release 1.1.
+RTL, frozen at commit 5cef424 and reopened for the clock gates of release
+1.1 and the metal revision's function of release 1.2; the testbench and a
+second testbench for short resets and restarts; constraints for `func` and
+`shift`; synthesis, floorplan on the outline of the frozen netlist, power
+grid, scan, spare cells, placement, designed clock trees with placed gates
+and leading SRAM clocks, routing and GDS; the ECO revision; the metal
+revision; the hand-off views of all three; the sign-off of all three
+revisions at release 1.2.
 
-Open, and noticed:
+Open, and noticed (also in `signoff/pending` under the project's own keys):
 
-* the cell count is 1.57 times the planned 50,000, at 14-bit samples; the
+* the metal change moves M5 and V4 on two nets, whose registers' outputs run
+  on M5 in the base; M6, M7, V5 and V6 are unchanged (run records, release
+  1.2);
+* the `clk` arrivals spread over 21.9 ps, above the tree builder's 20 ps
+  target; the map checker's gated registers are earliest and the write delay
+  line latest;
+* setup is +29.0 ps against +34.4 ps at release 1.0; the cause is a slower
+  synthesized netlist closed by a repair without margin, and a repair margin
+  was not tried;
+* the DRC deck runs on a draw of the die's windows; the further draws on the
+  metal revision were not run for this release;
+* the cell count is 1.54 times the planned 50,000, at 14-bit samples; the
   clipper's magnitude-limit lanes and the twiddle multiply dominate;
-* three mutants survive the sign-off run: 4 and 31 are proved equivalent
-  (`make proofs`), and 7 (slot 15 of user table 1) is caught by the map
-  checker's unit bench, since no case of the locked top-level bench reaches
-  it (`runs/mutants.rst`);
-* the `clk` arrivals spread over 22.2 ps, above the tree builder's 20 ps
-  target; a tree of smaller buffers showed 12.9 ps at the tree stage and was
-  not yet taken to sign-off;
-* the DRC deck has run on 233 of the die's 459 windows over five draws;
+* the testbench's generated cases clip no sample at 14-bit samples (the
+  threshold and extreme cases do), because the model sets their thresholds
+  with the 16-bit unit step;
 * the SRAMs' timing and power rest on typical-only views and the
   specification's 2 mW and 1 mW, so the SRAM paths, power and IR drop are
   estimates.
@@ -102,21 +124,27 @@ and the testbench in the four-state simulator, the sign-off command's
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 from synthesis to global placement with the floorplan check, the early sign-
 off run and the equivalence proof of the placed netlist, the mutant proofs,
-the supply feed-point check, the ECO check and the power breakdown on bad
-inputs.
+the supply feed-point check, the ECO check, the power and hold breakdowns,
+the spare-cell check and the metal revision's splice on bad inputs, and the
+metal revision's design file and configuration.
 
-    make signoff                         # both revisions from a clean checkout
+    make signoff                         # all three revisions from a clean checkout
     make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
 
 `make signoff` builds the base revision to GDS, the ECO revision on its
-routed database (`make eco`), the hand-off views of both (`make views-base`,
-`make views-eco`, into `build/views/`), runs the sign-off command on
-`signoff/ittiri_cfr.toml` and `signoff/ittiri_cfr_eco.toml`, and then the
-project's own checks on both final layouts: SLVT share, scan shift, the ECO
-check, the four-state check and the testbench in the four-state simulator.
+routed database (`make eco`), the metal revision on the same database
+(`make metal-eco`), the hand-off views of all three (`make views-base`,
+`make views-eco`, `make views-metal`, into `build/views/`), runs the sign-off
+command on `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml` and
+`signoff/ittiri_cfr_metal.toml`, and then the project's own checks: SLVT
+share, spare cells, scan shift of every revision, the ECO check, the
+four-state check, the testbench in the four-state simulator, the metal
+routing's checks on bad inputs, the power and hold breakdowns and the proof
+of release 1.1 against 1.0.
 Each stage restarts only when the content of one of its inputs changes.
 Other targets: `synth`, `floorplan`, `place`, `timing-place`, `cts`,
-`route`, `final`, `gds`, `eco`, `eco-before`, `check-eco`, `views`,
+`route`, `final`, `gds`, `eco`, `eco-before`, `check-eco`, `metal-eco`,
+`metal-patch-timing`, `check-spares`, `hold-breakdown`, `worst-setup`, `views`,
 `congestion`, `equivalence`, `early`, `check-floorplan`, `check-targets`,
 `scan-shift`, `fourstate`, `bench-four-state`, `proofs`, `supply-sources`,
 `picture`, `picture-layout`.
@@ -130,9 +158,9 @@ The model writes the testbench's vectors:
 ## Tools
 
 The installed `signoff` command is the project's sign-off and must be on the
-path; `signoff/ittiri_cfr.toml` and `signoff/ittiri_cfr_eco.toml` configure
-it, and `signoff/ittiri_cfr.limits.toml` holds the specification's locked
-limits. The synthesis, layout, simulation and equivalence tools are named
+path; `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml` and
+`signoff/ittiri_cfr_metal.toml` configure it, and
+`signoff/ittiri_cfr.limits.toml` holds the specification's locked limits. The synthesis, layout, simulation and equivalence tools are named
 only in `tools/`, whose `README.rst` gives their versions and which tool runs
 each step. OpenROAD and KLayout draw the pictures and merge the GDS,
 Verilator runs the testbench as the sign-off command does and the scan shift
@@ -150,7 +178,7 @@ runs the model.
 | `tests/` | model tests; `tests/cases/` holds the inputs the project writes |
 | `constraints/` | SDC per mode |
 | `flow/` | layout settings and hooks, outline, feed points, floorplan check, views, pictures |
-| `eco/` | the ECO revision's script, constraints share and check |
+| `eco/` | the ECO revision's script, constraints share and check; `eco/metal/` the metal revision's patch, mapping and routing |
 | `tools/` | the tool layer |
-| `signoff/` | sign-off configurations of both revisions, shared parts, feed points, locked limits |
+| `signoff/` | sign-off configurations of the three revisions, shared parts, feed points, locked limits, open items |
 | `runs/` | run table, records, recorded sign-off figures and pictures |
