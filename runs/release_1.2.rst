@@ -244,7 +244,12 @@ build folder:
 
 .. code-block:: text
 
-{RELEASE}
+   SIGNOFF PASS ittiri_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ittiri_cfr-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ittiri_cfr-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The three release runs were started side by side; the metal revision's first
+one was stopped by the kernel for lack of memory and was run again alone.
 
 =============================  ==========  ==========  ==========
 Figure                         Base        ECO         Metal
