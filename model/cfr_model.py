@@ -8,7 +8,9 @@ import json
 import math
 import os
 import re
+import shutil
 import sys
+import tempfile
 from dataclasses import dataclass
 from pathlib import Path
 
@@ -34,6 +36,8 @@ C3 = 14189
 C1, C2, S1, S2 = 5063, -13255, 15582, 9630
 ONE = 16384
 NO_CLIP = 0xFFFF
+# The radio's clip threshold, in dB above the RMS of the first IFFT output
+OPERATING_LEVEL_DB = 6.5
 
 REFUSE_NOT_CONTIGUOUS = 1
 REFUSE_SIZE = 2
@@ -1186,8 +1190,7 @@ def generate_case(folder, sample_width=None):
     write_lines(folder / "beats.hex", header, beats_lines)
     write_lines(folder / "expected.hex", header, expected)
     write_lines(folder / "counts.hex", header, [f"{len(symbols):08x}", f"{total_beats:08x}", f"{len(maps):08x}"])
-    if description.get("clip_counts"):
-        write_lines(folder / "clipped.hex", header, ["".join(f"{count:04x}" for count in counts) for counts in clipped])
+    write_lines(folder / "clipped.hex", header, ["".join(f"{count:04x}" for count in counts) for counts in clipped])
     info = [header, "", description.get("description", ""), "",
             f"SAMPLE_WIDTH {engine.sample_width}, {len(symbols)} symbols, {total_beats} beats, {len(maps)} maps", ""]
     for index, entries_of_map in enumerate(maps):
@@ -1209,7 +1212,7 @@ def generate_case(folder, sample_width=None):
                         f"{user.power:5d}  {user.unit:4d}  {user.allowance:5d}")
     info.append("")
     info.extend(summary)
-    if description.get("clip_counts"):
+    if clipped:
         info.append("")
         info.append("Samples limited in the clip pass of each iteration, and CLIPPED after the symbol alone:")
         for number, counts in enumerate(clipped):
@@ -1221,19 +1224,27 @@ def generate_case(folder, sample_width=None):
     write_lines(folder / "info.txt", None, info, plain=True)
 
 
-def symbol_summary(number, symbol, users, indices, sent, expected_beats, words, saturations, engine):
-    samples = port_samples(words)
+def symbol_figures(users, indices, sent, expected_beats, words, sample_width):
+    """PAPR before and after, and EVM per user against the ideal symbols, all at the engine's scale."""
+    for user in users:
+        user.sample_width = sample_width
+    samples = port_samples(words) / 2 ** (16 - sample_width)
     output = samples[:, 0] + 1j * samples[:, 1]
-    received = min(sent, expected_beats)
-    ideal = ideal_symbols(users, indices, received)
-    reference = reference_signal(users, ideal) * 2 ** (16 - engine.sample_width)
-    recovered = received_symbols(users, output / 2 ** (16 - engine.sample_width))
+    ideal = ideal_symbols(users, indices, min(sent, expected_beats))
+    reference = reference_signal(users, ideal)
+    recovered = received_symbols(users, output)
     evm = [100 * np.sqrt(np.mean(np.abs(r - s) ** 2) / max(np.mean(np.abs(s) ** 2), 1e-9))
            for r, s in zip(recovered, ideal)]
+    return papr_db(reference), papr_db(output), evm
+
+
+def symbol_summary(number, symbol, users, indices, sent, expected_beats, words, saturations, engine):
+    papr_in, papr_out, evm = symbol_figures(users, indices, sent, expected_beats, words, engine.sample_width)
     kind = "short" if sent < expected_beats else "long" if sent > expected_beats else "normal"
     return (f"symbol {number}: map {symbol['map']}, clip {symbol['clip']}, seed {symbol['seed']}, "
             f"{sent} beats of {expected_beats} ({kind}), saturation events {saturations}, "
-            f"PAPR {papr_db(reference):.2f} dB before and {papr_db(output):.2f} dB after, "
+            f"samples limited per clip pass {', '.join(str(count) for count in engine.clip_counts)}, "
+            f"PAPR {papr_in:.2f} dB before and {papr_out:.2f} dB after, "
             f"EVM per user {', '.join(f'{value:.2f}' for value in evm)} %")
 
 
@@ -1270,25 +1281,20 @@ def corner_users():
     return users
 
 
-def clip_for_fraction(entries, seeds, fraction, sample_width=None):
-    """Threshold that the first clip pass exceeds for about the given fraction of samples."""
-    # The users keep the unit step of 16 bits here, so below that width the threshold lies above the
-    # fraction: at 14 bits no sample of the cases made with it is limited (see clip_for_share).
-    magnitudes = []
+def first_ifft_rms(entries, seeds, sample_width=None):
+    """RMS magnitude of the first IFFT output over the given symbols, at the engine's width."""
     users, _ = check_map(entries)
-    received = beats_per_symbol(users)
+    powers = []
     for seed in seeds:
         engine = CfrEngine(sample_width)
-        engine.current_buffer = 0
-        engine.store_beats(symbol_indices(seed, received), received)
-        engine.load(users, received)
-        engine.dft(users, inverse=False)
-        engine.map(users)
-        engine.ifft(last=False)
-        bank, row = region_address(IFFT_PLAN, 0, np.arange(1024))
-        samples = engine.memories["B"].read(bank, row).reshape(-1, 2)
-        magnitudes.append(np.sqrt((samples.astype(np.float64) ** 2).sum(axis=-1)))
-    return int(round(np.quantile(np.concatenate(magnitudes), 1 - fraction)))
+        engine.process_symbol(entries, symbol_indices(seed, beats_per_symbol(users)), NO_CLIP)
+        powers.append(engine.clip_powers[0].astype(np.float64))
+    return float(np.sqrt(np.mean(np.concatenate(powers))))
+
+
+def operating_threshold(entries, seeds, sample_width=None, level_db=OPERATING_LEVEL_DB):
+    """Threshold that the radio programs: level_db above the RMS of the first IFFT output."""
+    return int(round(first_ifft_rms(entries, seeds, sample_width) * 10 ** (level_db / 20)))
 
 
 def clip_for_share(entries, seed, fraction, sample_width=None):
@@ -1341,22 +1347,21 @@ def case_definitions(sample_width=None):
 
     workload = workload_users()
     workload_map = encode_map(workload)
-    clip = clip_for_fraction(workload_map, [11, 12, 13], 0.01, sample_width)
+    clip = operating_threshold(workload_map, [11, 12, 13], sample_width)
     cases["workload"] = {
-        "description": "Sixteen users of 8 RBs with mixed modulations, back-to-back symbols, "
-                       "threshold at about 1% of the first clip pass's samples.",
+        "description": "Sixteen users of 8 RBs with mixed modulations, back-to-back symbols.",
         "maps": [workload],
         "symbols": [{"map": 0, "clip": clip, "seed": seed, "beats": None} for seed in (11, 12, 13)]}
 
     single = [{"rb0": 2, "rbs": 128, "user": 5, "mod": 3, "evm": 24, "power": 128}]
-    clip = clip_for_fraction(encode_map(single), [21, 22], 0.01, sample_width)
+    clip = operating_threshold(encode_map(single), [21, 22], sample_width)
     cases["single128"] = {
         "description": "One user of 128 RBs at RB 2 with 256QAM.",
         "maps": [single],
         "symbols": [{"map": 0, "clip": clip, "seed": seed, "beats": None} for seed in (21, 22)]}
 
     corners = corner_users()
-    clip = clip_for_fraction(encode_map(corners), [31, 32], 0.02, sample_width)
+    clip = operating_threshold(encode_map(corners), [31, 32], sample_width)
     cases["corners"] = {
         "description": "Nine users of 1, 54, 2, 25, 3, 27, 5, 12 and 4 RBs filling all 133 RBs: "
                        "odd and even pass counts, radix-5 sizes, one RB, EVM allowances 0 and 255, "
@@ -1367,7 +1372,7 @@ def case_definitions(sample_width=None):
     ranking = search_worst()
     cycles, allocation = ranking[0]
     worst_map = encode_map(allocation)
-    clip = clip_for_fraction(worst_map, [41], 0.01, sample_width)
+    clip = operating_threshold(worst_map, [41], sample_width)
     sizes = ", ".join(str(user["rbs"]) for user in allocation)
     cases["worst"] = {
         "description": f"The allocation with the largest cycle estimate found, {cycles} cycles: "
@@ -1387,7 +1392,7 @@ def case_definitions(sample_width=None):
                    {"rb0": 40, "rbs": 45, "user": 9, "mod": 2, "evm": 20, "power": 140},
                    {"rb0": 85, "rbs": 27, "user": 4, "mod": 0, "evm": 50, "power": 110},
                    {"rb0": 112, "rbs": 20, "user": 15, "mod": 3, "evm": 12, "power": 128}]
-    clip = clip_for_fraction(workload_map, [51], 0.01, sample_width)
+    clip = operating_threshold(workload_map, [51, 52], sample_width)
     cases["swap"] = {
         "description": "Map 0 (16 users of 8 RBs, 128 RBs) for symbols 0 and 1, then map 1 "
                        "(four users, 117 RBs with gaps, last beat half used) for symbols 2 and 3.",
@@ -1402,7 +1407,7 @@ def case_definitions(sample_width=None):
                      {"rb0": 95, "rbs": 36, "user": 2, "mod": 3, "evm": 24, "power": 128}]
     framing_map = encode_map(framing_users)
     full = beats_per_symbol(check_map(framing_map)[0])
-    clip = clip_for_fraction(framing_map, [61], 0.01, sample_width)
+    clip = operating_threshold(framing_map, [61], sample_width)
     cases["framing"] = {
         "description": f"Three users, B = {full} beats: a normal symbol, a short one "
                        f"({full - 57} beats), a long one ({full + 3} beats) and a normal one.",
@@ -1424,12 +1429,17 @@ def case_definitions(sample_width=None):
                        "and about 1% clipped.",
         "notes": ["clipped.hex holds the samples limited in the clip pass of iteration 1 (bits 31:16) and 2 (15:0).",
                   "A symbol with any such sample sets CLIPPED in the metal revision."],
-        "clip_counts": True,
         "maps": [threshold_users],
         "symbols": [{"map": 0, "clip": NO_CLIP, "seed": 73, "beats": None},
                     {"map": 0, "clip": heavy, "seed": 71, "beats": None},
                     {"map": 0, "clip": NO_CLIP, "seed": 74, "beats": None},
                     {"map": 0, "clip": light, "seed": 72, "beats": None}]}
+
+    operating = (f" Threshold at the operating point, {OPERATING_LEVEL_DB} dB above the RMS of the first IFFT "
+                 f"output of the case's own symbols.")
+    for name, case in cases.items():
+        if name != "threshold":
+            case["description"] += operating
     return cases
 
 
@@ -1580,8 +1590,7 @@ def report(symbols_per_case=3):
                 indices = symbol_indices(1000 + seed, received)
                 ideal = ideal_symbols(decoded, indices, received)
                 reference = reference_signal(decoded, ideal)
-                threshold = int(min(NO_CLIP, round(np.sqrt(np.mean(np.abs(reference) ** 2)) * 10 ** (8 / 20)
-                                                   / 2 ** (16 - sample_width))))
+                threshold = min(NO_CLIP, operating_threshold(entries, [1000 + seed], sample_width))
                 for clip, results in ((NO_CLIP, evm_plain), (threshold, evm_cfr)):
                     engine = CfrEngine(sample_width)
                     samples = port_samples(engine.process_symbol(entries, indices, clip))
@@ -1603,8 +1612,23 @@ def report(symbols_per_case=3):
                   f"{saturations:6d} {np.mean(evm_plain):12.3f}% {np.mean(evm_cfr):8.3f}% "
                   f"{np.mean(papr_in):8.2f} {np.mean(papr_out):9.2f}  {verdict}")
     print("EVM, no clip: threshold 0xFFFF, so the error is that of the fixed-point path alone.")
-    print("EVM, CFR: threshold 8 dB above the RMS of the ideal signal; PAPR in is the ideal signal's.")
+    print(f"EVM, CFR: threshold {OPERATING_LEVEL_DB} dB above the RMS of the symbol's first IFFT output, "
+          "at that sample width; PAPR in is the ideal signal's.")
     print("Below 16 bits the unit step and the clip threshold scale with the sample width.")
+    print()
+    print(f"Generated cases at SAMPLE_WIDTH {package_sample_width()}, as their records give them")
+    with tempfile.TemporaryDirectory() as scratch:
+        for path in sorted(CASES_DIR.glob("*/case.json")):
+            if is_unit_case(path.parent):
+                continue
+            copy = Path(scratch) / path.parent.name
+            copy.mkdir()
+            shutil.copy(path, copy / "case.json")
+            generate_case(copy)
+            print(f"  {path.parent.name}")
+            for line in (copy / "info.txt").read_text().splitlines():
+                if re.match(r"symbol \d+: map", line):
+                    print(f"    {line}")
     print()
     print(f"Cycle estimates (pass read cycles plus {DRAIN_CYCLES} cycles of drain per pass; estimates)")
     for path in sorted(CASES_DIR.glob("*/case.json")):

@@ -2,6 +2,7 @@
 
 import json
 import math
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -444,13 +445,74 @@ def test_case_file_formats(name):
         value = int(job, 16)
         sent, full, flags = (value >> 16) & 0xFF, (value >> 8) & 0xFF, value & 0xFF
         assert flags == int(sent < full) | (int(sent > full) << 1)
-    if description.get("clip_counts"):
-        _, clipped = read_hex(folder / "clipped.hex")
-        assert len(clipped) == len(jobs) and all(len(line) == 8 for line in clipped)
-        assert all((int(line, 16) >> 16) <= model.FFT_SIZE and (int(line, 16) & 0xFFFF) <= model.FFT_SIZE
-                   for line in clipped)
-    else:
-        assert not (folder / "clipped.hex").exists()
+    _, clipped = read_hex(folder / "clipped.hex")
+    assert len(clipped) == len(jobs) and all(len(line) == 8 for line in clipped)
+    assert all((int(line, 16) >> 16) <= model.FFT_SIZE and (int(line, 16) & 0xFFFF) <= model.FFT_SIZE
+               for line in clipped)
+
+
+# Operating point: the generated cases clip, and their records are at the engine's scale
+
+RECORD_LINE = re.compile(r"symbol (\d+): map \d+, clip (\d+), seed \d+, (\d+) beats of (\d+) \((\w+)\), "
+                         r"saturation events \d+, samples limited per clip pass ([\d, ]+), "
+                         r"PAPR ([\d.]+) dB before and ([\d.]+) dB after, EVM per user ([\d., ]+) %")
+
+
+def record_problems(name, info):
+    """The workload limits samples in every clip pass of every symbol and any other case in one symbol at
+    least; a normal symbol at the operating point keeps every user's EVM within 5% and lowers the PAPR."""
+    problems, limiting = [], 0
+    records = [RECORD_LINE.fullmatch(line) for line in info.splitlines() if re.match(r"symbol \d+: map", line)]
+    if not records or not all(records):
+        return [f"{name}: a symbol line of the record does not parse"]
+    for record in records:
+        number, clip, kind = int(record[1]), int(record[2]), record[5]
+        counts = [int(value) for value in record[6].split(",")]
+        papr_in, papr_out = float(record[7]), float(record[8])
+        evm = [float(value) for value in record[9].split(",")]
+        limiting += any(counts)
+        if name == "workload" and not all(counts):
+            problems.append(f"{name} symbol {number}: limited samples per pass {counts}")
+        if name in ("threshold", "extremes") or kind != "normal" or clip == model.NO_CLIP:
+            continue
+        if max(evm) > 5.0:
+            problems.append(f"{name} symbol {number}: EVM up to {max(evm):.2f}%")
+        if any(counts) and papr_out >= papr_in:
+            problems.append(f"{name} symbol {number}: PAPR {papr_in:.2f} dB before and {papr_out:.2f} dB after")
+    if not limiting:
+        problems.append(f"{name}: no symbol limits a sample")
+    return problems
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_case_records_at_operating_point(name):
+    folder = ROOT / "tests" / "cases" / name
+    assert record_problems(name, (folder / "info.txt").read_text()) == []
+
+
+def test_record_check_fails_on_release_1_2_record():
+    # The workload's symbol 0 as release 1.2 recorded it: thresholds and EVM at the 16-bit scale
+    old = ("symbol 0: map 0, clip 9439, seed 11, 192 beats of 192 (normal), saturation events 0, "
+           "samples limited per clip pass 0, 0, PAPR 9.23 dB before and 9.24 dB after, "
+           "EVM per user 75.03, 75.05 %")
+    assert len(record_problems("workload", old)) == 3
+
+
+def test_record_check_fails_without_clipping(monkeypatch, tmp_path):
+    monkeypatch.setattr(model, "OPERATING_LEVEL_DB", 20.0)
+    definition = model.case_definitions()["workload"]
+    definition["symbols"] = [dict(symbol, clip=model.operating_threshold(
+        model.encode_map(definition["maps"][0]), [11], level_db=20.0)) for symbol in definition["symbols"][:1]]
+    (tmp_path / "case.json").write_text(json.dumps(definition))
+    model.generate_case(tmp_path)
+    assert record_problems("workload", (tmp_path / "info.txt").read_text())
+
+
+def test_operating_threshold_is_the_level_above_the_rms():
+    entries = model.encode_map(model.workload_users())
+    rms = model.first_ifft_rms(entries, [11, 12, 13], 14)
+    assert 1150 < rms < 1350
+    assert model.operating_threshold(entries, [11, 12, 13], 14) == round(rms * 10 ** (6.5 / 20))
 
 
 # Equal power per subcarrier for users of any size (second review, S1)
