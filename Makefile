@@ -16,7 +16,7 @@ REPORTS = $(BUILD)/reports
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
 CLOCK_ESTIMATE_LAYERS = $(shell sed -n 's/^export CLOCK_ESTIMATE_LAYERS = //p' flow/config.mk)
 
-.PHONY: check-spares check-spares-bad drc-seeds drc-windows drc-windows-bad gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
+.PHONY: signoff-release check-spares check-spares-bad drc-seeds drc-windows drc-windows-bad gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
 	check-floorplan check-floorplan-bad ci-flow clean-flow picture test-model test-units fourstate signoff-function ci check-targets check-targets-global-place check-targets-bad bench-four-state signoff FORCE \
 	cts route final gds
 
@@ -301,12 +301,19 @@ drc-windows-bad:
 FOURSTATE_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 
+# Each revision in turn: the metal revision's flag must come out of reset known and clear as well
+FOURSTATE_REVISIONS = 1 2
+
 fourstate:
-	mkdir -p build/fourstate
-	printf '%s\n' $(RTL_FILES) $(FOURSTATE_MODELS) tb/fourstate/cfr_fourstate_tb.sv > build/fourstate/files.f
-	$(call simulate_four_state,build/fourstate/files.f,cfr_fourstate_tb,build/fourstate/run.log)
-	tail -n 1 build/fourstate/run.log
-	tail -n 1 build/fourstate/run.log | grep -qE "^[0-9]+ passed, 0 failed$$"
+	for revision in $(FOURSTATE_REVISIONS); do \
+		folder=build/fourstate/revision_$$revision; \
+		mkdir -p $$folder; \
+		{ echo +define+CFR_REVISION=$$revision; printf '%s\n' $(RTL_FILES) $(FOURSTATE_MODELS) tb/fourstate/cfr_fourstate_tb.sv; } \
+			> $$folder/files.f; \
+		$(call simulate_four_state,$$folder/files.f,cfr_fourstate_tb,$$folder/run.log); \
+		echo "revision $$revision: $$(tail -n 1 $$folder/run.log)"; \
+		tail -n 1 $$folder/run.log | grep -qE "^[0-9]+ passed, 0 failed$$" || exit 1; \
+	done
 
 # Function checks of the sign-off command: lock, design, testbench, coverage and mutants
 signoff-function:
@@ -425,8 +432,13 @@ SIGNOFF_ARGS ?=
 
 signoff: final gds check-floorplan eco metal-eco views-base views-eco views-metal
 	status=0; \
+	mkdir -p build/signoff; \
 	for config in ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal; do \
+		memory=build/signoff/$$config.memory; \
+		( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $$memory & sampler=$$!; \
 		signoff run signoff/$$config.toml --out build/signoff/$$config -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+		kill $$sampler; \
+		echo "$$config: peak memory in use $$(sort -n $$memory | tail -1) MB"; \
 	done; \
 	$(MAKE) views-signoff-ir || status=1; \
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
@@ -441,6 +453,23 @@ signoff: final gds check-floorplan eco metal-eco views-base views-eco views-meta
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
+	exit $$status
+
+# The release bars on each configuration, one run at a time. Three whole runs side by side ran out of the
+# machine's 47 GB at release 1.2, so they run in turn, and the memory in use is sampled every 10 s so that
+# each run's peak stands in its folder.
+RELEASE_CONFIGS ?= ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal
+
+signoff-release:
+	mkdir -p build/signoff_release
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+		memory=build/signoff_release/$$config.memory; \
+		( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $$memory & sampler=$$!; \
+		signoff run signoff/$$config.toml --release --out build/signoff_release/$$config -j $(NUM_CORES) || status=1; \
+		kill $$sampler; \
+		echo "$$config: peak memory in use $$(sort -n $$memory | tail -1) MB"; \
+	done; \
 	exit $$status
 
 # The hand-off's IR-drop report and maps are the sign-off run's, at the workload's power

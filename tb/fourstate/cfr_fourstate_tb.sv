@@ -5,6 +5,11 @@ module cfr_fourstate_tb;
   localparam real CLK_PERIOD_NS = 0.9434;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam int SYMBOL_TIMEOUT_CYCLES = 60000;
+`ifdef CFR_REVISION
+  localparam logic [31:0] ID_VALUE = 32'h4346_5200 | 32'(`CFR_REVISION);
+`else
+  localparam logic [31:0] ID_VALUE = 32'h4346_5201;
+`endif
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -164,7 +169,9 @@ module cfr_fourstate_tb;
     repeat (10) @(posedge hclk);
 
     read_register(16'h0000, value);
-    check(value === 32'h4346_5201, $sformatf("ID read %h", value));
+    check(value === ID_VALUE, $sformatf("ID read %h, expected %h", value, ID_VALUE));
+    read_register(16'h0008, value);
+    check(!$isunknown(value) && value[13] === 1'b0, $sformatf("STATUS read %h after the resets", value));
 
     // Program the block and run one symbol
     for (int m = 0; m < 512; m++)
