@@ -4,7 +4,8 @@ PICTURE_RESULTS ?= $(RESULTS)
 PICTURE_LAYOUT_DEF ?= $(PICTURE_RESULTS)/6_final.def
 PICTURE_LAYOUT_DIR ?= $(BUILD)/picture_layout
 PICTURE_COMMIT = $(shell git rev-parse --short HEAD 2>/dev/null || echo "no commit")
-picture_path = $(patsubst $(CURDIR)/%,%,$(abspath $(1)))
+# Layouts are named by their path in the checkout, also when given through build/'s link target
+picture_path = $(patsubst $(realpath build)/%,build/%,$(patsubst $(CURDIR)/%,%,$(abspath $(1))))
 
 # The final DEF has no routing obstructions, so the M7 bands come from the floorplan DEF of the same
 # run. Set it empty for a DEF that keeps its obstructions.
@@ -15,6 +16,7 @@ PICTURE_BANDS_DEF ?= $(PICTURE_RESULTS)/2_floorplan.def
 # The DEFs are read as they are and are not prerequisites, so that drawing never starts the flow.
 picture-layout:
 	test -f $(PICTURE_LAYOUT_DEF) || { echo "$(PICTURE_LAYOUT_DEF) is missing"; exit 1; }
+	case "$(call picture_path,$(PICTURE_LAYOUT_DEF))" in /*) echo "$(PICTURE_LAYOUT_DEF) lies outside the checkout"; exit 1;; esac
 	mkdir -p $(PICTURE_LAYOUT_DIR)
 	PICTURE_DEF=$(abspath $(PICTURE_LAYOUT_DEF)) PICTURE_BANDS_DEF=$(if $(PICTURE_BANDS_DEF),$(abspath $(PICTURE_BANDS_DEF))) \
 		PICTURE_NOTE="From $(call picture_path,$(PICTURE_LAYOUT_DEF)) by make picture-layout at commit $(PICTURE_COMMIT)" \
