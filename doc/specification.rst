@@ -469,6 +469,43 @@ the estimate to 34,634. The heaviest allocation the model found (users of
 symbol_cycles``) is the mean interval between symbol completions in the
 testbench's workload run, and must be at most 37,800.
 
+Operating point
+~~~~~~~~~~~~~~~
+
+The radio runs the block at ``SAMPLE_WIDTH`` 14 with every user's ``power``
+at 128, so the occupied subcarriers have an RMS level of about 1,024
+(4,096 · 2^(SW−16)). The IFFT sums them with a gain of 1/32, so the first
+IFFT output has an RMS magnitude of
+
+    R = 32 · sqrt(sum over users of 12 · n_u · (power_u / 128)²)
+
+which is 1,254 for 128 RBs, 16.3 dB below the 14-bit full scale. The radio
+programs the clip threshold 6.5 dB above R (2.11 R, 2,650 for 128 RBs).
+Peaks of a DFT-spread symbol of many users are close to Rayleigh, so a clip
+pass then limits about 1% of the 2,048 samples. The generated test cases
+take R as measured on their own symbols, which lies within 1% of the
+formula (the swap case keeps map 0's threshold for map 1, whose R is 3%
+lower).
+
+The model gives these figures for the workload case (16 users of 8 RBs,
+three symbols, threshold 2,652):
+
+======================================  ==========================
+Figure                                  Symbols 0 to 2
+======================================  ==========================
+RMS of the first IFFT output            1,237 to 1,276
+samples limited in each clip pass       16 to 29 (0.8 to 1.4%)
+PAPR before CFR (ideal signal)          8.05 to 9.23 dB
+PAPR after CFR                          6.87 to 7.39 dB
+EVM per user after CFR                  1.10 to 3.17%
+======================================  ==========================
+
+With the threshold at 0xFFFF the fixed-point path alone gives 0.64 to 0.83%
+EVM per user at this width (the threshold case). EVM is measured by an ideal
+receiver against the ideal points, and PAPR over the symbol's 2,048 samples.
+The model's report lists the same figures for every generated case, and
+each case's record gives them per symbol.
+
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
