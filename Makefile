@@ -424,8 +424,9 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 	$(call scan_run_bad,$(SCAN_BUILD)/cut,$(SCAN_BUILD)/cut/obj/scan_shift,1,5)
 	@echo "the scan shift simulation failed on both bad inputs, as it must"
 
-# Sign-off of both revisions: the base layout to GDS, the ECO on its routed database, the hand-off views,
-# the sign-off command on each configuration and the project's own checks on each final layout. Every
+# Sign-off of the three revisions: the base layout to GDS, the ECO and the metal change on its routed
+# database, the hand-off views, the sign-off command on each configuration in turn, and the project's own
+# checks on each final layout with four further DRC draws on the metal revision. Every
 # step runs even after a failure, so one run shows all that is open; make fails at the end if any did.
 # SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
 SIGNOFF_ARGS ?=
@@ -452,6 +453,7 @@ signoff: final gds check-floorplan eco metal-eco views-base views-eco views-meta
 	$(MAKE) metal-route-test check-design-metal || status=1; \
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
+	$(MAKE) drc-seeds drc-windows || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
 	exit $$status
 
