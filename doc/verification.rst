@@ -70,9 +70,8 @@ File                 Contents
 ``maps.hex``         map 0 entries 0 to 255, then map 1
 ``twiddle.hex``      the 512 table entries
 ``expected.hex``     2,048 samples per symbol, in symbol order
-``clipped.hex``      case ``threshold`` only: one line per symbol, the samples
-                     limited in the clip pass of iteration 1 (31:16) and of
-                     iteration 2 (15:0)
+``clipped.hex``      one line per symbol: the samples limited in the clip
+                     pass of iteration 1 (31:16) and of iteration 2 (15:0)
 ===================  =========================================================
 
 Checks in every run
@@ -83,6 +82,14 @@ Checks in every run
   design's package (``cfr_pkg::REVISION``).
 * In revision 1, bit 13 of every ``STATUS`` value that the bench polls or
   checks a flag in reads zero.
+* ``CLIPPED`` is compared with the model once the symbols of a run are done.
+  The bench counts a symbol as limiting when ``clipped.hex`` gives it a
+  limited sample in either clip pass, and expects the flag set in revision 2
+  when a limiting symbol has completed since the last clear (power-on reset,
+  core reset or a write of 1 to bit 13). In revision 1 it must read zero. The
+  runs then write 1 to bit 13 and read the flag clear, except before a core
+  reset, which must clear it instead. Each read prints the flag and its
+  expectation.
 * Every sample is compared with ``expected.hex``. The first four mismatches of
   a symbol are printed with the symbol, the sample index and both values.
 * ``smp_valid`` stays high and ``smp_data`` stays stable until the sample is
@@ -244,7 +251,14 @@ is built for. Revision 2 is built with ``+define+CFR_REVISION=2``
 so from ``design_metal.json``, so the metal revision's configuration runs the
 bench, coverage and mutants on the revision 2 design. In the release 1.2 run
 the main bench caught 28 of 30 and 20 of 20 mutants there, with 98.4% of
-lines and 97.9% of branches (27 of 30 and 20 of 20 on revision 1).
+lines and 97.9% of branches (27 of 30 and 20 of 20 on revision 1). With
+the ``CLIPPED`` checks in every run, ``signoff run ... --only
+coverage,mutants`` on commit 17e4047 gave the same figures on both
+revisions. The survivors are those of the run records (Mutant runs and
+survivors): the magnitude limit's ``limit[11]`` in ``limit * limit``,
+proved equivalent, and a bit of the map checker's user table, caught by the
+map checker bench, on both revisions, and the twiddle multiply's bit 12,
+proved equivalent, in the draw of revision 1, which alone includes it.
 
 Other plusargs help when a run fails:
 
@@ -278,10 +292,31 @@ The revision checks were seen to fail on the RTL of commit c2a0c7c, which
 has revision 1 only, built with the bench and a package at revision 2. ``ID``
 read 0x43465201 and ``CLIPPED`` was never set (10 failed checks in
 ``+test=threshold``). The bench held at revision 1 on the release 1.2 RTL
-built for revision 2 failed on bit 13 and on ``ID``. ``CLIPPED`` is read within about 200 ``clk`` cycles of ``SYMBOLS``
-counting a symbol, and the next symbol's first clip pass comes about 6,500
-cycles after that (model cycle estimate), so a read shows no sample of the
-next symbol. The bench fails a read that comes more than 3,000 cycles late,
+built for revision 2 failed on bit 13 and on ``ID``.
+
+A symbol still in the engine may or may not have set ``CLIPPED`` yet, so the
+bench compares the flag only where its state is known: once every symbol
+that limits samples has completed, or once one of them has. A read or clear
+at any other point fails as a testbench error. In the runs that reset the
+core during traffic, the flag is therefore read after the reset (register
+values) and after the next complete symbol. The end-of-run checks were seen
+to fail in Verilator at revision 2, on copies of the RTL of commit 17e4047,
+when the flag never set (all twelve runs and ``+test=case``), when a write of
+1 left it set (every run that clears it), and when a core reset left it set
+(``swap``, ``threshold``, ``core_reset``, ``both_resets`` and ``errors``).
+For example::
+
+    CHECK FAILED at 101323.898 ns: STATUS 0x00000006 after the workload: CLIPPED 0, expected 1 in revision 2
+    CHECK FAILED at 101361.398 ns: STATUS 0x00002006 after a write of 1 to bit 13 after the workload: CLIPPED 1, expected 0 in revision 2
+
+They also failed with the model's expectation inverted, with the bench held
+at revision 1, and with a read added while the workload's symbols were still
+queued. A case folder without ``clipped.hex`` fails when it is loaded.
+
+In the threshold run ``CLIPPED`` is read within about 200 ``clk`` cycles of
+``SYMBOLS`` counting a symbol, and the next symbol's first clip pass comes
+about 6,500 cycles after that (model cycle estimate), so a read shows no
+sample of the next symbol. The bench fails a read that comes more than 3,000 cycles late,
 and did so when that limit was set to 20 cycles.
 
 Mutants
@@ -373,6 +408,10 @@ Not covered
   it is set, are not visible at the ports. A flag set although no sample
   exceeds the threshold is caught only at 0xFFFF, so a sample with a power
   of exactly A² is not exercised.
+* Outside the threshold run every symbol of the cases limits samples, so the
+  end-of-run checks see the flag set, and clear only after a write of 1 or a
+  core reset. They cannot tell which symbol set it, or a flag that a symbol
+  limiting no sample would have set.
 * The value of ``SAT_COUNT`` is not compared, because the vectors carry no
   saturation count. Only its agreement with ``SATURATED`` is checked.
 * Scan ports are held at zero. The scan shift simulation is a separate

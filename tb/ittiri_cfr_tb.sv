@@ -235,6 +235,7 @@ module ittiri_cfr_tb;
   logic [31:0] maps [0:511];
   logic [31:0] twiddles [0:511];
   logic [31:0] loaded_twiddles [0:511];
+  logic [31:0] clip_counts [0:MAX_SYMBOLS-1];
   string case_name = "";
   int case_symbols = 0;
   int beat_offset [0:MAX_SYMBOLS];
@@ -259,6 +260,11 @@ module ittiri_cfr_tb;
     return jobs[symbol][1];
   endfunction
 
+  // Samples limited in the clip passes of a symbol, from clipped.hex
+  function automatic bit model_clips(int symbol);
+    return clip_counts[symbol] != 0;
+  endfunction
+
   function automatic string symbol_label(int symbol);
     return $sformatf("%s symbol %0d", case_name, symbol);
   endfunction
@@ -281,16 +287,20 @@ module ittiri_cfr_tb;
     require_file({folder, "/twiddle.hex"});
     require_file({folder, "/beats.hex"});
     require_file({folder, "/expected.hex"});
+    require_file({folder, "/clipped.hex"});
 
     counts[0] = '0;
     counts[1] = '0;
     counts[2] = '0;
-    for (int i = 0; i < MAX_SYMBOLS; i++)
+    for (int i = 0; i < MAX_SYMBOLS; i++) begin
       jobs[i] = '0;
+      clip_counts[i] = '0;
+    end
     $readmemh({folder, "/counts.hex"}, counts);
     $readmemh({folder, "/jobs.hex"}, jobs);
     $readmemh({folder, "/maps.hex"}, maps);
     $readmemh({folder, "/twiddle.hex"}, twiddles);
+    $readmemh({folder, "/clipped.hex"}, clip_counts);
     case_symbols = int'(counts[0]);
     if (case_symbols < 1 || case_symbols > MAX_SYMBOLS)
       abort_run($sformatf("case %s: %0d symbols, the bench takes 1 to %0d", name, case_symbols, MAX_SYMBOLS));
@@ -384,11 +394,25 @@ module ittiri_cfr_tb;
   bit enabled = 0;
   int epoch_symbols = 0;
 
+  // CLIPPED as the model has it: set by a completed symbol that limited a
+  // sample since the last clear. Symbols still queued are held apart in order,
+  // with the sink's count of completed symbols at the last reset.
+  bit clipped_expected = 0;
+  bit clipped_queue [$];
+  int clipped_retired = 0;
+  int clipped_counted = 0;
+  int clipped_limiting = 0;
+
   task automatic forget_core_state();
     current_map = -1;
     current_clip = 'hFFFF;
     enabled = 0;
     epoch_symbols = 0;
+    clipped_expected = 0;
+    clipped_queue.delete();
+    clipped_retired = u_sink.symbols_done;
+    clipped_counted = 0;
+    clipped_limiting = 0;
   endtask
 
   task automatic power_on_reset();
@@ -548,6 +572,7 @@ module ittiri_cfr_tb;
   task automatic queue_symbol(input int symbol);
     u_source.send(beat_offset[symbol], job_beats(symbol));
     u_sink.expect_symbol(symbol, symbol_label(symbol));
+    clipped_queue.push_back(model_clips(symbol));
     queued_symbols++;
     epoch_symbols++;
   endtask
@@ -642,6 +667,60 @@ module ittiri_cfr_tb;
     note($sformatf("SAT_COUNT %0d", count[15:0]));
   endtask
 
+  // Completed symbols into the expectation, oldest first
+  task automatic settle_clipped();
+    bit limits;
+    while (clipped_retired < u_sink.symbols_done && clipped_queue.size() > 0) begin
+      limits = clipped_queue.pop_front();
+      clipped_expected |= limits;
+      clipped_counted++;
+      clipped_limiting += int'(limits);
+      clipped_retired++;
+    end
+  endtask
+
+  function automatic bit clipped_open();
+    foreach (clipped_queue[i])
+      if (clipped_queue[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // CLIPPED against the model. A symbol that limits samples and has not yet
+  // completed may or may not have set the flag, so the state is known only
+  // when a completed symbol has set it or no such symbol is still queued.
+  task automatic check_clipped_model(input string when);
+    logic [31:0] status;
+    bit expected;
+    settle_clipped();
+    if (!clipped_expected && clipped_open()) begin
+      fail($sformatf("CLIPPED not known %s, since a symbol that limits samples has not completed", when));
+      return;
+    end
+    expected = REVISION == 2 && clipped_expected;
+    read_status(status);
+    note($sformatf("CLIPPED %b %s, expected %b (%0d of %0d symbols completed since the last clear limit samples)",
+                   status[CLIPPED], when, expected, clipped_limiting, clipped_counted));
+    if (status[CLIPPED] !== expected)
+      fail($sformatf("STATUS 0x%08h %s: CLIPPED %b, expected %b in revision %0d", status, when, status[CLIPPED],
+                     expected, REVISION));
+  endtask
+
+  // Check, then clear by a write of 1 and check again. Clearing with a
+  // limiting symbol still queued would leave the flag unknown, so that fails.
+  task automatic check_and_clear_clipped(input string when);
+    check_clipped_model(when);
+    if (clipped_open()) begin
+      fail($sformatf("CLIPPED not cleared %s, since a symbol that limits samples has not completed", when));
+      return;
+    end
+    u_ahb.write(REG_STATUS, 32'h1 << CLIPPED);
+    clipped_expected = 0;
+    clipped_counted = 0;
+    clipped_limiting = 0;
+    check_clipped_model({"after a write of 1 to bit 13 ", when});
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -664,6 +743,7 @@ module ittiri_cfr_tb;
     u_ahb.check(REG_SYMBOLS, 32'(case_symbols));
     check_flags(1'b0, 1'b0);
     check_saturation_flag();
+    check_and_clear_clipped("after the workload");
   endtask
 
   task automatic test_paced();
@@ -682,6 +762,7 @@ module ittiri_cfr_tb;
       fail($sformatf("paced sink: %0d clk cycles between symbols, above the %0d-cycle symbol period", interval,
                      SYMBOL_PERIOD_CYCLES));
     u_ahb.check(REG_SYMBOLS, 32'(symbols));
+    check_and_clear_clipped("after the paced symbols");
   endtask
 
   task automatic test_backpressure();
@@ -695,6 +776,7 @@ module ittiri_cfr_tb;
       run_symbol(s);
     wait_symbols_done(symbols);
     u_ahb.check(REG_SYMBOLS, 32'(symbols));
+    check_and_clear_clipped($sformatf("after case %s under back-pressure", case_name));
   endtask
 
   task automatic test_allocations();
@@ -708,6 +790,7 @@ module ittiri_cfr_tb;
         bring_up(names[c]);
       end else begin
         wait_symbols_done(done);
+        check_and_clear_clipped($sformatf("after case %s", case_name));
         load_case(names[c]);
         for (int m = 0; m < 512; m++)
           if (twiddles[m] !== loaded_twiddles[m])
@@ -722,6 +805,7 @@ module ittiri_cfr_tb;
     latency = u_sink.first_sample_cycle[done - 1] - u_source.item_last_cycle[done - 1];
     note($sformatf("worst allocation: %0d clk cycles from the last beat to the first sample", latency));
     $display("FIGURE worst_symbol_cycles %0d", latency);
+    check_and_clear_clipped($sformatf("after case %s", case_name));
   endtask
 
   // User map entry: valid, user, modulation, EVM allowance, power
@@ -977,6 +1061,7 @@ module ittiri_cfr_tb;
     u_ahb.check(map_address(probe), 32'h0012_3456);
     wait_symbols_done(first_new + 1);
     u_ahb.check(REG_SYMBOLS, 32'(first_new + 1));
+    check_clipped_model("after the symbols on both maps");
 
     // Core reset with a half-written pending map: no map is active until a swap passes
     for (int rb = 0; rb < 66; rb++)
@@ -991,6 +1076,7 @@ module ittiri_cfr_tb;
       program_for(first_new + 1);
       wait_symbols_done(first_new + 2);
       u_ahb.check(REG_SYMBOLS, 32'h1);
+      check_and_clear_clipped("after the first symbol since the core reset");
     end
   endtask
 
@@ -1028,10 +1114,10 @@ module ittiri_cfr_tb;
     u_ahb.write(REG_STATUS, 32'h1 << SHORT_SYMBOL | 32'h1 << LONG_SYMBOL);
     check_flags(1'b0, 1'b0);
     u_ahb.check(REG_SYMBOLS, 32'(case_symbols));
+    check_and_clear_clipped("after the framing symbols");
   endtask
 
-  // CLIPPED of the metal revision, against the limited samples that the model counts
-  logic [31:0] clip_counts [0:MAX_SYMBOLS-1];
+  // CLIPPED of the metal revision at points of the threshold run
   longint count_before_cycle = 0;
 
   // The next symbol's first clip pass comes about 6,500 clk cycles after the
@@ -1039,24 +1125,12 @@ module ittiri_cfr_tb;
   // ending within 3,000 cycles of the count shows no sample of the next symbol.
   localparam int CLIPPED_WINDOW_CYCLES = 3000;
 
-  function automatic bit model_clips(int symbol);
-    return clip_counts[symbol] != 0;
-  endfunction
-
-  task automatic load_clip_counts();
-    string path;
-    path = {case_root, "/", case_name, "/clipped.hex"};
-    require_file(path);
-    for (int i = 0; i < MAX_SYMBOLS; i++)
-      clip_counts[i] = '0;
-    $readmemh(path, clip_counts);
-  endtask
-
   // CLIPPED must read as set in the metal revision, and as zero in revision 1
   task automatic check_clipped(input bit set, input string when, output logic [31:0] status);
     bit expected;
     expected = REVISION == 2 && set;
     read_status(status);
+    note($sformatf("CLIPPED %b %s, expected %b", status[CLIPPED], when, expected));
     if (status[CLIPPED] !== expected)
       fail($sformatf("STATUS 0x%08h %s: CLIPPED %b, expected %b in revision %0d", status, when, status[CLIPPED],
                      expected, REVISION));
@@ -1115,7 +1189,6 @@ module ittiri_cfr_tb;
   task automatic test_threshold();
     logic [31:0] status;
     bring_up("threshold");
-    load_clip_counts();
     for (int s = 1; s < case_symbols; s++)
       if (job_map(s) != job_map(0))
         abort_run("case threshold must use one map");
@@ -1306,6 +1379,10 @@ module ittiri_cfr_tb;
     wait_more_symbols(1);
     u_ahb.check(REG_SYMBOLS, 32'h1);
 
+    // Symbols 0 and 1 may have set CLIPPED before the reset, so it is read
+    // only after the reset and after symbol 2
+    check_clipped_model("after the first symbol since the core reset");
+
     // A core reset at every hclk offset of a transfer
     for (int offset = 0; offset < 10; offset++) begin
       core_reset_during_transfer(1'b0, offset);
@@ -1322,6 +1399,7 @@ module ittiri_cfr_tb;
                    exit_probes_last_error, exit_probes_first_served));
     if (exit_probes_last_error == 0 || exit_probes_first_served == 0)
       fail("no transfer was taken on the edge where the AHB side sees the core out of reset, or on the next");
+    check_clipped_model("after the last core reset");
   endtask
 
   // Transfer with an AHB reset asserted a given number of hclk cycles after its start
@@ -1398,6 +1476,7 @@ module ittiri_cfr_tb;
     u_ahb.check(REG_CLIP, 32'(current_clip));
     wait_symbols_done(symbols);
     u_ahb.check(REG_SYMBOLS, 32'(symbols));
+    check_and_clear_clipped("after the AHB resets");
   endtask
 
   // hresetn of minimum length, driven like every other hclk input
@@ -1491,6 +1570,12 @@ module ittiri_cfr_tb;
       run_symbol((order + 1) % case_symbols);
       wait_more_symbols(1);
       u_ahb.check(REG_SYMBOLS, 32'h1);
+
+      // The interrupted symbol may or may not have limited a sample before the
+      // reset, so CLIPPED is judged only after the reset (reset values above)
+      // and once the next symbol has completed. It is left set for the next
+      // reset to clear.
+      check_clipped_model($sformatf("after the symbol that followed reset order %0d", order));
     end
   endtask
 
@@ -1621,6 +1706,7 @@ module ittiri_cfr_tb;
     if (status[BUSY])
       fail("a symbol started with ENABLE cleared");
     u_ahb.check(REG_SYMBOLS, 32'h1);
+    check_clipped_model("after the symbol finished with ENABLE cleared");
 
     // Any transfer during a core reset
     rst_n = 1'b0;
@@ -1798,6 +1884,7 @@ module ittiri_cfr_tb;
       for (int s = 0; s < case_symbols; s++)
         run_symbol(s);
       wait_symbols_done(case_symbols);
+      check_and_clear_clipped($sformatf("after every symbol of case %s", case_name));
       end_run();
     end
   end
