@@ -168,8 +168,10 @@ def main():
     parser.add_argument("--tcl", required=True, help="edits to write")
     parser.add_argument("--nets", required=True, help="changed nets to write, one a line")
     parser.add_argument("--report", required=True, help="mapping report (reStructuredText table rows)")
-    parser.add_argument("--upper-taps", action="store_true",
-                        help="allow taps and changed nets routed above M4 (the layers rule given up)")
+    parser.add_argument("--upper-taps", choices=("none", "branch", "reroute"), default="none",
+                        help="taps on nets routed above M4: none, a branch added to the net's wiring, or the "
+                             "net routed again on M2 to M4 (M5 and V4 given up)")
+    parser.add_argument("--branches", help="nets that keep their wiring and gain a branch, written, one a line")
     arguments = parser.parse_args()
 
     directions, sizes = read_lef_pins(arguments.lef)
@@ -202,7 +204,7 @@ def main():
         return all(layer in LOW_LAYERS or layer in ("V1", "V2", "V3") for layer in nets[net][1])
 
     def low(net):
-        return arguments.upper_taps or wired_low(net)
+        return arguments.upper_taps != "none" or wired_low(net)
 
     # Taps: the register's QN net and its copies through buffers and inverters, with their polarity
     def taps(instance):
@@ -320,12 +322,14 @@ def main():
            "    $iterm connect [net $net]",
            "}"]
     changed = set()
+    losing = set()
     report = []
 
     def connect(instance, pin, net):
         old = pin_net.get((instance, pin))
         if old:
             changed.add(old)
+            losing.add(old)
         changed.add(net)
         tcl.append(f"move {{{instance}}} {pin} {{{net}}}")
 
@@ -428,15 +432,28 @@ def main():
         report.append((f"ID bit {bit}", new_cell, new_tie, centre(new_tie)))
 
     upper = sorted(net for net in changed if net in nets and not wired_low(net))
-    if upper and not arguments.upper_taps:
+    if upper and arguments.upper_taps == "none":
         raise MapError(f"{upper[0]}: a changed net is routed above M4")
+    branches = []
+    if arguments.upper_taps == "branch":
+        # A branch only adds wire, so a net that also loses a pin here would keep a dangling piece.
+        for net in upper:
+            if net in losing:
+                raise MapError(f"{net}: a net routed above M4 loses a pin, so it cannot keep its wiring")
+            branches.append(net)
     for net in upper:
-        report.append((f"net {net}", "routed above M4 in the base", "", None))
+        how = "a branch added on M1 to M4" if net in branches else "routed again on M2 to M4"
+        report.append((f"net {net}", f"routed above M4 in the base, {how}", "", None))
 
     with open(arguments.tcl, "w") as output:
         output.write("\n".join(tcl) + "\n")
     with open(arguments.nets, "w") as output:
         output.write("\n".join(sorted(changed)) + "\n")
+    if arguments.branches:
+        with open(arguments.branches, "w") as output:
+            output.write("".join(f"{net}\n" for net in branches))
+    elif branches:
+        raise MapError("branch nets found but no --branches file to write them to")
     with open(arguments.report, "w") as output:
         for name, cell, spare, place in report:
             where = f"({place[0]:.1f}, {place[1]:.1f})" if place else ""

@@ -1,5 +1,5 @@
-# Metal revision: the revision 2 RTL synthesized, the patch mapped onto the base layout's spare cells,
-# the changed nets routed on M2 to M4 with every other wire held, and its GDS, database and timing
+# Metal revision: the revision 2 RTL synthesized, the patch mapped onto the base layout's spare cells, the
+# changed nets and branches routed on M2 to M4 with every other wire held, and its GDS, database and timing
 
 METAL_REVISION_BUILD ?= build/metal
 METAL_DESIGN_JSON = design_metal.json
@@ -15,17 +15,16 @@ METAL_SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR
 	XNOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx4_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R \
 	DFFHQNx1_ASAP7_75t_R
 METAL_PATCH_FILES = rtl/cfr_pkg.sv rtl/cfr_clip_status.sv eco/metal/clip_status_patch.sv
-# With METAL_UPPER_TAPS = 1, a register whose every copy runs above M4 may be tapped all the same. Its
-# net is then routed again on M2 to M4 like the others, so it loses its upper wiring: the mask rule
-# (M5 to M7 and V4 to V6 unchanged) is given up on M5 and V4.
-METAL_UPPER_TAPS ?= 1
-ifeq ($(METAL_UPPER_TAPS),1)
-METAL_MAP_ARGS = --upper-taps
+# A register whose every copy runs above M4 may be tapped all the same. With METAL_UPPER_TAPS = branch its
+# net keeps all its wiring and gains a branch on M1 to M4 from the new pins to one of its own pins, so M5 to
+# M7 and V4 to V6 stay the base's. With reroute the net is routed again on M2 to M4 and loses its M5 and V4
+# wiring, and with none the mapping fails on such a register.
+METAL_UPPER_TAPS ?= branch
+METAL_MAP_ARGS = --upper-taps $(METAL_UPPER_TAPS)
 METAL_ROUTE_MAX_LAYER = $(METAL_MAX_LAYER)
+ifeq ($(METAL_UPPER_TAPS),reroute)
 METAL_LAYERS_ALLOWED = M1 M2 M3 M4 M5 V1 V2 V3 V4
 else
-METAL_MAP_ARGS =
-METAL_ROUTE_MAX_LAYER = $(METAL_MAX_LAYER)
 METAL_LAYERS_ALLOWED = $(METAL_ALLOWED)
 endif
 
@@ -74,13 +73,13 @@ $(METAL_MAP)/edits.tcl: $(METAL_STAMPS)/map $(METAL_REVISION_BUILD)/patch/clip_s
 	mkdir -p $(METAL_MAP)
 	$(PYTHON) eco/metal/map_patch.py --patch $(METAL_REVISION_BUILD)/patch/clip_status_patch.v --def $(RESULTS)/6_final.def \
 		--lef $(filter %_1x_220121a.lef,$(METAL_LEFS)) --tcl $@.new --nets $(METAL_MAP)/changed_nets.txt \
-		--report $(METAL_MAP)/spares.txt $(METAL_MAP_ARGS)
+		--report $(METAL_MAP)/spares.txt --branches $(METAL_MAP)/branch_nets.txt $(METAL_MAP_ARGS)
 	mv $@.new $@
 
 # Edited base, routed changes, patched DEF in the flow's folder layout, GDS and database
 $(METAL_MAP)/edited.def: $(METAL_MAP)/edits.tcl
 	BASE_ODB=$(RESULTS)/6_final.odb EDITS=$< CHANGED_NETS=$(METAL_MAP)/changed_nets.txt EDITED_DEF=$@ \
-		ROUTE_NETS=$(METAL_MAP)/route_nets.txt \
+		ROUTE_NETS=$(METAL_MAP)/route_nets.txt BRANCH_NETS=$(METAL_MAP)/branch_nets.txt BRANCHES=$(METAL_MAP)/branches.txt \
 		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/apply_patch.tcl > $(METAL_MAP)/apply_patch.log 2>&1 \
 		|| { tail -20 $(METAL_MAP)/apply_patch.log; rm -f $@; exit 1; }
 	grep -E '^changed nets' $(METAL_MAP)/apply_patch.log
@@ -89,14 +88,15 @@ $(METAL_MAP)/routed.def: $(METAL_MAP)/edited.def
 	rm -f $@
 	LEF_FILES="$(METAL_LEFS)" EDITED_DEF=$< NET_LIST=$(METAL_MAP)/route_nets.txt MIN_LAYER=$(METAL_MIN_LAYER) \
 		MAX_LAYER=$(METAL_ROUTE_MAX_LAYER) THREADS=$(NUM_CORES) OUTPUT_DEF=$@ REPORT_DIR=$(METAL_MAP) \
-		GUIDE_MARGIN=$(METAL_GUIDE_MARGIN) \
+		GUIDE_MARGIN=$(METAL_GUIDE_MARGIN) BRANCHES=$(METAL_MAP)/branches.txt \
 		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/route_patch.tcl > $(METAL_MAP)/route_patch.log 2>&1 \
 		|| { tail -30 $(METAL_MAP)/route_patch.log; rm -f $@; exit 1; }
-	grep -E '^(changed nets|held nets|guides|router violations|wiring faults)' $(METAL_MAP)/route_patch.log
+	grep -E '^(changed nets|branch|held nets|guides|router violations|wiring faults)' $(METAL_MAP)/route_patch.log
 
 $(METAL_LAYOUT)/6_final.def: $(METAL_MAP)/routed.def
 	mkdir -p $(@D)
-	$(METAL_PYTHON)/splice_def.py --edited $(METAL_MAP)/edited.def --routed $< --nets $(METAL_MAP)/route_nets.txt --output $@.new
+	$(METAL_PYTHON)/splice_def.py --edited $(METAL_MAP)/edited.def --routed $< --nets $(METAL_MAP)/route_nets.txt \
+		--branches $(METAL_MAP)/branches.txt --output $@.new
 	$(METAL_PYTHON)/check_layers.py $(RESULTS)/6_final.def $@.new --lef $(METAL_TECH_LEF) --allow $(METAL_LAYERS_ALLOWED) \
 		--nets $(METAL_MAP)/changed_nets.txt > $(METAL_MAP)/layers.txt || { cat $(METAL_MAP)/layers.txt; exit 1; }
 	cat $(METAL_MAP)/layers.txt
@@ -105,7 +105,8 @@ $(METAL_LAYOUT)/6_final.def: $(METAL_MAP)/routed.def
 $(METAL_LAYOUT)/6_final.gds: $(METAL_LAYOUT)/6_final.def
 	mkdir -p $(METAL_LAYOUT_WORK)/logs/asap7/ittiri_cfr/metal
 	$(ORFS) WORK_HOME=$(METAL_LAYOUT_WORK) FLOW_VARIANT=metal do-gds > $(METAL_MAP)/gds.log 2>&1 || { tail -20 $(METAL_MAP)/gds.log; exit 1; }
-	$(METAL_KLAYOUT_PYTHON) eco/metal/check_gds_vias.py --gds $@ --def $< --nets $(METAL_MAP)/route_nets.txt \
+	awk '{print $$1}' $(METAL_MAP)/route_nets.txt $(METAL_MAP)/branches.txt > $(METAL_MAP)/via_nets.txt
+	$(METAL_KLAYOUT_PYTHON) eco/metal/check_gds_vias.py --gds $@ --def $< --nets $(METAL_MAP)/via_nets.txt \
 		--lef $(METAL_TECH_LEF) --lyt $(METAL_PLATFORM)/KLayout/asap7.lyt
 
 $(METAL_LAYOUT)/6_final.odb: $(METAL_LAYOUT)/6_final.def eco/metal/patched_db.tcl
