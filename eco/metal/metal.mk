@@ -84,6 +84,39 @@ $(METAL_MAP)/edited.def: $(METAL_MAP)/edits.tcl
 		|| { tail -20 $(METAL_MAP)/apply_patch.log; rm -f $@; exit 1; }
 	grep -E '^changed nets' $(METAL_MAP)/apply_patch.log
 
+# The edits must fail where a listed branch net gains no pin (the clock net)
+.PHONY: metal-branch-bad
+
+metal-branch-bad: $(METAL_MAP)/edits.tcl
+	mkdir -p $(METAL_MAP)/branch_bad
+	echo clk > $(METAL_MAP)/branch_bad/branch_nets.txt
+	! BASE_ODB=$(RESULTS)/6_final.odb EDITS=$< CHANGED_NETS=$(METAL_MAP)/changed_nets.txt \
+		EDITED_DEF=$(METAL_MAP)/branch_bad/edited.def ROUTE_NETS=$(METAL_MAP)/branch_bad/route_nets.txt \
+		BRANCH_NETS=$(METAL_MAP)/branch_bad/branch_nets.txt BRANCHES=$(METAL_MAP)/branch_bad/branches.txt \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/apply_patch.tcl > $(METAL_MAP)/branch_bad/apply_patch.log 2>&1
+	grep '^ERROR: branch net clk lost 0 pins and gained 0' $(METAL_MAP)/branch_bad/apply_patch.log
+	test ! -e $(METAL_MAP)/branch_bad/edited.def
+	@echo "the edits refused a branch net that gains no pin, as it must"
+
+# The mapping must refuse a branch on a net that also loses a pin: the read data register's input net,
+# given an M5 segment in a copy of the base DEF
+.PHONY: metal-map-branch-bad
+
+metal-map-branch-bad: $(METAL_REVISION_BUILD)/patch/clip_status_patch.v $(RESULTS)/6_final.def
+	mkdir -p $(METAL_MAP)/map_bad
+	net=$$(grep -F '( u_regs.mailbox_read_data\[13\]$$_DFFE_PP_ D )' $(RESULTS)/6_final.def | awk '$$1 == "-" {print $$2}'); \
+	test -n "$$net" && awk -v net="$$net" '$$1 == "-" && $$2 == net {inside = 1} \
+		inside && / ;$$/ {sub(/ ;$$/, " NEW M5 ( 0 0 ) ( * 100 ) ;"); inside = 0} {print}' \
+		$(RESULTS)/6_final.def > $(METAL_MAP)/map_bad/upper.def
+	! cmp -s $(RESULTS)/6_final.def $(METAL_MAP)/map_bad/upper.def
+	! $(PYTHON) eco/metal/map_patch.py --patch $(METAL_REVISION_BUILD)/patch/clip_status_patch.v \
+		--def $(METAL_MAP)/map_bad/upper.def --lef $(filter %_1x_220121a.lef,$(METAL_LEFS)) --tcl $(METAL_MAP)/map_bad/edits.tcl \
+		--nets $(METAL_MAP)/map_bad/changed_nets.txt --report $(METAL_MAP)/map_bad/spares.txt \
+		--branches $(METAL_MAP)/map_bad/branch_nets.txt --upper-taps branch 2> $(METAL_MAP)/map_bad/error.txt
+	cat $(METAL_MAP)/map_bad/error.txt
+	grep -q 'loses a pin, so it cannot keep its wiring' $(METAL_MAP)/map_bad/error.txt
+	@echo "the mapping refused a branch on a net that loses a pin, as it must"
+
 $(METAL_MAP)/routed.def: $(METAL_MAP)/edited.def
 	rm -f $@
 	LEF_FILES="$(METAL_LEFS)" EDITED_DEF=$< NET_LIST=$(METAL_MAP)/route_nets.txt MIN_LAYER=$(METAL_MIN_LAYER) \

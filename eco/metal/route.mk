@@ -25,11 +25,11 @@ METAL_LEFS = $(METAL_TECH_LEF) $(METAL_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a
 METAL_PYTHON = $(PYTHON) eco/metal
 METAL_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-.PHONY: metal-route-test metal-splice-bad metal-check-layers metal-check-layers-bad metal-route-bad metal-patched-db-bad \
-	metal-gds-vias metal-gds-vias-bad metal-timing metal-frozen
+.PHONY: metal-route-test metal-splice-bad metal-check-layers metal-check-layers-bad metal-route-bad metal-route-branch-bad \
+	metal-patched-db-bad metal-gds-vias metal-gds-vias-bad metal-timing metal-frozen
 
-metal-route-test: metal-splice-bad metal-check-layers metal-check-layers-bad metal-route-bad metal-patched-db-bad \
-	metal-gds-vias metal-gds-vias-bad metal-timing metal-frozen
+metal-route-test: metal-splice-bad metal-check-layers metal-check-layers-bad metal-route-bad metal-route-branch-bad \
+	metal-branch-bad metal-map-branch-bad metal-patched-db-bad metal-gds-vias metal-gds-vias-bad metal-timing metal-frozen
 
 # Test nets: short signal nets of the register file and the clipper, drawn by the hash of their names,
 # with their wiring removed
@@ -59,6 +59,18 @@ metal-route-bad: $(METAL_TEST)/edited.def eco/metal/route_patch.tcl
 	grep -E '^(FAIL|ERROR)' $(METAL_TEST)/blocked/route_patch.log
 	test ! -e $(METAL_TEST)/blocked/routed.def
 	@echo "the routing session failed on the blocked pins, as it must"
+
+# The routing session must refuse a branch on a net without wiring of its own (the first test net)
+metal-route-branch-bad: $(METAL_TEST)/edited.def eco/metal/route_patch.tcl
+	mkdir -p $(METAL_TEST)/branch
+	echo "$$(head -1 $(METAL_TEST)/nets.txt) metal_branch_0 spare_0_and_0 A" > $(METAL_TEST)/branch/branches.txt
+	! LEF_FILES="$(METAL_LEFS)" EDITED_DEF=$< NET_LIST=$(METAL_TEST)/nets.txt MIN_LAYER=$(METAL_MIN_LAYER) \
+		MAX_LAYER=$(METAL_MAX_LAYER) THREADS=$(NUM_CORES) OUTPUT_DEF=$(METAL_TEST)/branch/routed.def \
+		REPORT_DIR=$(METAL_TEST)/branch GUIDE_MARGIN=$(METAL_GUIDE_MARGIN) BRANCHES=$(METAL_TEST)/branch/branches.txt \
+		$(LAYOUT_EXE) -exit -threads $(NUM_CORES) eco/metal/route_patch.tcl > $(METAL_TEST)/branch/route_patch.log 2>&1
+	grep -E '^ERROR: branch net .* is not a wired net' $(METAL_TEST)/branch/route_patch.log
+	test ! -e $(METAL_TEST)/branch/routed.def
+	@echo "the routing session refused the branch on an unwired net, as it must"
 
 # The patched DEF goes where the flow's layer technology expects a final DEF, or the GDS loses its vias.
 $(METAL_RESULTS)/6_final.def: $(METAL_TEST)/routed.def eco/metal/splice_def.py
@@ -90,6 +102,40 @@ metal-splice-bad:
 		test $$status -eq 1 && grep -q "$$*" $(METAL_TEST)/splice/error.txt || { echo "missed: $$*"; exit 1; }; \
 	done
 	@echo "the splice failed on each faulty case, as it must"
+	$(MAKE) --no-print-directory metal-splice-branch
+
+# A branch beside a net's own wiring: the hand-written case, whose M5 must stay, then a branch left
+# unrouted, a branch on a pin that its net lacks and a net without wiring of its own
+METAL_BRANCH_CASE = $(METAL_CASES)/branch
+METAL_BRANCH_TEST = $(METAL_TEST)/splice/branch
+
+.PHONY: metal-splice-branch
+
+metal-splice-branch:
+	mkdir -p $(METAL_BRANCH_TEST)
+	$(METAL_PYTHON)/splice_def.py --edited $(METAL_BRANCH_CASE)/edited.def --routed $(METAL_BRANCH_CASE)/routed.def \
+		--nets $(METAL_BRANCH_CASE)/nets.txt --branches $(METAL_BRANCH_CASE)/branches.txt \
+		--output $(METAL_BRANCH_TEST)/patched.def
+	{ cat $(METAL_BRANCH_CASE)/nets.txt; awk '{print $$1}' $(METAL_BRANCH_CASE)/branches.txt; } > $(METAL_BRANCH_TEST)/changed.txt
+	$(METAL_PYTHON)/check_layers.py $(METAL_BRANCH_CASE)/edited.def $(METAL_BRANCH_TEST)/patched.def \
+		--lef $(METAL_TECH_LEF) --allow $(METAL_ALLOWED) --nets $(METAL_BRANCH_TEST)/changed.txt
+	sed -e '/^    - metal_branch_0/s/USE SIGNAL$$/USE SIGNAL ;/' -e '/+ ROUTED M2 ( 333 585 )/,/VIA12 ;$$/d' \
+		$(METAL_BRANCH_CASE)/routed.def > $(METAL_BRANCH_TEST)/unrouted.def
+	sed -e 's/^\(    - metal_branch_0 \)( load A )/\1( load Y )/' $(METAL_BRANCH_CASE)/routed.def > $(METAL_BRANCH_TEST)/foreign.def
+	sed -e '/^    - upper/s/USE SIGNAL$$/USE SIGNAL ;/' -e '/+ ROUTED M2 ( 585 333 )/,/VIA12 ;$$/d' \
+		$(METAL_BRANCH_CASE)/edited.def > $(METAL_BRANCH_TEST)/unwired.def
+	cp $(METAL_BRANCH_CASE)/edited.def $(METAL_BRANCH_CASE)/routed.def $(METAL_BRANCH_TEST)/
+	for case in "edited.def unrouted.def branch metal_branch_0 is left unrouted" \
+		"edited.def foreign.def branch metal_branch_0 joins a pin that upper lacks" \
+		"unwired.def routed.def upper has no wiring of its own"; do \
+		set -- $$case; edited=$$1; routed=$$2; shift 2; \
+		status=0; $(METAL_PYTHON)/splice_def.py --edited $(METAL_BRANCH_TEST)/$$edited --routed $(METAL_BRANCH_TEST)/$$routed \
+			--nets $(METAL_BRANCH_CASE)/nets.txt --branches $(METAL_BRANCH_CASE)/branches.txt \
+			--output $(METAL_BRANCH_TEST)/bad.def 2> $(METAL_BRANCH_TEST)/error.txt || status=$$?; \
+		cat $(METAL_BRANCH_TEST)/error.txt; \
+		test $$status -eq 1 && grep -q "$$*" $(METAL_BRANCH_TEST)/error.txt || { echo "missed: $$*"; exit 1; }; \
+	done
+	@echo "the branch splice failed on each faulty case, as it must"
 
 # Layers: the held ones unchanged, the lower ones changed on the test nets alone
 metal-check-layers: $(METAL_RESULTS)/6_final.def
