@@ -24,13 +24,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Every cell, pin and clock cell of the base revision stands where it was, and M6, M7, V5 and V6 are the
-# base revision's masks. M5 and V4 differ on one net (see signoff/pending). The start is the base's
-# routed database written as DEF.
+# Every cell, pin and clock cell of the base revision stands where it was, and M5 to M7 and V4 to V6 are
+# the base revision's masks. The start is the base's routed database written as DEF.
 [frozen]
 start = "$base.def"
 keep = ["base_layers", "outline", "pins", "pin_order", "clock_tree"]
-layers = ["M6", "M7", "V5", "V6"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
 reason = "the metal revision adds STATUS.CLIPPED and the new ID on spare cells, in M1 to M4 and V1 to V3 alone"
 
 [[goal]]
