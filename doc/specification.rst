@@ -864,13 +864,20 @@ takes the nearest free spare of its kind, gives the flag a spare register, and
 takes each input from the register's QN net or from a copy of it behind
 buffers, whichever of those routed on M1 to M4 alone lies nearest the loads.
 The read data register of bit 13 gets the OR2's output, and its old input
-becomes the OR2's other input. ``ID`` bit 0's loads move to the nearest
-TIELOx1 net and bit 1's to the nearest free spare TIEHIx1.
+becomes the OR2's other input. ``ID`` bit 1's loads move to bit 0's own
+TIEHIx1, and bit 0's to the nearest low tie that already drives a net on M1
+to M4 (another ``ID`` bit's own TIELOx1 in the release), so that no tie cell
+is added to the netlist.
 
-A net that gains or loses a pin is routed again, so every such net must be
-routed on M1 to M4 alone in the base; the script fails otherwise, rather
+A net that gains or loses a pin and runs on M1 to M4 alone in the base is
+routed again. A net with wiring above M4 that only gains a pin keeps its
+wiring as it is and gets a branch on M1 to M4, from the new pin to the
+nearest of its own cell pins on M1, which is spliced in beside the old
+wiring. The script refuses a net above M4 that would lose a pin, rather
 than touch an upper layer. Every other net is held in the router as a fixed
-obstacle, and only the new and changed nets are routed, on M2 to M4 with the
-cells' M1 pins. The equivalence checks prove the result against the revision
+obstacle, and only the new and changed nets and the branches are routed, on
+M2 to M4 with the cells' M1 pins. In the release, the outputs of
+``u_engine.control[9][0]`` and ``u_regs.write_data[13]`` run on M5 and get
+branches. The equivalence checks prove the result against the revision
 2 RTL and its synthesized netlist, and it is timed at SS, TT and FF like the
 base.
