@@ -167,6 +167,25 @@ for corner in fast slow typical; do \
 done
 endef
 
+# clk register arrivals of a routed layout at each corner, by module and branch and at the end leaves,
+# on the flow's extraction or on the SPEF files of a sign-off run (CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr/parasitics)
+CLOCK_SINKS_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SINKS_SPEF ?=
+CLOCK_SINKS_OUT ?= $(REPORTS)/clock_sinks
+
+.PHONY: clock-sinks
+
+clock-sinks:
+	mkdir -p $(CLOCK_SINKS_OUT)
+	for corner in slow typical fast; do \
+		tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac); \
+		LAYOUT_ODB=$(CLOCK_SINKS_ODB) CORNER=$$corner SDC_FILE=constraints/func.sdc REPORT_DIR=$(CLOCK_SINKS_OUT) \
+			SPEF=$(if $(CLOCK_SINKS_SPEF),$(CLOCK_SINKS_SPEF)/$$tag.spef) \
+			$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/clock_sinks.tcl > $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.log 2>&1 \
+			|| { tail -20 $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.log; exit 1; }; \
+		head -1 $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.rpt; \
+	done
+
 # Equivalence of the placed netlist with the RTL, scan held off
 equivalence: $(BUILD)/equivalence/report.json
 
