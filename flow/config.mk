@@ -114,12 +114,18 @@ export CTS_HOLD_MARGIN = 10
 # Data inputs get this much more (ps), see cts_finish.tcl.
 export INPUT_HOLD_MARGIN = 10
 
-# Routing: the clock trunk layers before global routing, decap before detailed routing, plain fillers after it
+# Routing: the clock trunk layers before global routing, decap before detailed routing, the clk leaf trim
+# and plain fillers after it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # Slew margin (%) of the last repair on global-route wires, see route_repair.tcl
 export ROUTE_SLEW_MARGIN = 40
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_SHARE = 0.2
+# Leaf trim of the clk tree once routed, see clock_trim.tcl: at most this many steps, each of which must
+# narrow the spread by this much (ps) or take a leaf tied at the end off it
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl
+export CLOCK_TRIM_STEPS = 12
+export CLOCK_TRIM_GAIN = 0.2
 # Fillers of all three thresholds, because a gap beside an LVT or SLVT cell needs a filler of that implant.
 override export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
