@@ -709,14 +709,22 @@ Figure                     SS          TT          FF
 ``hclk`` mean insertion    106 ps      75 ps       58 ps
 =========================  ==========  ==========  ==========
 
-Over all corners the ``clk`` registers' arrivals spread over 21.9 ps, still
-above the tree builder's 20 ps target (22.2 ps at release 1.1, 23.3 ps at
-1.0). The earliest registers are the map checker's, behind its gate, and the
-latest the address generator's write delay line on the free tree; the builder
-balances gated branches against free ones only coarsely. The port register
-farthest from the mean is a spare register that heads a scan chain, 10.9 ps
-from the mean at TT (6.9 ps at 1.1). Every SRAM leads the registers of its
-leaf by 18 to 52 ps at SS.
+The builder balances gated branches against free ones only coarsely, and
+its estimate of a leaf misses the extracted one by a few picoseconds either
+way, so the ends of the routed tree are single leaves. At release 1.2 these
+were the map checker's check gate leaf and two leaves of lone spare
+registers (earliest) and the address generator's write delay line leaves
+behind a BUFx4 (latest), and the ``clk`` arrivals spread over 21.9 ps against
+the 20 ps target. So the tree is trimmed once routed: on the extracted
+wires, the leaf of the earliest or the latest register, whichever lies
+farther from the mean, gets the size of clock buffer that narrows the widest
+corner's spread most, a leaf at a time, and the resized cells are routed
+again. The trim adds no cell and comes after every hold repair. With it the
+spread is 18.2 ps over all corners, with ten leaf drivers resized (sign-off
+run of commit e0ad833, run records, clock trim). The port register farthest
+from the mean is a spare register that heads a scan chain, 10.9 ps from the
+mean at TT (6.9 ps at 1.1). Every SRAM leads the registers of its leaf by 18
+to 52 ps at SS.
 
 ECO revision
 ------------

@@ -224,3 +224,12 @@ ideal. Area is the placed design area with the SRAMs.
      - 1 edge (global route)
      - 0 (sign-off draw)
      - 22,079
+   * - `Clock spread, leaf trim after routing <clock_trim.rst>`_
+     - e0ad833
+     - GDS, sign-off parasitics, clocks, slack, electrical
+     - +29.0
+     - 0
+     - +9.3 (FF)
+     - 1 edge (global route)
+     - 0 (router)
+     - 
