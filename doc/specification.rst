@@ -721,7 +721,7 @@ farther from the mean, gets the size of clock buffer that narrows the widest
 corner's spread most, a leaf at a time, and the resized cells are routed
 again. The trim adds no cell and comes after every hold repair. With it the
 spread is 18.2 ps over all corners, with ten leaf drivers resized (sign-off
-run of commit e0ad833, run records, clock trim). The port register farthest
+run of commit e910579, run records, clock trim). The port register farthest
 from the mean is a spare register that heads a scan chain, 10.9 ps from the
 mean at TT (6.9 ps at 1.1). Every SRAM leads the registers of its leaf by 18
 to 52 ps at SS.

@@ -96,12 +96,13 @@ Results
 
 Both layouts were built with ``make gds`` and judged with ``signoff run
 signoff/ittiri_cfr.toml --only parasitics,clocks,slack,electrical``; all four
-checks passed on each. The trimmed layout is that of commit e0ad833 (a
-rebuild from that commit gave the same DEF). Arrivals by leaf are from
+checks passed on each. The trimmed layout is that of commit e910579; it was
+built on a side branch with the same flow scripts, and a rebuild from them
+gave the same DEF. Arrivals by leaf are from
 ``make clock-sinks`` on each run's SPEF files.
 
 =================================  =====================  =====================
-Figure                             Before (552170f)       After (e0ad833)
+Figure                             Before (552170f)       After (e910579)
 =================================  =====================  =====================
 ``clk`` spread, sign-off           21.9 ps                18.2 ps
 spread at SS, TT, FF               22.0, 19.4, 18.5 ps    17.1, 17.4, 18.1 ps

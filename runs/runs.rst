@@ -225,7 +225,7 @@ ideal. Area is the placed design area with the SRAMs.
      - 0 (sign-off draw)
      - 22,079
    * - `Clock spread, leaf trim after routing <clock_trim.rst>`_
-     - e0ad833
+     - e910579
      - GDS, sign-off parasitics, clocks, slack, electrical
      - +29.0
      - 0

@@ -53,7 +53,7 @@ setup and FF for hold, on extracted wires with 5% OCV.
 | Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +42.0 ps, outputs +99.2 ps | 40% | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | pass | sign-off `sdc`, `constrained` |
 | Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps (6.9 at 1.1) | 10.9 ps | 10.8 ps | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 21.9 ps (22.2 at 1.1), 326 ps, 24.1 ps; 18.2 ps, 326 ps, 30.4 ps with the leaf trim (run records, clock trim, commit e0ad833) | 21.1 ps | 21.9 ps | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 21.9 ps (22.2 at 1.1), 326 ps, 24.1 ps; 18.2 ps, 326 ps, 30.4 ps with the leaf trim (run records, clock trim, commit e910579) | 21.1 ps | 21.9 ps | sign-off `clocks` |
 | SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | flow reports |
 | Hold buffers | | 1,472 (4,221 at 1.1) | | | `make hold-breakdown` |
 | Static IR drop | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | sign-off `ir` |
