@@ -313,7 +313,8 @@ fixes.
      - minor
      - Skew, port registers and hold are judged at SS, TT and FF by the
        sign-off run; the specification states the 20 ps figure as the tree
-       builder's target beside the measured skew.
+       builder's target beside the measured skew. Since release 1.3 the
+       routed tree's end leaves are trimmed on extracted wires.
      - sign-off ``clocks`` and ``slack`` checks
    * - G6
      - An assertion that a gated clock ticks exactly when a register loads
@@ -359,9 +360,11 @@ fixes.
        and M6 wiring, so the frozen masks change (the core reset, for
        example).
      - serious
-     - Only nets routed on M1 to M4 alone may gain or lose a pin. Each input
-       is taken from the register's QN net or a copy behind buffers that
-       meets this, and the mapping fails otherwise.
+     - A net routed on M1 to M4 alone may gain or lose a pin and is routed
+       again. A net with wiring above M4 may only gain a pin: it keeps its
+       wiring and gets a branch on M1 to M4 to one of its own M1 pins
+       (release 1.3, after two releases of taps on M1 to M4 nets alone),
+       and the mapping fails on one that would lose a pin.
      - the mapping script's check, the metal revision's frozen ``layers``
        check and the project's layer comparison
    * - S3
@@ -418,8 +421,9 @@ fixes.
      - A cluster's TIELOx1 ties its own spare inputs, so it is no free spare;
        bit 0 and bit 1 could instead swap their own ties.
      - minor
-     - Bit 0's loads move to the nearest low tie net, which may be bit 1's
-       own tie, and bit 1's to a free spare TIEHIx1.
+     - Bit 1's loads move to bit 0's own high tie, and bit 0's to the
+       nearest low tie that already drives a net (another ``ID`` bit's own
+       tie), so no tie cell is added.
      - the testbench's ``ID`` check on the metal revision, ``equiv`` and
        ``rtl``
    * - S10
