@@ -1,7 +1,7 @@
 name,figure,value
 ittiri_cfr,bench_symbol_cycles,30543
 ittiri_cfr,bench_worst_symbol_cycles,36433
-ittiri_cfr,cell_area_um2,10843
+ittiri_cfr,cell_area_um2,10842.8
 ittiri_cfr,core_area_um2,41824.3
 ittiri_cfr,die_area_um2,43658.9
 ittiri_cfr,excepted_endpoints,350
@@ -9,38 +9,38 @@ ittiri_cfr,exceptions,16
 ittiri_cfr,hold_slack_ns,0.009304
 ittiri_cfr,max_delays_ns,0.9434
 ittiri_cfr,period_ns,0.9434
-ittiri_cfr,power_mw,105.66
+ittiri_cfr,power_mw,105.704
 ittiri_cfr,setup_slack_ns,0.029007
 ittiri_cfr,synth_cells,70989
 ittiri_cfr,timed_endpoints,40111
-ittiri_cfr,wire_length_um,524133
+ittiri_cfr,wire_length_um,524379
 ittiri_cfr-eco,bench_symbol_cycles,30543
 ittiri_cfr-eco,bench_worst_symbol_cycles,36433
-ittiri_cfr-eco,cell_area_um2,10843.6
+ittiri_cfr-eco,cell_area_um2,10843.3
 ittiri_cfr-eco,core_area_um2,41824.3
 ittiri_cfr-eco,die_area_um2,43658.9
 ittiri_cfr-eco,excepted_endpoints,350
 ittiri_cfr-eco,exceptions,16
-ittiri_cfr-eco,hold_slack_ns,0.009301
+ittiri_cfr-eco,hold_slack_ns,0.009304
 ittiri_cfr-eco,max_delays_ns,0.9434
 ittiri_cfr-eco,period_ns,0.9434
-ittiri_cfr-eco,power_mw,105.663
+ittiri_cfr-eco,power_mw,105.707
 ittiri_cfr-eco,setup_slack_ns,0.029007
 ittiri_cfr-eco,synth_cells,70989
 ittiri_cfr-eco,timed_endpoints,40111
-ittiri_cfr-eco,wire_length_um,526059
+ittiri_cfr-eco,wire_length_um,526316
 ittiri_cfr-metal,bench_symbol_cycles,30543
 ittiri_cfr-metal,bench_worst_symbol_cycles,36433
-ittiri_cfr-metal,cell_area_um2,10843
+ittiri_cfr-metal,cell_area_um2,10842.8
 ittiri_cfr-metal,core_area_um2,41824.3
 ittiri_cfr-metal,die_area_um2,43658.9
 ittiri_cfr-metal,excepted_endpoints,350
 ittiri_cfr-metal,exceptions,16
-ittiri_cfr-metal,hold_slack_ns,0.009303
+ittiri_cfr-metal,hold_slack_ns,0.009304
 ittiri_cfr-metal,max_delays_ns,0.9434
 ittiri_cfr-metal,period_ns,0.9434
-ittiri_cfr-metal,power_mw,105.666
+ittiri_cfr-metal,power_mw,105.709
 ittiri_cfr-metal,setup_slack_ns,0.028955
 ittiri_cfr-metal,synth_cells,71679
 ittiri_cfr-metal,timed_endpoints,40113
-ittiri_cfr-metal,wire_length_um,525583
+ittiri_cfr-metal,wire_length_um,525828
