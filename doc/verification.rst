@@ -128,8 +128,9 @@ it covers.
      - What it covers
      - Rule or finding
    * - ``+test=workload``
-     - Three back-to-back symbols of 16 users of 8 RBs, sink always ready.
-       Prints ``FIGURE symbol_cycles``, the mean interval between the first
+     - Three back-to-back symbols of 16 users of 8 RBs at the operating
+       point (every clip pass limits 16 to 29 samples), sink always ready.
+       It gives the activity for power. Prints ``FIGURE symbol_cycles``, the mean interval between the first
        samples of consecutive symbols. The first beat of the third symbol
        arrives with both incoming buffers busy. It must be taken into the
        input register, and ``sym_ready`` must stay low until the engine has

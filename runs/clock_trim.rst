@@ -1,5 +1,5 @@
 Clock spread: the routed tree's end leaves trimmed
-=================================================
+==================================================
 
 At release 1.2 the ``clk`` registers' arrivals spread over 21.9 ps in the
 sign-off ``clocks`` check, against the tree builder's 20 ps target. The tree

@@ -17,3 +17,12 @@ as it must::
 
     ERROR: tb/fourstate/cfr_fourstate_tb.sv:72: stream outputs not low during the core reset
     660 passed, 1 failed
+
+Since release 1.3 the check runs on both RTL revisions (``+define+CFR_REVISION``)
+and reads ``STATUS`` after the resets, which must be known with ``CLIPPED``
+clear. On commit 0f3333a, and again in the release 1.3 run, each revision
+gives ``663 passed, 0 failed``. With the flag's core reset taken out of a copy
+of the RTL, revision 2 fails as it must::
+
+    ERROR: tb/fourstate/cfr_fourstate_tb.sv:77: STATUS read 0000X000 after the resets
+    662 passed, 1 failed
