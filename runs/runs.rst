@@ -232,4 +232,13 @@ ideal. Area is the placed design area with the SRAMs.
      - +9.3 (FF)
      - 1 edge (global route)
      - 0 (router)
-     - 
+     - 22,079
+   * - `Release 1.3 run, operating point, three revisions, PASS <release_1.3.rst>`_
+     - d95935a
+     - GDS, sign-off, release
+     - +29.0
+     - 0
+     - +9.3 (FF)
+     - 1 edge (global route)
+     - 0 (five sign-off draws on the metal revision)
+     - 22,079

@@ -13,9 +13,9 @@ a 400 MHz clock.
 
 ![Routed layout of the base revision: the SRAM macros by instance, the standard cells, the 15 M7 bands kept for the top's buses and the pin groups](runs/layout_labelled.png)
 
-Three revisions are delivered, and **all three are signed off**. The base revision
-has the sample output on the east edge at a 40% budget and holds a pool of
-840 spare cells. The ECO revision, for the next stepping, moves the sample
+Three revisions are delivered, and **all three are signed off** (release
+1.3). The base revision has the sample output on the east edge at a 40%
+budget and holds a pool of 840 spare cells. The ECO revision, for the next stepping, moves the sample
 interface's 34 pins to the east half of the south edge at a 52% budget, by a
 script on the base revision's routed database (`runs/layout_eco_labelled.png`
 shows it). The metal revision adds the `STATUS.CLIPPED` flag and a new `ID`
@@ -24,85 +24,89 @@ on the base's spare cells, in metal alone (`make metal-eco`).
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
 | base | 1 | 0x43465201 | the present stepping | |
-| ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 5 cells added and 36 moved |
-| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M5 and V1 to V4 only | `STATUS` bit 13 `CLIPPED`; 27 spare cells wired in, M1 to M4 rerouted, M5 and V4 on two nets; no cell added, removed, moved or resized |
+| ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 4 cells added and 38 moved |
+| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 27 spare cells wired in on M1 to M4, two nets above M4 branched beside their own wiring; no cell added, removed, moved or resized |
 
 Releases: 1.0 is commit 28d5488, with the figures of its release run on
 commit 472595e. 1.1 (clock gates for power) is commit acb0136, with figures
-from a run on dad335f. 1.2 (spare cells, the metal revision, and the clock
-tree, hold and setup findings of the 1.1 review; run records, release 1.2)
-is the commit that records its release run: one `make signoff` on a clean
-checkout of commit b0aa8ed with an empty build folder, which built all three
-revisions to GDS, wrote their hand-off views and ran the sign-off command and
-the project's own checks on each; `signoff run --release` then ran on each
-configuration.
+from a run on dad335f. 1.2 (spare cells and the metal revision) is commit
+552170f, with its release run on b0aa8ed. 1.3 (the test cases at the
+block's operating point, the metal change without M5 and V4, the clock
+trim; run records, Operating point and release 1.3) is the commit that
+records its release run: one `make signoff` on a clean checkout of commit
+d95935a with an empty build folder, which built all three revisions to GDS,
+wrote their hand-off views and ran the sign-off command and every project
+check on each, all passing; `signoff run --release` then passed on each
+configuration (`make signoff-release`, commit 90ef79c).
 
 ## Targets and results
 
-Figures are from the release 1.2 run (`make signoff SIGNOFF_ARGS=--record`,
-commit b0aa8ed), recorded in `runs/signoff.csv`; release 1.1's are given
+Figures are from the release 1.3 run (`make signoff SIGNOFF_ARGS=--record`,
+commit d95935a), recorded in `runs/signoff.csv`; release 1.2's are given
 where they changed. The last column names the check. Slack is at SS for
-setup and FF for hold, on extracted wires with 5% OCV.
+setup and FF for hold, on extracted wires with 5% OCV. Power is at the
+operating point: the sign-off `power` check's run of the testbench's
+workload (`+test=workload`, three symbols of 16 users of 8 RBs whose clip
+passes limit 16 to 29 samples each) on the final netlist.
 
 | Target (specification) | Limit | Base revision | ECO revision | Metal revision | Check |
 |---|---|---|---|---|---|
-| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.80 mW, the spare cells in (22.38 at 1.1, 28.01 at 1.0) | 22.80 mW | 22.81 mW | `make power-breakdown` |
-| Setup, both modes | >= 0 | +29.0 ps (+21.6 at 1.1, +34.4 at 1.0) | +29.0 ps | +29.0 ps | sign-off `slack` |
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | `make power-breakdown` |
+| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | sign-off `slack` |
 | Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | sign-off `slack` |
-| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +245.4 ps from the flag; hold +23.7 ps | `make metal-patch-timing` |
-| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +42.0 ps, outputs +99.2 ps | 40% | `make eco`, `make check-eco` |
+| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps | `make metal-patch-timing` |
+| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps (6.9 at 1.1) | 10.9 ps | 10.8 ps | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 21.9 ps (22.2 at 1.1), 326 ps, 24.1 ps; 18.2 ps, 326 ps, 30.4 ps with the leaf trim (run records, clock trim, commit e910579) | 21.1 ps | 21.9 ps | sign-off `clocks` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | sign-off `clocks` |
 | SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | flow reports |
 | Hold buffers | | 1,472 (4,221 at 1.1) | | | `make hold-breakdown` |
-| Static IR drop | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same | sign-off `drc`, `lvs`, `routing` |
+| Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
 | Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | sign-off `goals` |
-| Cells added and moved by the ECO | <= 1,500 each | | 5 added, 36 moved | | sign-off `frozen`, `goals` |
-| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets rerouted | sign-off `frozen`, `goals` |
-| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | M6, M7, V5, V6 unchanged; M5 and V4 differ on two nets (open) | sign-off `frozen`, `make metal-eco` |
+| Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | | sign-off `frozen`, `goals` |
+| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed | sign-off `frozen`, `goals` |
+| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) | sign-off `frozen`, `make metal-eco` |
 | Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | sign-off `frozen`, `equiv`, `rtl` |
 | Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | `make check-spares` |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, and ID and `CLIPPED` checked | sign-off `bench` |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, with `ID` and `CLIPPED` checked in every run | sign-off `bench` |
 | Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | sign-off `coverage` |
 | Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | sign-off `mutants` |
-| SLVT share | <= 28% of cells | 14.3% of 77,138 (13.2% at 1.1) | 14.3% of 77,142 | 14.3% of 77,138 | `flow/check_targets.py` |
+| SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | `flow/check_targets.py` |
 | Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | `make check-floorplan` |
 | M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | `make check-floorplan`, `flow/m7_bands.py` |
 | Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | `make scan-shift` |
-| No unknown control output after reset | | none | same RTL | not run on revision 2 | `make fourstate` |
+| No unknown control output after reset | | none | same RTL | none | `make fourstate` |
 | Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | sign-off `power` |
-| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,142 | 77,138 | `flow/check_targets.py` |
+| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,141 | 77,138 | `flow/check_targets.py` |
 
 ## Status
 
 Closed: the specification, interface specification, design review,
-verification plan and integration notes (`doc/`); the bit-exact model; the
-RTL, frozen at commit 5cef424 and reopened for the clock gates of release
-1.1 and the metal revision's function of release 1.2; the testbench and a
-second testbench for short resets and restarts; constraints for `func` and
-`shift`; synthesis, floorplan on the outline of the frozen netlist, power
-grid, scan, spare cells, placement, designed clock trees with placed gates
-and leading SRAM clocks, routing and GDS; the ECO revision; the metal
-revision; the hand-off views of all three; the sign-off of all three
-revisions at release 1.2.
+verification plan and integration notes (`doc/`); the bit-exact model and
+its test cases at the operating point; the RTL, frozen at commit 5cef424
+and reopened for the clock gates of release 1.1 and the metal revision's
+function of release 1.2; the testbench and a second testbench for short
+resets and restarts; constraints for `func` and `shift`; synthesis,
+floorplan on the outline of the frozen netlist, power grid, scan, spare
+cells, placement, designed clock trees with placed gates, leading SRAM
+clocks and a leaf trim after routing, routing and GDS; the ECO revision;
+the metal revision; the hand-off views of all three; the sign-off of all
+three revisions at release 1.3. `signoff/pending` is empty.
 
-Open, and noticed (also in `signoff/pending` under the project's own keys):
+Open, and noticed:
 
-* the metal change moves M5 and V4 on two nets, whose registers' outputs run
-  on M5 in the base; M6, M7, V5 and V6 are unchanged (run records, release
-  1.2);
 * setup is +29.0 ps against +34.4 ps at release 1.0; the cause is a slower
   synthesized netlist closed by a repair without margin, and a repair margin
   was not tried;
-* the DRC deck runs on a draw of the die's windows; the further draws on the
-  metal revision were not run for this release;
+* the DRC deck runs on draws of the die's windows, so part of each die is
+  not checked (run records, release 1.3);
 * the cell count is 1.54 times the planned 50,000, at 14-bit samples; the
   clipper's magnitude-limit lanes and the twiddle multiply dominate;
-* the testbench's generated cases clip no sample at 14-bit samples (the
-  threshold and extreme cases do), because the model sets their thresholds
-  with the 16-bit unit step;
+* outside the threshold run every case's symbols limit samples, so the
+  `CLIPPED` checks there see the flag set and cannot tell which symbol set
+  it;
+* no test pattern set exists for any revision;
 * the SRAMs' timing and power rest on typical-only views and the
   specification's 2 mW and 1 mW, so the SRAM paths, power and IR drop are
   estimates.
@@ -127,6 +131,7 @@ metal revision's design file and configuration.
 
     make signoff                         # all three revisions from a clean checkout
     make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
+    make signoff-release                 # then the release bars, one configuration at a time
 
 `make signoff` builds the base revision to GDS, the ECO revision on its
 routed database (`make eco`), the metal revision on the same database
@@ -135,9 +140,12 @@ routed database (`make eco`), the metal revision on the same database
 command on `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml` and
 `signoff/ittiri_cfr_metal.toml`, and then the project's own checks: SLVT
 share, spare cells, scan shift of every revision, the ECO check, the
-four-state check, the testbench in the four-state simulator, the metal
-routing's checks on bad inputs, the power and hold breakdowns and the proof
-of release 1.1 against 1.0.
+four-state check of both RTL revisions, the testbench in the four-state
+simulator, the metal routing's checks on bad inputs, the power and hold
+breakdowns, the proof of release 1.1 against 1.0 and four further DRC draws
+on the metal revision. The three sign-off runs go one after another, since
+each takes about 29 GB of the machine's 47 GB; `make signoff-release` does
+the same.
 Each stage restarts only when the content of one of its inputs changes.
 Other targets: `synth`, `floorplan`, `place`, `timing-place`, `cts`,
 `route`, `final`, `gds`, `eco`, `eco-before`, `check-eco`, `metal-eco`,
