@@ -31,7 +31,7 @@ Releases: 1.0 is commit 28d5488, with the figures of its release run on
 commit 472595e. 1.1 (clock gates for power) is commit acb0136, with figures
 from a run on dad335f. 1.2 (spare cells and the metal revision) is commit
 552170f, with its release run on b0aa8ed. 1.3 (the test cases at the
-block's operating point, the metal change without M5 and V4, the clock
+block's operating point, the metal change with M5 and V4 unchanged, the clock
 trim; run records, Operating point and release 1.3) is the commit that
 records its release run: one `make signoff` on a clean checkout of commit
 d95935a with an empty build folder, which built all three revisions to GDS,
