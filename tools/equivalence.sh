@@ -28,8 +28,14 @@ for lib in "$work"/reference/*.lib; do
     lib_list+="'reference/$(basename "$lib")', "
 done
 
+# RTL macros, such as the revision
+define_args=()
+for define in ${EQUIVALENCE_DEFINES:-}; do
+    define_args+=(-D "$define")
+done
+
 # Reference without the scan outputs, which the RTL ties low and the layout drives from the chains
-gatesyn ref --top ittiri_cfr "${lib_args[@]}" --remove-port scan_out --findings "$work/reference/findings.txt" \
+gatesyn ref --top ittiri_cfr "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out --findings "$work/reference/findings.txt" \
     -o "$work/reference/ittiri_cfr.v" "$@" > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
 # Netlist with the scan outputs made inner wires

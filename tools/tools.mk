@@ -9,8 +9,9 @@ gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synthesis.log 2>&1 || { tail -20 $
 grep -E '^Note: \[FLOW-04[0-6]\]|^(Warning|Error)' $(1)/synthesis.log || true
 endef
 
-# Equivalence of a placed netlist with the RTL, scan held off: $(call prove_equal,WORK_DIR,NETLIST,SYNTH_DIR,SOURCES)
-prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) || { rm -f $(1)/report.json; exit 1; }
+# Equivalence of a placed netlist with the RTL, scan held off, with the RTL's macros set as DEFINES (NAME=VALUE):
+# $(call prove_equal,WORK_DIR,NETLIST,SYNTH_DIR,SOURCES,DEFINES)
+prove_equal = EQUIVALENCE_DEFINES="$(5)" tools/equivalence.sh $(1) $(2) $(3) $(4) || { rm -f $(1)/report.json; exit 1; }
 
 # Four-state simulation of a testbench: $(call simulate_four_state,FILE_LIST,TOP,LOG)
 define simulate_four_state
