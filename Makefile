@@ -5,15 +5,23 @@ BUILD ?= build/flow
 NUM_CORES ?= 8
 PYTHON ?= python3
 
+# A layout: its design file, build folder, flow settings and sign-off configuration. The base revision's are
+# the defaults; the compact derivative sets its own (see the target compact).
+FLOW_CONFIG ?= flow/config.mk
+FLOW_VARIANT ?= base
+SIGNOFF_CONFIG ?= signoff/ittiri_cfr.toml
+
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join('%s=%s' % item for item in json.load(open('$(DESIGN_JSON)')).get('defines', {}).items()))" 2>/dev/null)
 
 ORFS_WORK = $(abspath $(BUILD))/orfs
-RESULTS = $(ORFS_WORK)/results/asap7/ittiri_cfr/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE)
+RESULTS = $(ORFS_WORK)/results/asap7/ittiri_cfr/$(FLOW_VARIANT)
+ORFS_LOGS = $(ORFS_WORK)/logs/asap7/ittiri_cfr/$(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(LAYOUT_EXE) FLOW_VARIANT=$(FLOW_VARIANT)
 STAMPS = $(BUILD)/stamps
 REPORTS = $(BUILD)/reports
-CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config flow/config.mk
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --config $(FLOW_CONFIG)
 CLOCK_ESTIMATE_LAYERS = $(shell sed -n 's/^export CLOCK_ESTIMATE_LAYERS = //p' flow/config.mk)
 
 .PHONY: signoff-release check-spares check-spares-bad drc-seeds drc-windows drc-windows-bad gate-mutants release-base equivalence-release equivalence-release-bad all synth floorplan global-place place timing-global-place timing-place congestion equivalence early \
@@ -34,10 +42,10 @@ endef
 
 $(STAMPS)/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$(NUM_CORES),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(NUM_CORES) $(RTL_DEFINES),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stamp,$(NUM_CORES),$(STAMPS)/synth flow/config.mk flow/outline.py flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 		flow/blockages.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl)
 
 $(STAMPS)/global-place: $(STAMPS)/floorplan FORCE
@@ -66,7 +74,7 @@ synth: $(BUILD)/synth/ittiri_cfr.v
 
 $(BUILD)/synth/ittiri_cfr.v: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth.new && mkdir -p $(BUILD)/synth.new
-	$(call synthesize,$(BUILD)/synth.new,constraints/func.sdc,$(RTL_FILES))
+	SYNTH_DEFINES="$(RTL_DEFINES)" $(call synthesize,$(BUILD)/synth.new,constraints/func.sdc,$(RTL_FILES))
 	rm -rf $(BUILD)/synth && mv $(BUILD)/synth.new $(BUILD)/synth
 
 # Floorplan: outline, pins, scan flops, macros, keep-outs, taps and power grid
@@ -133,8 +141,8 @@ route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
-	grep -E 'GRT-9038|Final congestion|^Total ' $(ORFS_WORK)/logs/asap7/ittiri_cfr/base/5_1_grt.log | tail -3
-	grep -E 'DRT-0198|violations' $(ORFS_WORK)/logs/asap7/ittiri_cfr/base/5_2_route.log | tail -3
+	grep -E 'GRT-9038|Final congestion|^Total ' $(ORFS_LOGS)/5_1_grt.log | tail -3
+	grep -E 'DRT-0198|violations' $(ORFS_LOGS)/5_2_route.log | tail -3
 
 # Final views: DEF, database and netlist, then timing on extracted wires at both corners
 final: $(REPORTS)/final/summary_slow.rpt
@@ -190,11 +198,11 @@ clock-sinks:
 equivalence: $(BUILD)/equivalence/report.json
 
 $(BUILD)/equivalence/report.json: $(STAMPS)/equivalence $(REPORTS)/place/summary.rpt
-	$(call prove_equal,$(BUILD)/equivalence,$(RESULTS)/3_place.v,$(BUILD)/synth,$(RTL_FILES))
+	$(call prove_equal,$(BUILD)/equivalence,$(RESULTS)/3_place.v,$(BUILD)/synth,$(RTL_FILES),$(RTL_DEFINES))
 
 # Early sign-off run on the placed DEF
 early: timing-place
-	signoff run signoff/ittiri_cfr.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: timing-place
@@ -224,11 +232,13 @@ check-spares-bad:
 	@echo "the spare-cell check failed on tests/cases/spares/sparse.def, as it must"
 
 # CI: synthesis to global placement, then the checks, the early sign-off run and the proof on that layout
-ci-flow: timing-global-place check-floorplan-bad check-spares-bad
+ci-flow: ci-layout check-floorplan-bad check-spares-bad
+
+ci-layout: timing-global-place
 	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_3_place_gp.def --global-placement
 	$(PYTHON) flow/check_spares.py $(RESULTS)/3_3_place_gp.def
-	signoff run signoff/ittiri_cfr.toml --early $(RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early_global_place -j $(NUM_CORES)
-	$(call prove_equal,$(BUILD)/equivalence_global_place,$(RESULTS)/3_3_place_gp.v,$(BUILD)/synth,$(RTL_FILES))
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff_early_global_place -j $(NUM_CORES)
+	$(call prove_equal,$(BUILD)/equivalence_global_place,$(RESULTS)/3_3_place_gp.v,$(BUILD)/synth,$(RTL_FILES),$(RTL_DEFINES))
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -293,17 +303,25 @@ equivalence-release-bad: release-base
 	tail -1 $(RELEASE_BAD)/proof.log; \
 	test $$status -eq 1 && echo "the release proof fails on the mutated gate enable, as it must"
 
-# More draws of the sign-off DRC check's windows on both revisions, after make signoff, and the
-# windows that all draws together covered
+# More draws of the sign-off DRC check's windows, after make signoff, and the windows that all draws
+# together covered, for each revision with a layout of its own in metal: the base, the derivative and the
+# metal change. The revisions' draws run side by side, one seed after another within each.
 DRC_SEEDS = 11 12 13 14
-DRC_CONFIGS ?= ittiri_cfr_metal
+DRC_CONFIGS ?= ittiri_cfr ittiri_cfr_compact ittiri_cfr_metal
+DRC_THREADS ?= 4
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 drc-seeds:
 	mkdir -p build/drc
-	status=0; for config in $(DRC_CONFIGS); do for seed in $(DRC_SEEDS); do \
-		signoff run signoff/$$config.toml --only drc --seed $$seed --out build/drc/$$config-$$seed -j $(NUM_CORES) \
-			> build/drc/$$config-$$seed.log 2>&1 || status=1; tail -1 build/drc/$$config-$$seed.log; \
+	status=0; for config in $(DRC_CONFIGS); do \
+		( for seed in $(DRC_SEEDS); do \
+			signoff run signoff/$$config.toml --only drc --seed $$seed --out build/drc/$$config-$$seed -j $(DRC_THREADS) \
+				> build/drc/$$config-$$seed.log 2>&1 || echo "$$config seed $$seed failed" > build/drc/$$config-$$seed.failed; \
+		done ) & \
+	done; wait; \
+	for config in $(DRC_CONFIGS); do for seed in $(DRC_SEEDS); do \
+		echo "$$config seed $$seed: $$(tail -1 build/drc/$$config-$$seed.log)"; \
+		if test -f build/drc/$$config-$$seed.failed; then status=1; rm build/drc/$$config-$$seed.failed; fi; \
 	done; done; exit $$status
 
 drc-windows:
@@ -341,7 +359,7 @@ signoff-function:
 # The test command of continuous integration
 ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
-	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact compact-ci-layout
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -450,10 +468,10 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 # SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
 SIGNOFF_ARGS ?=
 
-signoff: final gds check-floorplan eco metal-eco views-base views-eco views-metal
+signoff: final gds check-floorplan eco metal-eco compact views-base views-eco views-metal views-compact
 	status=0; \
 	mkdir -p build/signoff; \
-	for config in ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal; do \
+	for config in ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact; do \
 		memory=build/signoff/$$config.memory; \
 		( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $$memory & sampler=$$!; \
 		signoff run signoff/$$config.toml --out build/signoff/$$config -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -464,14 +482,19 @@ signoff: final gds check-floorplan eco metal-eco views-base views-eco views-meta
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(ECO_RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(METAL_LAYOUT)/6_final.def || status=1; \
+	$(PYTHON) flow/check_targets.py $(COMPACT_RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_spares.py $(RESULTS)/6_final.def || status=1; \
+	$(PYTHON) flow/check_spares.py $(COMPACT_RESULTS)/6_final.def || status=1; \
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(METAL_LAYOUT)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) scan-shift NETLIST=$(COMPACT_RESULTS)/6_final.v CHAINS=$(COMPACT_RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) check-eco check-eco-bad fourstate bench-four-state || status=1; \
 	$(MAKE) metal-route-test check-design-metal || status=1; \
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
+	$(MAKE) hold-breakdown HOLD_DATABASE=$(COMPACT_RESULTS)/6_final.odb HOLD_POWER=build/signoff/ittiri_cfr_compact/power/instances.tsv \
+		HOLD_OUT=build/hold/compact || status=1; \
 	$(MAKE) drc-seeds drc-windows || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
 	exit $$status
@@ -479,7 +502,7 @@ signoff: final gds check-floorplan eco metal-eco views-base views-eco views-meta
 # The release bars on each configuration, one run at a time. Three whole runs side by side ran out of the
 # machine's 47 GB at release 1.2, so they run in turn, and the memory in use is sampled every 10 s so that
 # each run's peak stands in its folder.
-RELEASE_CONFIGS ?= ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal
+RELEASE_CONFIGS ?= ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact
 
 signoff-release:
 	mkdir -p build/signoff_release
@@ -495,7 +518,7 @@ signoff-release:
 
 # The hand-off's IR-drop report and maps are the sign-off run's, at the workload's power
 views-signoff-ir:
-	for revision in base:ittiri_cfr eco:ittiri_cfr_eco metal:ittiri_cfr_metal; do \
+	for revision in base:ittiri_cfr eco:ittiri_cfr_eco metal:ittiri_cfr_metal compact:ittiri_cfr_compact; do \
 		view=build/views/$${revision%%:*}/ir/signoff; run=build/signoff/$${revision#*:}; \
 		mkdir -p $$view; \
 		for net in VDD VSS; do \
@@ -513,10 +536,13 @@ views-signoff-ir:
 validate-eco:
 	signoff validate signoff/ittiri_cfr_eco.toml
 
-.PHONY: validate-metal
+.PHONY: validate-metal validate-compact
 
 validate-metal:
 	signoff validate signoff/ittiri_cfr_metal.toml
+
+validate-compact:
+	signoff validate signoff/ittiri_cfr_compact.toml
 
 # Proofs that the surviving mutants 4 and 30 change no output, and their failure on a mutated bit or
 # sample width that does reach an output
@@ -532,19 +558,46 @@ proofs-bad:
 
 # Supply feed points of the sign-off configurations, generated from the flow's settings
 SUPPLY_SOURCES = $(PYTHON) flow/supply_sources.py --config flow/config.mk
+SUPPLY_SOURCES_COMPACT = $(PYTHON) flow/supply_sources.py --config flow/compact.mk
 
 .PHONY: supply-sources check-supply-sources check-supply-sources-bad views-signoff-ir
 
 supply-sources:
 	$(SUPPLY_SOURCES) --output signoff/ittiri_cfr.supply.toml
+	$(SUPPLY_SOURCES_COMPACT) --output signoff/ittiri_cfr_compact.supply.toml
 
 check-supply-sources:
 	$(SUPPLY_SOURCES) --output signoff/ittiri_cfr.supply.toml --check
+	$(SUPPLY_SOURCES_COMPACT) --output signoff/ittiri_cfr_compact.supply.toml --check
 
 # A file with one point moved must be refused
 check-supply-sources-bad:
 	! $(SUPPLY_SOURCES) --output tests/cases/supply/stale.toml --check
 	@echo "the feed-point check refused tests/cases/supply/stale.toml, as it must"
+
+# Compact derivative: revision 2 from the RTL through the whole flow, in its own outline (flow/compact.mk) and
+# build folder. compact-TARGET runs any flow target on it, such as compact-timing-place or compact-congestion.
+COMPACT_BUILD = build/compact
+COMPACT_RESULTS = $(abspath $(COMPACT_BUILD))/orfs/results/asap7/ittiri_cfr/compact
+COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) DESIGN_JSON=design_compact.json FLOW_CONFIG=flow/compact.mk \
+	FLOW_VARIANT=compact SIGNOFF_CONFIG=signoff/ittiri_cfr_compact.toml
+
+.PHONY: compact design-compact check-design-compact
+
+compact:
+	$(COMPACT) final gds check-floorplan
+
+compact-%: FORCE
+	$(COMPACT) $*
+
+# The derivative's design file is the metal revision's with the derivative's flow settings
+design-compact:
+	$(PYTHON) -c "import json; d = json.load(open('design_metal.json')); d['flow']['config'] = 'flow/compact.mk'; \
+		open('design_compact.json', 'w').write(json.dumps(d, indent=1) + '\n')"
+
+check-design-compact:
+	$(PYTHON) -c "import json, sys; d = json.load(open('design_metal.json')); d['flow']['config'] = 'flow/compact.mk'; \
+		sys.exit(0 if json.dumps(d, indent=1) + '\n' == open('design_compact.json').read() else 'design_compact.json is stale: make design-compact')"
 
 # Revisions beside the base: the ECO and the hand-off views
 -include eco/eco.mk

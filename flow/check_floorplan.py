@@ -10,7 +10,6 @@ from collections import defaultdict, deque
 
 from outline import outline
 
-UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.03
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
@@ -31,12 +30,17 @@ INTERFACES = {
 }
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    """The flow's exported settings, as make reads them: a file may set a few and include another."""
+    settings = {} if settings is None else settings
     for line in open(path):
-        match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        included = re.match(r"\s*-?include\s+.*?([\w.]+\.mk)\s*$", line)
+        if included:
+            read_config(os.path.join(os.path.dirname(path), included.group(1)), settings)
+            continue
+        match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 
@@ -153,10 +157,11 @@ def main():
         if "WELLTAP" not in masters[master]["class"] and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
             area += masters[master]["size"][0] * masters[master]["size"][1]
     utilization = area / (core_width * core_height)
-    width = (area / UTILIZATION * ASPECT) ** 0.5
-    checks.judge("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    target = float(settings["OUTLINE_UTILIZATION"])
+    width = (area / target * ASPECT) ** 0.5
+    checks.judge("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  "%.1f%% at the floorplan (cells and macros %.0f um2 in %.0f um2; %.0f%% at %.1f:1 is a core of %.1f x %.1f um)" % (
-                     100 * utilization, area, core_width * core_height, 100 * UTILIZATION, ASPECT, width, width / ASPECT))
+                     100 * utilization, area, core_width * core_height, 100 * target, ASPECT, width, width / ASPECT))
 
     # Macros
     macros = {}

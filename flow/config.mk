@@ -25,7 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan: the outline from the frozen netlist, 21,734 um2 of cells and SRAMs at 52% utilization and
 # 1.6:1, snapped to the site and row grid inside a 2.16 um ring
 export OUTLINE_CELL_AREA = 21734
-export OUTLINE_UTILIZATION = 0.52
+export OUTLINE_UTILIZATION ?= 0.52
 export OUTLINE_ASPECT = 1.6
 export OUTLINE_MARGIN = 2.16
 OUTLINE = python3 $(FLOW_DIR)/outline.py --cell-area $(OUTLINE_CELL_AREA) --utilization $(OUTLINE_UTILIZATION) \
@@ -34,6 +34,8 @@ export DIE_AREA := $(shell $(OUTLINE) die)
 export CORE_AREA := $(shell $(OUTLINE) core)
 export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# Pins stand at least this far apart (um)
+export PIN_MIN_DISTANCE ?= 1
 
 # Macros: rows along the north and south edges, 16 um channels (14 um of rows inside 1 um halos)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -108,7 +110,7 @@ export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 # An SRAM whose clock lead misses SRAM_CLOCK_LEAD by more than this (ps, SS) gets delay stages in its
 # clock buffer chain, see cts_finish.tcl
 export SRAM_CLOCK_LEAD_TOLERANCE = 15
-export CTS_SETUP_MARGIN = 0
+export CTS_SETUP_MARGIN ?= 0
 # Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
 export CTS_HOLD_MARGIN = 10
 # Data inputs get this much more (ps), see cts_finish.tcl.

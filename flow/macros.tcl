@@ -95,11 +95,30 @@ if {$north_end > $stack_west} {
 }
 
 # South row: incoming buffers in the west and set B under set A, in MX and R180 for the same reason
-set south_end [place_row $macros {
-    u_incoming0 R180 channel u_incoming1 MX
-    u_work_b0 R180 channel u_work_b1 MX
-    u_work_b2 R180 channel u_work_b3 MX
-} $core_left $core_bottom $channel]
+if {[info exists ::env(MACRO_SET_B_UNDER_SET_A)] && $::env(MACRO_SET_B_UNDER_SET_A)} {
+    # Each bank of set B stands exactly under its bank of set A, mirrored about the middle band, so that
+    # both banks' pins face the same channel and the channels of the two rows line up. The incoming
+    # buffers share the westmost channel of the south row.
+    set incoming_end [place_row $macros {u_incoming0 R180 channel u_incoming1 MX} $core_left $core_bottom $channel]
+    set mirrored {R0 MX MY R180}
+    set south_end $incoming_end
+    foreach bank {0 1 2 3} {
+        set upper [dict get $macros u_work_a$bank]
+        set x [expr {[[$upper getBBox] xMin] / $dbu}]
+        set orientation [dict get $mirrored [$upper getOrient]]
+        if {$bank == 0 && $orientation eq "MX" && $x - $incoming_end < $channel - 0.001} {
+            error "u_work_b0 at $x um leaves no channel after the incoming buffers, which end at $incoming_end um"
+        }
+        place_wrapper [dict get $macros u_work_b$bank] $x $core_bottom $orientation
+        set south_end [expr {$x + [macro_width [dict get $macros u_work_b$bank]]}]
+    }
+} else {
+    set south_end [place_row $macros {
+        u_incoming0 R180 channel u_incoming1 MX
+        u_work_b0 R180 channel u_work_b1 MX
+        u_work_b2 R180 channel u_work_b3 MX
+    } $core_left $core_bottom $channel]
+}
 if {$south_end > $core_left + 160} {
     error "south row ends at $south_end um; the south edge east of 160 um stays free of macros"
 }

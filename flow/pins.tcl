@@ -47,7 +47,7 @@ set test_pins [concat test_mode scan_en [bus_bits scan_in 17] [bus_bits scan_out
 set_io_pin_constraint -pin_names $test_pins -region top:[expr {$middle + 12}]-[expr {$die_width - 4}]
 set_io_pin_constraint -pin_names $test_pins -group -order
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -corner_avoidance 4
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $::env(PIN_MIN_DISTANCE) -corner_avoidance 4
 
 # Fixed, so that the flow's later pin placement leaves them where they are
 foreach bterm [[ord::get_db_block] getBTerms] {

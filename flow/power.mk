@@ -1,6 +1,6 @@
 # Power of the signed-off runs by group, from the sign-off power check's own reports
 
-POWER_RUNS ?= build/signoff/ittiri_cfr build/signoff/ittiri_cfr_eco build/signoff/ittiri_cfr_metal
+POWER_RUNS ?= build/signoff/ittiri_cfr build/signoff/ittiri_cfr_eco build/signoff/ittiri_cfr_metal build/signoff/ittiri_cfr_compact
 POWER_OUT ?= build/power
 POWER_CASES ?= tests/cases/power
 # Release 1.1's target for every instance but the SRAMs, on the workload

@@ -26,7 +26,7 @@ REVISION=$(1) DATABASE=$(2) GDS=$(3) OUT=$(VIEWS)/$(1) FUNC_SDC="$(4)" SHIFT_SDC
 	LAYOUT_EXE=$(LAYOUT_EXE) PYTHON=$(PYTHON) THREADS=$(VIEWS_THREADS) flow/views/write_views.sh
 endef
 
-.PHONY: views views-base views-eco views-metal views-bad
+.PHONY: views views-base views-eco views-metal views-compact views-bad
 
 views-base:
 	$(call write_views,base,$(BASE_DATABASE),$(BASE_GDS),$(BASE_FUNC_SDC))
@@ -38,6 +38,13 @@ views-eco:
 views-metal:
 	@test -d $(METAL_VIEW_RESULTS) || { echo "views-metal: no metal revision at $(METAL_VIEW_RESULTS)"; exit 1; }
 	$(call write_views,metal,$(METAL_VIEW_RESULTS)/6_final.odb,$(METAL_VIEW_RESULTS)/6_final.gds,$(BASE_FUNC_SDC))
+
+# The compact derivative's layout is written by make compact.
+COMPACT_VIEW_RESULTS ?= $(abspath build/compact)/orfs/results/asap7/ittiri_cfr/compact
+
+views-compact:
+	@test -d $(COMPACT_VIEW_RESULTS) || { echo "views-compact: no compact derivative at $(COMPACT_VIEW_RESULTS)"; exit 1; }
+	$(call write_views,compact,$(COMPACT_VIEW_RESULTS)/6_final.odb,$(COMPACT_VIEW_RESULTS)/6_final.gds,$(BASE_FUNC_SDC))
 
 views: views-base $(if $(wildcard $(ECO_RESULTS)),views-eco)
 	@$(if $(wildcard $(ECO_RESULTS)),true,echo "views: no ECO revision at $(ECO_RESULTS), so only the base revision's views were written")
