@@ -766,6 +766,8 @@ Revision           ``REVISION``    ``ID``      Differs from the base in
 base               1               0x43465201  (the base: layout from RTL, with the spare-cell pool)
 pin-moved (ECO)    1               0x43465201  sample interface pins on the south edge, 52% budget
 metal              2               0x43465202  ``STATUS.CLIPPED``; wiring on M1 to M4 and V1 to V3
+compact            2               0x43465202  ``STATUS.CLIPPED`` in logic; a new layout in a 16% smaller
+                                               outline (section Compact derivative)
 =================  ==============  ==========  ===================================================
 
 In revision 2, ``STATUS`` bit 13 is ``CLIPPED``. It is set when a clip pass
@@ -889,3 +891,113 @@ M2 to M4 with the cells' M1 pins. In the release, the outputs of
 branches. The equivalence checks prove the result against the revision
 2 RTL and its synthesized netlist, and it is timed at SS, TT and FF like the
 base.
+
+Compact derivative
+------------------
+
+Release 1.4 adds a derivative of the block in a smaller outline, for a new
+mask set. The radio carries four instances, so the area counts four times.
+The derivative has the same clock, ports, port budgets and function as the
+released revisions, and is built by the same flow from the RTL with a few
+settings of its own (``flow/compact.mk``). The base, ECO and metal revisions
+stay as they are.
+
+Function. The derivative is revision 2 (``CFR_REVISION`` 2), synthesized
+from the RTL: ``STATUS.CLIPPED`` and the flag's set and clear are ordinary
+logic, and ``ID`` reads 0x43465202. A new outline is a new mask set, so it
+carries the latest function, and its ``ID`` is revision 2's because the
+function seen at the registers is exactly revision 2's. The top tells the
+derivative from the metal revision by its floorplan, not by a register. The
+revision byte still comes from the eight ``cfr_tie_cell`` ties, and the
+spare-cell pool is kept, so that a later change of the derivative can be
+made in metal as well.
+
+Outline. The frozen netlist's 21,734 um2 of cells and SRAMs at 62%
+utilization asks for 35,055 um2 of core, which at 1.6:1 is 236.8 x 148.0
+um. On the site and row grid that is 4,386 sites by 548 rows, a core of
+236.844 x 147.960 um (35,043 um2, 62.02%), and with the same 2.16 um ring a
+die of 241.164 x 152.280 um (36,725 um2), 15.9% smaller than the base's
+43,659 um2. The routed base has 10,843 um2 of standard cells, which fill 45%
+of the core outside the SRAMs here (35% in the base).
+
+Macro rows. The rows stay along the north and south core edges in the same
+order and orientations. The north row is unchanged relative to the core's
+west edge: user maps, twiddle table and set A, with channels at 8.4, 49.4,
+98.9 and 148.3 um from the core's west edge, and the outgoing stack in the
+north-east corner, its channel at 204.1 um. The south row changes. In the
+base, set B's channels lie 8 to 17 um east of set A's. On the narrower core
+the channel mouths of the two rows together left only 76 um of M7 outside
+the strap pairs for 79 um of bands (see M7 bands). So each bank of set B
+now stands exactly under its bank of set A, mirrored about the middle band
+(A0 R0 over B0 MX, A1 MY over B1 R180, and so on). Both banks of a column
+face the same channel, the channels of the two rows line up at 49.4, 98.9
+and 148.3 um, and a pass that reads two banks of one set and writes two of
+the other runs its 128-bit buses straight across the middle band. The
+incoming buffers keep the west end of the south row with their channel at
+16.7 um. The south row ends at 148.3 um, so the south edge east of 160 um
+stays free of macros, as in the base.
+
+Channels and middle band. A channel is 16 um, 14 um of rows inside 1 um
+halos. A 256x64 SRAM has 139 signal pins (64 read data, 64 write data, 8
+address, write enable, chip enable, clock) on its pin edge on M4. The
+channels at 98.9 and 148.3 um serve four banks each (556 nets), 278 from
+each row. A channel offers 444 M3, 333 M5 and 250 M7 tracks upright, less
+the supply straps, and no M7 band lies over a channel. The middle band
+between the rows is 64.0 um high (77.7 um in the base), 62.0 um of rows
+inside the halos. Below the outgoing stack, in the east 49.4 um of the core,
+there is no south macro, so the rows there run from the core's south edge
+up to the stack's lower pair, 61.8 um.
+
+Units. The butterfly engine, twiddle multiply, clipper and constraint unit
+are placed by the placer in the middle band between set A and set B, as in
+the base. The input stage is held by a region to the west 40 um of the
+middle band, beside the symbol input pins, and the output reorder to the
+50 x 50 um south-east corner, beside the sample output pins. Both regions
+are derived from the outline by the flow.
+
+Pins. The edges and orders are the base's. The symbol input (67 pins) is on
+the west edge between the macro rows, from 4 um above the south row to 4 um
+below the north row. That stretch is 56 um, too short for 67 pins at the
+base's 1 um spacing, so every pin of the derivative stands at least 0.8 um
+from the next. The sample output (34 pins) is on the east edge below the
+outgoing stack, from 4 um above the core's south edge to 4 um below the
+stack (6.2 to 62.1 um); AHB-Lite is on the north edge's west half, clocks
+and resets at the north centre, and test on the north edge's east half.
+Pins are on M4 (west and east) and M5 (north).
+
+M7 bands. A third of the core's M7 tracks, 79.1 um of the 236.8 um width,
+is kept for the top's branch sample buses. As in the base, the bands lie
+between the M7 strap pairs (10.8 um pitch, a pair 1.9 um wide, 0.5 um
+margin), never over a channel mouth, and every window takes the same
+fraction. With the aligned rows the windows clear of mouths give 100 um,
+and the flow lays 16 bands (1,238 of the core's 3,701 M7 tracks, 33.5%).
+The integration notes list them.
+
+Power grid. The grid is the base's: M1 and M2 rails, M5 and M6 straps at
+5.4 um, M7 strap pairs at 10.8 um, SRAM rails joined from M5. The top feeds
+the M7 straps from its M8 straps (50 um pitch), which gives 66 VDD and 66
+VSS feed points against the base's 72 and 96. The power is about the same,
+so each point carries more current, at most 1.27 times the base's on VSS,
+and the drop is expected to rise from the base's 1.91% by less than that
+ratio, to within 2.5%, below the 3% limit. The sign-off ``ir`` check measures
+it at the workload.
+
+Spare cells. The pool follows the same rule: every row site within 30 um of
+a cell of each kind, clusters on the 27 um staggered grid and then at the
+farthest site until none is beyond 27 um. On the smaller core this gives
+fewer clusters than the base's 56; the count of the release layout is in
+the run records.
+
+Clock structure. ``clk`` and ``hclk`` enter at the north centre as in the
+base. The ``clk`` root, a BUFx24, stands at the centre of the core, 74 um
+south of the pin (90 um in the base). The tree is built by the same script:
+plain RVT buffers up to BUFx12f, one subtree behind each clock gate placed at
+the mean of its registers, trunk levels on M5 and M6 at twice the spacing,
+every SRAM on a buffer chain of its own that leads the registers of its leaf
+by about 40 ps at SS, and the leaf trim after detailed routing. The tree
+builder's skew target is 20 ps.
+
+Repair margin. The base repairs setup to zero after the clock tree and on
+global-route wires. The derivative repairs to 10 ps past zero at both
+steps, so that the change from estimated to extracted wires does not eat
+into the sign-off slack of the paths the repair leaves at its target.
