@@ -433,3 +433,91 @@ fixes.
      - The specification now names the edge: the one on which the limited
        sample enters the clipper's output register.
      - the register file's and clipper's unit benches
+
+Compact derivative review
+-------------------------
+
+The plan of the compact derivative (specification, Compact derivative) was
+reviewed before its layout by a reviewer who had only the requirements and
+that section, with the kit's LEFs for pitches and pin positions. The
+reviewer found no fault of high severity. The plan was then corrected as
+the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan's 1.27 is the two rails' feed points averaged (168/132). On
+       VSS alone it is 96/66 = 1.45, so 1.72% becomes about 2.5%, and the
+       44 um strip north of the last VSS row of the top's M8 is fed from one
+       side only, where the drop grows with the square of the distance. The
+       3% limit is at risk.
+     - moderate
+     - The plan states 1.45, the one-sided strip and the risk, keeps the
+       top's M8 grid as assumed for the base, and names the remedy (an M8
+       offset from the top) if the check fails.
+     - sign-off ``ir`` of the derivative
+   * - C2
+     - The plan said "the same port budgets as the released revisions", but
+       the base (east edge, 40%) and the ECO revision (south edge, 52%)
+       differ, so it did not say which the derivative is signed against.
+     - moderate
+     - The derivative has the base's pin edges and budgets, the sample
+       output on the east edge at 40%; the south edge east of 160 um stays
+       free of macros, so the same pin move can be made later by ECO.
+     - sign-off ``sdc`` and ``constrained`` against the derivative's limits;
+       ``make compact`` (floorplan check)
+   * - C3
+     - The plan gave 62% without saying what it counts; the routed cells and
+       SRAMs fill 63.0% of the core, and the base's floorplan check holds
+       52%.
+     - moderate
+     - 62% is stated as the floorplan's figure for the netlist and SRAMs;
+       the floorplan check reads the target from the derivative's settings,
+       and the derivative has its own locked limits.
+     - ``make compact`` (floorplan check), sign-off ``goals``
+   * - C4
+     - The channel at 148.3 um serves two banks, not four; the ones at 98.9
+       um and at the outgoing stack (204.1 um) serve four, and the stack's
+       upper pair sends 278 nets 86 um down its channel.
+     - minor
+     - Counts corrected for every channel: at most 556 nets against 1,027
+       upright tracks before straps.
+     - global route of the placement trial (run records, release 1.4)
+   * - C5
+     - The sample output pins were said to end 4 um below the outgoing
+       stack; they end 1.9 um below it (62.1 um of the die), as in the base.
+     - minor
+     - Text corrected.
+     - floorplan check (pins on their edges)
+   * - C6
+     - The clock root's distance was given from the core edge and the
+       base's as 90 um; from the pin it is about 76 um (83 um in the base).
+     - minor
+     - Text corrected.
+     - none needed
+   * - C7
+     - 79.1 um of bands matches neither a third of the width (78.95 um) nor
+       the track count (1,238 x 0.064 = 79.2 um).
+     - minor
+     - The plan names the flow's share, 0.334 of the core width (79.1 um),
+       and the tracks in the bands, 34 to 99 each.
+     - floorplan check (M7 bands), ``flow/m7_bands.py``
+   * - C8
+     - 0.8 um is not on the M4 pitch; the pin placer rounds it to 17 tracks
+       (0.816 um), and 67 pins take 53.9 of the 56.0 um.
+     - minor
+     - Text corrected; the placed pins stand 0.816 um apart.
+     - floorplan check (pins)
+   * - C9
+     - The plan gave no count of spare clusters.
+     - minor
+     - The count comes from the placed layout and stands in the run
+       records; the reach is checked on every layout.
+     - ``make check-spares`` on the derivative

@@ -897,10 +897,12 @@ Compact derivative
 
 Release 1.4 adds a derivative of the block in a smaller outline, for a new
 mask set. The radio carries four instances, so the area counts four times.
-The derivative has the same clock, ports, port budgets and function as the
-released revisions, and is built by the same flow from the RTL with a few
-settings of its own (``flow/compact.mk``). The base, ECO and metal revisions
-stay as they are.
+The derivative has the base revision's clock, ports, pin edges and port
+budgets (the sample output on the east edge at 40% of the period) and
+revision 2's function, and is built by the same flow from the RTL with a few
+settings of its own (``flow/compact.mk``). Its limits are the
+specification's with a die of at most 36,800 um2 and at most 10,900 um2 of
+standard cells. The base, ECO and metal revisions stay as they are.
 
 Function. The derivative is revision 2 (``CFR_REVISION`` 2), synthesized
 from the RTL: ``STATUS.CLIPPED`` and the flag's set and clear are ordinary
@@ -917,8 +919,11 @@ utilization asks for 35,055 um2 of core, which at 1.6:1 is 236.8 x 148.0
 um. On the site and row grid that is 4,386 sites by 548 rows, a core of
 236.844 x 147.960 um (35,043 um2, 62.02%), and with the same 2.16 um ring a
 die of 241.164 x 152.280 um (36,725 um2), 15.9% smaller than the base's
-43,659 um2. The routed base has 10,843 um2 of standard cells, which fill 45%
-of the core outside the SRAMs here (35% in the base).
+43,659 um2. The 62% holds at the floorplan, for the netlist's cells and the
+SRAMs; the flow's floorplan check reads it from the derivative's settings.
+The routed base has 10,843 um2 of standard cells, which with the SRAMs give
+63.0% of this core, and fill 45% of the core outside the SRAMs (35% in the
+base).
 
 Macro rows. The rows stay along the north and south core edges in the same
 order and orientations. The north row is unchanged relative to the core's
@@ -939,9 +944,12 @@ stays free of macros, as in the base.
 
 Channels and middle band. A channel is 16 um, 14 um of rows inside 1 um
 halos. A 256x64 SRAM has 139 signal pins (64 read data, 64 write data, 8
-address, write enable, chip enable, clock) on its pin edge on M4. The
-channels at 98.9 and 148.3 um serve four banks each (556 nets), 278 from
-each row. A channel offers 444 M3, 333 M5 and 250 M7 tracks upright, less
+address, write enable, chip enable, clock) on its pin edge on M4, 0.288 um
+apart, read data nearest the middle band in every orientation. The channel
+at 98.9 um serves four banks (A1, A2, B1, B2: 556 nets, 278 from each row),
+the one at 49.4 um three (twiddle, A0, B0: 417 nets), the one at 148.3 um
+two (A3, B3), and the outgoing stack's channel at 204.1 um four, whose
+upper pair's 278 nets run 86 um down the channel to leave at its foot. A channel offers 444 M3, 333 M5 and 250 M7 tracks upright, less
 the supply straps, and no M7 band lies over a channel. The middle band
 between the rows is 64.0 um high (77.7 um in the base), 62.0 um of rows
 inside the halos. Below the outgoing stack, in the east 49.4 um of the core,
@@ -959,28 +967,36 @@ Pins. The edges and orders are the base's. The symbol input (67 pins) is on
 the west edge between the macro rows, from 4 um above the south row to 4 um
 below the north row. That stretch is 56 um, too short for 67 pins at the
 base's 1 um spacing, so every pin of the derivative stands at least 0.8 um
-from the next. The sample output (34 pins) is on the east edge below the
-outgoing stack, from 4 um above the core's south edge to 4 um below the
-stack (6.2 to 62.1 um); AHB-Lite is on the north edge's west half, clocks
+from the next, which the pin placer rounds to 17 M4 tracks (0.816 um); the
+67 pins take 53.9 um. The sample output (34 pins) is on the east edge below
+the outgoing stack, from 4 um above the core's south edge to 1.9 um below
+the stack's lower pair (6.2 to 62.1 um of the die), as in the base; AHB-Lite is on the north edge's west half, clocks
 and resets at the north centre, and test on the north edge's east half.
 Pins are on M4 (west and east) and M5 (north).
 
-M7 bands. A third of the core's M7 tracks, 79.1 um of the 236.8 um width,
-is kept for the top's branch sample buses. As in the base, the bands lie
+M7 bands. A third of the core's M7 tracks is kept for the top's branch
+sample buses: the flow reserves 0.334 of the core width, 79.1 of 236.8 um. As in the base, the bands lie
 between the M7 strap pairs (10.8 um pitch, a pair 1.9 um wide, 0.5 um
 margin), never over a channel mouth, and every window takes the same
 fraction. With the aligned rows the windows clear of mouths give 100 um,
-and the flow lays 16 bands (1,238 of the core's 3,701 M7 tracks, 33.5%).
-The integration notes list them.
+and the flow lays 16 bands (1,238 of the core's 3,701 M7 tracks, 33.5%),
+34 to 99 tracks each. The integration notes list them.
 
 Power grid. The grid is the base's: M1 and M2 rails, M5 and M6 straps at
 5.4 um, M7 strap pairs at 10.8 um, SRAM rails joined from M5. The top feeds
-the M7 straps from its M8 straps (50 um pitch), which gives 66 VDD and 66
-VSS feed points against the base's 72 and 96. The power is about the same,
-so each point carries more current, at most 1.27 times the base's on VSS,
-and the drop is expected to rise from the base's 1.91% by less than that
-ratio, to within 2.5%, below the 3% limit. The sign-off ``ir`` check measures
-it at the workload.
+the M7 straps from its M8 straps, taken as in the base at a 50 um pitch
+with VSS first 8.2 um above the block's south edge and VDD 25 um above
+each VSS strap. On the lower die that gives three M8 rows of each rail, 66
+VDD and 66 VSS feed points against the base's 72 and 96. The power is about
+the same and its density 1.19 times the base's, so a VSS point carries 1.45
+times the base's current, and the strip of the die north of the last VSS
+row (44 um) is fed from one side only. The drop along an M7 strap grows
+with the square of the distance to its feed, so the VSS drop can rise well
+past the ratio of the points, from the base's 1.72%; 1.45 times gives 2.5%,
+and the one-sided strip can add more. The 3% limit is therefore at risk on
+VSS, and the sign-off ``ir`` check at the workload decides it. Where it
+fails, the block asks the top for an M8 offset that feeds each rail within
+25 um of every point, as the base's grid does.
 
 Spare cells. The pool follows the same rule: every row site within 30 um of
 a cell of each kind, clusters on the 27 um staggered grid and then at the
@@ -989,8 +1005,8 @@ fewer clusters than the base's 56; the count of the release layout is in
 the run records.
 
 Clock structure. ``clk`` and ``hclk`` enter at the north centre as in the
-base. The ``clk`` root, a BUFx24, stands at the centre of the core, 74 um
-south of the pin (90 um in the base). The tree is built by the same script:
+base. The ``clk`` root, a BUFx24, stands in the middle band at the centre
+of the core, about 76 um south of the pin. The tree is built by the same script:
 plain RVT buffers up to BUFx12f, one subtree behind each clock gate placed at
 the mean of its registers, trunk levels on M5 and M6 at twice the spacing,
 every SRAM on a buffer chain of its own that leads the registers of its leaf
