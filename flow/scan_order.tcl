@@ -55,7 +55,7 @@ proc scan_source {net} {
         if {[string match SDFH* $master]} {
             return [list register $driver $buffers]
         }
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             error "scan path through [$driver getName] ($master), not a buffer or inverter"
         }
         lappend buffers $driver
