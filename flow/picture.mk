@@ -26,3 +26,15 @@ picture-layout:
 	grep -E '^(M7 bands|SRAM macros|Pin group)' $(PICTURE_LAYOUT_DIR)/picture.log
 	$(PYTHON) flow/picture_palette.py $(PICTURE_LAYOUT_DIR)/layout_full.png $(PICTURE_LAYOUT_DIR)/layout_labelled.png \
 		--description "Labelled layout of $(call picture_path,$(PICTURE_LAYOUT_DEF)), made by make picture-layout (flow/picture_labelled.tcl, flow/picture_palette.py) at commit $(PICTURE_COMMIT)"
+
+# Routing congestion of the placed layout, for judging a floorplan at placement
+.PHONY: picture-congestion
+
+picture-congestion:
+	test -f $(PICTURE_RESULTS)/3_place.def || { echo "$(PICTURE_RESULTS)/3_place.def is missing"; exit 1; }
+	mkdir -p $(REPORTS)/place
+	PICTURE_DEF=$(PICTURE_RESULTS)/3_place.def PICTURE_PNG=$(abspath $(REPORTS))/place/congestion_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/congestion_picture.tcl > $(REPORTS)/place/congestion_picture.log 2>&1 \
+		|| { tail -20 $(REPORTS)/place/congestion_picture.log; exit 1; }
+	$(PYTHON) flow/picture_palette.py $(REPORTS)/place/congestion_full.png $(REPORTS)/place/congestion.png --colors 64 \
+		--description "Routing congestion of $(call picture_path,$(PICTURE_RESULTS)/3_place.def), made by make picture-congestion at commit $(PICTURE_COMMIT)"
