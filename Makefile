@@ -359,7 +359,7 @@ signoff-function:
 # The test command of continuous integration
 ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
-	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact compact-ci-layout
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact compact-ci-layout reset-bench reset-bench-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -489,7 +489,7 @@ signoff: final gds check-floorplan eco metal-eco compact views-base views-eco vi
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(METAL_LAYOUT)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(COMPACT_RESULTS)/6_final.v CHAINS=$(COMPACT_RESULTS)/scan_chains.txt || status=1; \
-	$(MAKE) check-eco check-eco-bad fourstate bench-four-state || status=1; \
+	$(MAKE) check-eco check-eco-bad fourstate bench-four-state reset-bench reset-bench-bad || status=1; \
 	$(MAKE) metal-route-test check-design-metal || status=1; \
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
@@ -577,7 +577,7 @@ check-supply-sources-bad:
 
 # Compact derivative: revision 2 from the RTL through the whole flow, in its own outline (flow/compact.mk) and
 # build folder. compact-TARGET runs any flow target on it, such as compact-timing-place or compact-congestion.
-COMPACT_BUILD = build/compact
+COMPACT_BUILD ?= build/compact
 COMPACT_RESULTS = $(abspath $(COMPACT_BUILD))/orfs/results/asap7/ittiri_cfr/compact
 COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) DESIGN_JSON=design_compact.json FLOW_CONFIG=flow/compact.mk \
 	FLOW_VARIANT=compact SIGNOFF_CONFIG=signoff/ittiri_cfr_compact.toml
@@ -608,3 +608,4 @@ check-design-compact:
 METAL_BUILD ?= build/metal_test
 -include eco/metal/route.mk
 -include eco/metal/metal.mk
+-include tb/reset.mk

@@ -6,6 +6,11 @@ module ittiri_cfr_reset_tb;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real SHORT_PULSE_NS = 1.0;
   localparam logic [31:0] CLIP_WRITTEN = 32'h0000_1357;
+  localparam real PI = 3.14159265358979323846;
+
+  // The one-RB user's first IFFT output has an RMS level of about 111 (specification, Operating
+  // point), so at 64 its clip passes limit samples in every symbol, and CLIPPED is set
+  localparam logic [31:0] CLIP_LIMITING = 32'h0000_0040;
 
   // One user of one RB at RB 0: QPSK, evm 16, power 128
   localparam logic [31:0] USER_ENTRY = 32'h0040_0801;
@@ -160,21 +165,55 @@ module ittiri_cfr_reset_tb;
     rst_n = 1'b1;
   endtask
 
-  // Reads ID until the AHB side serves it, about 10 ns after rst_n rises
-  task automatic wait_ahb_sees_core();
+  // Revision and CLIPPED
+
+  int revision = 0;
+
+  // Revision 2 reads ID as 0x43465202 and has CLIPPED at STATUS bit 13; revision 1 reads bit 13 as zero
+  task automatic read_revision();
+    logic [31:0] id;
+    u_ahb.read(REG_ID, id);
+    case (id)
+      32'h4346_5201: revision = 1;
+      32'h4346_5202: revision = 2;
+      default: fail($sformatf("ID 0x%08h is neither revision's", id));
+    endcase
+    if (id !== ID_VALUE)
+      fail($sformatf("ID 0x%08h, expected 0x%08h", id, ID_VALUE));
+  endtask
+
+  function automatic void judge_clipped(input logic [31:0] status, input bit set, input string when);
+    logic expected;
+    expected = revision == 2 && set;
+    if (status[CLIPPED] !== expected)
+      fail($sformatf("STATUS 0x%08h %s: CLIPPED %b, expected %b in revision %0d", status, when, status[CLIPPED],
+                     expected, revision));
+  endfunction
+
+  task automatic check_clipped(input bit set, input string when);
+    logic [31:0] status;
+    u_ahb.read(REG_STATUS, status);
+    judge_clipped(status, set, when);
+  endtask
+
+  // Reads STATUS until the AHB side serves it, about 10 ns after rst_n rises. The core reset has
+  // cleared CLIPPED by the first read served.
+  task automatic wait_ahb_sees_core(input string reset_name);
     logic [31:0] rdata;
     int outcome;
     for (int attempt = 0; attempt < 12; attempt++) begin
-      u_ahb.transfer(1'b0, REG_ID, 3'd2, 32'h0, rdata, outcome);
+      u_ahb.transfer(1'b0, REG_STATUS, 3'd2, 32'h0, rdata, outcome);
       if (outcome == OKAY) begin
+        judge_clipped(rdata, 1'b0, {"in the first access after ", reset_name});
+        u_ahb.read(REG_ID, rdata);
         if (rdata !== ID_VALUE)
-          fail($sformatf("ID read after a core reset: 0x%08h", rdata));
+          fail($sformatf("ID read after %s: 0x%08h", reset_name, rdata));
         return;
       end
       if (outcome != ERROR)
-        fail($sformatf("ID read after a core reset: %s", outcome_name(outcome)));
+        fail($sformatf("STATUS read after %s: %s", reset_name, outcome_name(outcome)));
     end
-    fail("AHB side still refuses transfers 12 attempts after a core reset");
+    fail($sformatf("AHB side still refuses transfers 12 attempts after %s", reset_name));
   endtask
 
   // Short core reset during a write
@@ -184,6 +223,7 @@ module ittiri_cfr_reset_tb;
   task automatic short_reset_during_write(input int offset, input real phase);
     logic [31:0] rdata;
     int outcome;
+    string reset_name;
     @(posedge hclk);
     #(DRIVE_DELAY_NS);
     u_ahb.claim_slot();
@@ -198,7 +238,8 @@ module ittiri_cfr_reset_tb;
     if (outcome != OKAY && outcome != ERROR)
       fail($sformatf("short core reset %0d hclk + %0.2f ns into a CLIP write: %s", offset, phase,
                      outcome_name(outcome)));
-    wait_ahb_sees_core();
+    reset_name = $sformatf("a short core reset %0d hclk + %0.2f ns into a CLIP write", offset, phase);
+    wait_ahb_sees_core(reset_name);
     u_ahb.read(REG_CLIP, rdata);
     if (rdata !== 32'h0000_FFFF)
       fail($sformatf("short core reset %0d hclk + %0.2f ns into a CLIP write (%s): CLIP 0x%08h, not 0x0000FFFF",
@@ -214,7 +255,8 @@ module ittiri_cfr_reset_tb;
     int unsigned state;
     real phase;
     power_on_reset();
-    u_ahb.check(REG_ID, ID_VALUE);
+    read_revision();
+    check_clipped(1'b0, "after the power-on reset");
     state = seed_state(seed, 3);
     for (int offset = 2; offset < 5; offset++) begin
       for (int step = 0; step < 8; step++) begin
@@ -226,6 +268,17 @@ module ittiri_cfr_reset_tb;
   endtask
 
   // Restart after a core reset
+
+  // The table as the specification gives it, so that the clip passes see known samples
+  task automatic load_twiddles();
+    int re;
+    int im;
+    for (int m = 0; m < 512; m++) begin
+      re = $rtoi($floor($cos(2.0 * PI * real'(m) / 2048.0) * 16384.0 + 0.5));
+      im = $rtoi($floor(-$sin(2.0 * PI * real'(m) / 2048.0) * 16384.0 + 0.5));
+      u_ahb.write(TWIDDLE_BASE + 16'(4 * m), {re[15:0], im[15:0]});
+    end
+  endtask
 
   task automatic write_map();
     u_ahb.write(MAP_BASE, USER_ENTRY);
@@ -255,6 +308,7 @@ module ittiri_cfr_reset_tb;
     first_sample_cycle = -1;
     samples_seen = 0;
     if (bring_up) begin
+      u_ahb.write(REG_CLIP, CLIP_LIMITING);
       u_ahb.write(REG_CONTROL, 32'h1);
       u_ahb.write(REG_MAP_SWAP, 32'h1);
     end
@@ -276,18 +330,22 @@ module ittiri_cfr_reset_tb;
 
   // The core is reset at points spread over a one-RB symbol and after it, then brought up again
   // to send the same symbol. Its latency must equal the one after power-on, which holds only if
-  // the engine is idle from the reset on.
+  // the engine is idle from the reset on. Every symbol clips, so CLIPPED is set before each reset
+  // and must read 0 in the first access after it.
   task automatic test_restart();
     longint reference;
     longint latency;
     longint point;
     power_on_reset();
-    u_ahb.check(REG_ID, ID_VALUE);
+    read_revision();
+    check_clipped(1'b0, "after the power-on reset");
+    load_twiddles();
     write_map();
     start_symbol(1'b1);
     measure_latency(reference);
     wait (samples_seen == SYMBOL_SAMPLES);
     note($sformatf("one-RB symbol after power-on: %0d clk cycles from the last beat to the first sample", reference));
+    check_clipped(1'b1, "after the first symbol, whose clip passes limit samples");
 
     // Reset points from the last beat to well after the last sample
     for (int k = 0; k <= 15; k++) begin
@@ -295,7 +353,7 @@ module ittiri_cfr_reset_tb;
       point = reference * k / 14;
       wait_clk(int'(point));
       core_reset_pulse(rst_min_ns);
-      wait_ahb_sees_core();
+      wait_ahb_sees_core($sformatf("a core reset %0d clk cycles after a last beat", point));
       start_symbol(1'b1);
       measure_latency(latency);
       if (latency != reference)
@@ -303,6 +361,7 @@ module ittiri_cfr_reset_tb;
                        point, latency, reference));
       wait (samples_seen == SYMBOL_SAMPLES);
       wait_clk(20);
+      check_clipped(1'b1, $sformatf("after the symbol that followed the core reset at %0d clk cycles", point));
     end
   endtask
 
