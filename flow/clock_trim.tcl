@@ -7,7 +7,7 @@
 # most. The wires stay as routed while the sizes are tried, and each leaf is tried once.
 
 set ::trim_block [ord::get_db_block]
-set ::trim_buffers $::env(CLOCK_BUFFERS)
+set ::trim_buffers $::env(CLOCK_TRIM_BUFFERS)
 set ::trim_pins {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
     set master [[$::trim_block findInst [get_full_name [$pin instance]]] getMaster]
@@ -52,6 +52,22 @@ proc trim_driver {pin} {
     return NULL
 }
 
+proc trim_parent {driver} {
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 set state [trim_state]
 set start $state
 set visited [dict create]
@@ -63,6 +79,12 @@ for {set step 0} {$step < $::env(CLOCK_TRIM_STEPS)} {incr step} {
                                                      [list [expr {$late - $mean}] $late_pin 3]]] {
         lassign $end distance pin side
         set driver [trim_driver $pin]
+        # With CLOCK_TRIM_PARENTS, a leaf already tried, or driven by a cell outside the list, passes the
+        # step up the tree to the first buffer that is not tried yet, which moves the leaves below it too.
+        while {$::env(CLOCK_TRIM_PARENTS) && $driver ne "NULL" && ([dict exists $visited [$driver getName]]
+            || [[$driver getMaster] getName] ni $::trim_buffers)} {
+            set driver [trim_parent $driver]
+        }
         if {$driver eq "NULL" || [dict exists $visited [$driver getName]]
             || [[$driver getMaster] getName] ni $::trim_buffers} {
             continue
@@ -93,6 +115,7 @@ for {set step 0} {$step < $::env(CLOCK_TRIM_STEPS)} {incr step} {
             set state $trial
         } else {
             $driver swapMaster [[ord::get_db] findMaster $from]
+            puts [format "Leaf trim: %s kept as %s, best %s gives %.1f ps" [$driver getName] $from $cell $trial_spread]
         }
         set moved 1
         break

@@ -18,4 +18,18 @@ export PIN_MIN_DISTANCE = 0.8
 export CTS_SETUP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
+# The routed clk tree spread 24.8 ps at SS, and the leaf trim stopped at once: the latest registers hang on
+# leaves one level deeper than the rest, whose drivers and their feeding buffers are already the largest
+# buffer of the tree's list. So the trim may also give a BUFx16f, and a leaf that cannot be trimmed passes
+# its step on to the buffer that feeds it.
+export CLOCK_TRIM_PARENTS = 1
+export CLOCK_TRIM_BUFFERS = $(CLOCK_BUFFERS) BUFx16f_ASAP7_75t_R
+
+export CLOCK_TRIM_STEPS = 24
+
+# The first routed layout had one net over the slew limit at sign-off (an INVx1 that power recovery left on
+# ten inverters, 329 ps against 320 ps), which the repair on global-route wires had read as within its 40%
+# margin. So slew is repaired once more on the extracted wires, and only the changed cells are legalized.
+export ROUTED_REPAIR = 1
+
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk

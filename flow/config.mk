@@ -125,9 +125,17 @@ export ROUTE_SLEW_MARGIN = 40
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_SHARE = 0.2
 # Leaf trim of the clk tree once routed, see clock_trim.tcl: at most this many steps, each of which must
-# narrow the spread by this much (ps) or take a leaf tied at the end off it
+# narrow the spread by this much (ps) or take a leaf tied at the end off it, and whether a leaf that cannot
+# be trimmed passes its step to the buffer that feeds it
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl
-export CLOCK_TRIM_STEPS = 12
+export CLOCK_TRIM_STEPS ?= 12
 export CLOCK_TRIM_GAIN = 0.2
+export CLOCK_TRIM_PARENTS ?= 0
+# Sizes that the trim may give a leaf
+export CLOCK_TRIM_BUFFERS ?= $(CLOCK_BUFFERS)
+# Slew and capacitance repair on the extracted wires after the trim, with only the changed cells legalized,
+# see route_trim.tcl
+export ROUTED_REPAIR ?= 0
+export ROUTED_SLEW_MARGIN ?= 10
 # Fillers of all three thresholds, because a gap beside an LVT or SLVT cell needs a filler of that implant.
 override export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
