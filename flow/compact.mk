@@ -27,9 +27,10 @@ export CLOCK_TRIM_BUFFERS = $(CLOCK_BUFFERS) BUFx16f_ASAP7_75t_R
 
 export CLOCK_TRIM_STEPS = 24
 
-# The first routed layout had one net over the slew limit at sign-off (an INVx1 that power recovery left on
-# ten inverters, 329 ps against 320 ps), which the repair on global-route wires had read as within its 40%
-# margin. So slew is repaired once more on the extracted wires, and only the changed cells are legalized.
+# The first routed layout had one net of the scan enable tree over the slew limit at sign-off (an INVx1 that
+# power recovery left on ten inverters, 329 ps against 320 ps). The constraints hold scan_en constant, so no
+# repair saw it. So slew is repaired once more on the extracted wires with the scan enable free, and only
+# the changed cells are legalized.
 export ROUTED_REPAIR = 1
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk

@@ -21,7 +21,11 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 # also moves a couple of thousand decap and logic cells by up to 85 um.
 set changed {}
 if {$::env(ROUTED_REPAIR)} {
+    # The constraints hold scan_en constant in both modes, so the timer gives its tree no slew and the
+    # earlier repairs passed it over; the sign-off slew check reads that tree too.
+    unset_case_analysis [get_ports scan_en]
     repair_design -verbose -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
