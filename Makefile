@@ -357,9 +357,19 @@ signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-flow check-targets-global-place check-targets-bad \
+# The base revision's and the derivative's flows to global placement run side by side, each with its own log
+ci-layouts:
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-flow > build/ci_flow_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory compact-ci-layout > build/ci_flow_compact.log 2>&1; compact=$$?; \
+	wait $$base; base=$$?; \
+	echo "== base revision, synthesis to global placement"; tail -40 build/ci_flow_base.log; \
+	echo "== compact derivative, synthesis to global placement"; tail -40 build/ci_flow_compact.log; \
+	test $$base -eq 0 -a $$compact -eq 0
+
+ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-layouts check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
-	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact compact-ci-layout reset-bench reset-bench-bad
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact reset-bench reset-bench-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -582,7 +592,7 @@ COMPACT_RESULTS = $(abspath $(COMPACT_BUILD))/orfs/results/asap7/ittiri_cfr/comp
 COMPACT = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) DESIGN_JSON=design_compact.json FLOW_CONFIG=flow/compact.mk \
 	FLOW_VARIANT=compact SIGNOFF_CONFIG=signoff/ittiri_cfr_compact.toml
 
-.PHONY: compact design-compact check-design-compact
+.PHONY: compact design-compact check-design-compact ci-layouts
 
 compact:
 	$(COMPACT) final gds check-floorplan

@@ -20,9 +20,11 @@ METAL_VIEW_RESULTS ?= $(abspath build/metal)/orfs/results/asap7/ittiri_cfr/metal
 
 VIEWS_SHIFT_SDC ?= constraints/shift.sdc
 
-# Views of one revision: $(call write_views,REVISION,DATABASE,GDS,FUNC_SDC)
+# Views of one revision: $(call write_views,REVISION,DATABASE,GDS,FUNC_SDC[,CONFIGURATION,SUPPLY]), the base
+# revision's sign-off configuration and feed points unless given
 define write_views
 REVISION=$(1) DATABASE=$(2) GDS=$(3) OUT=$(VIEWS)/$(1) FUNC_SDC="$(4)" SHIFT_SDC="$(VIEWS_SHIFT_SDC)" \
+	CONFIGURATION=$(if $(5),$(5),signoff/ittiri_cfr.toml) SUPPLY=$(if $(6),$(6),signoff/ittiri_cfr.supply.toml) \
 	LAYOUT_EXE=$(LAYOUT_EXE) PYTHON=$(PYTHON) THREADS=$(VIEWS_THREADS) flow/views/write_views.sh
 endef
 
@@ -44,7 +46,7 @@ COMPACT_VIEW_RESULTS ?= $(abspath build/compact)/orfs/results/asap7/ittiri_cfr/c
 
 views-compact:
 	@test -d $(COMPACT_VIEW_RESULTS) || { echo "views-compact: no compact derivative at $(COMPACT_VIEW_RESULTS)"; exit 1; }
-	$(call write_views,compact,$(COMPACT_VIEW_RESULTS)/6_final.odb,$(COMPACT_VIEW_RESULTS)/6_final.gds,$(BASE_FUNC_SDC))
+	$(call write_views,compact,$(COMPACT_VIEW_RESULTS)/6_final.odb,$(COMPACT_VIEW_RESULTS)/6_final.gds,$(BASE_FUNC_SDC),signoff/ittiri_cfr_compact.toml,signoff/ittiri_cfr_compact.supply.toml)
 
 views: views-base $(if $(wildcard $(ECO_RESULTS)),views-eco)
 	@$(if $(wildcard $(ECO_RESULTS)),true,echo "views: no ECO revision at $(ECO_RESULTS), so only the base revision's views were written")

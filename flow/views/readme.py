@@ -28,13 +28,15 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--configuration", default="signoff/ittiri_cfr.toml")
+    parser.add_argument("--supply", default="signoff/ittiri_cfr.supply.toml")
     parser.add_argument("--views", required=True, type=Path)
     args = parser.parse_args()
     views = args.views
 
     commit = git("rev-parse", "--short", "HEAD")
-    inputs = ["flow/views", "flow/views.mk", "signoff/ittiri_cfr.toml", "signoff/ittiri_cfr.supply.toml",
-              "signoff/ittiri_cfr.limits.toml", *args.func_sdc.split(), *args.shift_sdc.split()]
+    limits = "signoff/ittiri_cfr_compact.limits.toml" if "compact" in args.configuration else "signoff/ittiri_cfr.limits.toml"
+    inputs = ["flow/views", "flow/views.mk", args.configuration, args.supply, limits, *args.func_sdc.split(), *args.shift_sdc.split()]
     changed = git("status", "--porcelain", "--", *inputs)
     if changed:
         commit += " with local changes to " + ", ".join(sorted({line[3:] for line in changed.splitlines()}))

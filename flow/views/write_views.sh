@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Hand-off views of one revision, from its own database
-# Takes REVISION, DATABASE, GDS, OUT, FUNC_SDC and SHIFT_SDC (lists), LAYOUT_EXE, PYTHON and THREADS
+# Takes REVISION, DATABASE, GDS, OUT, FUNC_SDC and SHIFT_SDC (lists), CONFIGURATION and SUPPLY (the sign-off
+# configuration and feed points), LAYOUT_EXE, PYTHON and THREADS
 # from the environment; run from the project's root.
 set -euo pipefail
 
@@ -63,8 +64,8 @@ step sdc_shift layout mode_sdc.tcl VIEW_CORNER=ss VIEW_SDC="$SHIFT_SDC" VIEW_SPE
     VIEW_OUT="$work/sdc/ittiri_cfr_shift.sdc"
 
 # IR drop at the typical corner
-step supply "$PYTHON" "$scripts/supply_points.py" --configuration signoff/ittiri_cfr.toml \
-    --supply signoff/ittiri_cfr.supply.toml --sources "$work/ir/feed_points.csv" --macro-power "$work/ir/sram_power.csv"
+step supply "$PYTHON" "$scripts/supply_points.py" --configuration "$CONFIGURATION" \
+    --supply "$SUPPLY" --sources "$work/ir/feed_points.csv" --macro-power "$work/ir/sram_power.csv"
 step ir layout ir_drop.tcl VIEW_CORNER=tt VIEW_SDC="$FUNC_SDC" VIEW_SPEF="$work/spef/ittiri_cfr.spef" \
     VIEW_SOURCES="$work/ir/feed_points.csv" VIEW_MACRO_POWER="$work/ir/sram_power.csv" VIEW_OUT="$work/ir"
 sed -n '/IR report/,/^#####*$/p' "$work/logs/ir.log" > "$work/ir/ir_drop.rpt"
@@ -94,7 +95,7 @@ done
 test $missing -eq 0 || fail "views missing, kept in $work"
 
 "$PYTHON" "$scripts/readme.py" --revision "$REVISION" --database "$DATABASE" --func-sdc "$FUNC_SDC" \
-    --shift-sdc "$SHIFT_SDC" --views "$work" > "$work/README.rst"
+    --shift-sdc "$SHIFT_SDC" --configuration "$CONFIGURATION" --supply "$SUPPLY" --views "$work" > "$work/README.rst"
 
 rm -rf "$OUT"
 mv "$work" "$OUT"
