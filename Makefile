@@ -369,7 +369,7 @@ ci-layouts:
 
 ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-layouts check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
-	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact reset-bench reset-bench-bad
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact reset-bench reset-bench-bad area-breakdown-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt

@@ -1001,8 +1001,7 @@ fails, the block asks the top for an M8 offset that feeds each rail within
 Spare cells. The pool follows the same rule: every row site within 30 um of
 a cell of each kind, clusters on the 27 um staggered grid and then at the
 farthest site until none is beyond 27 um. On the smaller core this gives
-fewer clusters than the base's 56; the count of the release layout is in
-the run records.
+46 clusters, 690 cells (0.9% of the standard cells), against the base's 56.
 
 Clock structure. ``clk`` and ``hclk`` enter at the north centre as in the
 base. The ``clk`` root, a BUFx24, stands in the middle band at the centre
@@ -1010,10 +1009,33 @@ of the core, about 76 um south of the pin. The tree is built by the same script:
 plain RVT buffers up to BUFx12f, one subtree behind each clock gate placed at
 the mean of its registers, trunk levels on M5 and M6 at twice the spacing,
 every SRAM on a buffer chain of its own that leads the registers of its leaf
-by about 40 ps at SS, and the leaf trim after detailed routing. The tree
+by about 40 ps at SS, and the trim after detailed routing. The tree
 builder's skew target is 20 ps.
+
+On the derivative the routed tree first spread 24.8 ps at SS, and the
+base's leaf trim could not narrow it: the latest registers (the address
+generator's write delay line and the sequencer's registers in the channel
+below the clock pin) hang on leaves one level deeper than the rest, whose
+drivers and the buffers that feed them are already BUFx12f, the largest
+size of the tree's list. So the derivative's trim may also use BUFx16f, and
+a leaf that cannot be trimmed passes its step up the tree to the first
+buffer not yet tried, which moves every leaf below it. Only the cells that
+the trim changes are legalized again (see Repair margin). This trims 24.8
+to 19.3 ps on the flow's extraction; the sign-off figure is in the run
+records.
 
 Repair margin. The base repairs setup to zero after the clock tree and on
 global-route wires. The derivative repairs to 10 ps past zero at both
 steps, so that the change from estimated to extracted wires does not eat
 into the sign-off slack of the paths the repair leaves at its target.
+
+After detailed routing the derivative also repairs slew and capacitance
+once more on the extracted wires, with ``scan_en`` free. Both modes'
+constraints hold ``scan_en`` constant, so the timer gives the scan enable
+tree no slew and no earlier repair sees it, while the sign-off slew check
+does. On the first routed layout one of its nets (an INVx1 that power
+recovery had left on ten inverters) reached 329 ps against the 320 ps
+limit. Legalizing a routed layout with every cell free also moved about
+2,200 decap and logic cells by up to 85 um, so only the cells that the trim
+and this repair change are legalized, with every other cell locked, and
+routed again.

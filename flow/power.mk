@@ -38,3 +38,18 @@ power-breakdown-bad:
 		fi; \
 	done; exit $$status
 	@echo "the power breakdown failed on each of its $(words $(POWER_BAD_CASES)) bad cases, as it must"
+
+# Standard-cell area by group of the final layouts (the run records' table beside the base)
+AREA_DEFS ?= $(RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.def
+
+.PHONY: area-breakdown area-breakdown-bad
+
+area-breakdown:
+	@for def in $(AREA_DEFS); do echo "$$def:"; $(PYTHON) flow/area_breakdown.py $$def || exit 1; done
+
+# A cell that no LEF describes must stop the table
+area-breakdown-bad:
+	mkdir -p build
+	! $(PYTHON) flow/area_breakdown.py tests/cases/area/unknown_cell.def > build/area_breakdown_bad.log 2>&1
+	grep -q "NOSUCHCELL_ASAP7_75t_R of u_logic is in no LEF" build/area_breakdown_bad.log
+	@echo "the area table failed on tests/cases/area/unknown_cell.def, as it must"

@@ -242,3 +242,39 @@ ideal. Area is the placed design area with the SRAMs.
      - 1 edge (global route)
      - 0 (five sign-off draws on the metal revision)
      - 22,079
+   * - `Compact derivative, placement trial <release_1.4.rst>`_
+     - 055ec97
+     - placement, global route
+     - -47.5 (ideal clocks)
+     - -160.0
+     - +40.6
+     - 0 (global route)
+     - 
+     - 22,012
+   * - `Compact derivative, first sign-off <release_1.4.rst>`_
+     - 9f992f2 (flow of the record)
+     - GDS, sign-off
+     - +29.8
+     - 0
+     - +8.8 (FF)
+     - 0 (global route)
+     - 0 (sign-off draw); electrical failed
+     - 22,106
+   * - `Compact derivative, trim up the tree, routed slew repair <release_1.4.rst>`_
+     - 20eb1b4
+     - GDS, sign-off slack, electrical, clocks
+     - +30.8
+     - 0
+     - +9.3 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 22,106
+   * - `Release 1.4 run, four revisions, PASS <release_1.4.rst>`_
+     - a90baa8
+     - GDS, sign-off (no release run)
+     - +29.0 base, +30.8 derivative
+     - 0
+     - +9.3 (FF)
+     - 1 edge base, 0 derivative
+     - 0 (five draws on base, derivative and metal)
+     - 22,079 base, 22,106 derivative

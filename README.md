@@ -13,19 +13,25 @@ a 400 MHz clock.
 
 ![Routed layout of the base revision: the SRAM macros by instance, the standard cells, the 15 M7 bands kept for the top's buses and the pin groups](runs/layout_labelled.png)
 
-Three revisions are delivered, and **all three are signed off** (release
-1.3). The base revision has the sample output on the east edge at a 40%
+Four revisions are delivered. The base, ECO and metal revisions are signed
+off and released (release 1.3). The compact derivative of release 1.4 is
+signed off (SIGNOFF PASS in the release 1.4 run) but **not released**: the
+release bars (`make signoff-release`) have not been run on 1.4, and its clock
+spread misses the tree builder's 20 ps target (`signoff/pending`). The base revision has the sample output on the east edge at a 40%
 budget and holds a pool of 840 spare cells. The ECO revision, for the next stepping, moves the sample
 interface's 34 pins to the east half of the south edge at a 52% budget, by a
 script on the base revision's routed database (`runs/layout_eco_labelled.png`
 shows it). The metal revision adds the `STATUS.CLIPPED` flag and a new `ID`
-on the base's spare cells, in metal alone (`make metal-eco`).
+on the base's spare cells, in metal alone (`make metal-eco`). The compact
+derivative is revision 2 synthesized from the RTL and laid out anew in a 16%
+smaller outline (`make compact`, `runs/layout_compact_labelled.png`).
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
 | base | 1 | 0x43465201 | the present stepping | |
 | ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 4 cells added and 38 moved |
 | metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 27 spare cells wired in on M1 to M4, two nets above M4 branched beside their own wiring; no cell added, removed, moved or resized |
+| compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,725 um2), set B under set A, symbol pins 0.816 um apart, its own M7 bands and feed points; same pin edges and budgets |
 
 Releases: 1.0 is commit 28d5488, with the figures of its release run on
 commit 472595e. 1.1 (clock gates for power) is commit acb0136, with figures
@@ -37,48 +43,56 @@ records its release run: one `make signoff` on a clean checkout of commit
 d95935a with an empty build folder, which built all three revisions to GDS,
 wrote their hand-off views and ran the sign-off command and every project
 check on each, all passing; `signoff run --release` then passed on each
-configuration (`make signoff-release`, commit 90ef79c).
+configuration (`make signoff-release`, commit 90ef79c). 1.4 (the compact
+derivative, the reset testbench's `CLIPPED` check, DRC draws on three
+revisions) has its sign-off run on a clean clone of commit a90baa8: one
+`make signoff SIGNOFF_ARGS=--record` with an empty build folder built all
+four revisions and gave SIGNOFF PASS on each with every project script
+passing; `signoff run --release` was not run on it.
 
 ## Targets and results
 
 Figures are from the release 1.3 run (`make signoff SIGNOFF_ARGS=--record`,
 commit d95935a), recorded in `runs/signoff.csv`; release 1.2's are given
-where they changed. The last column names the check. Slack is at SS for
+where they changed. The release 1.4 run (commit a90baa8) gave the same
+figures for the first three revisions and those of the compact derivative's
+column, whose limits are the specification's with a die of at most 36,800
+um2 and standard cells of at most 10,900 um2 (10,870 um2). The last column names the check. Slack is at SS for
 setup and FF for hold, on extracted wires with 5% OCV. Power is at the
 operating point: the sign-off `power` check's run of the testbench's
 workload (`+test=workload`, three symbols of 16 users of 8 RBs whose clip
 passes limit 16 to 29 samples each) on the final netlist.
 
-| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Check |
-|---|---|---|---|---|---|
-| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | `make power-breakdown` |
-| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | sign-off `slack` |
-| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps | `make metal-patch-timing` |
-| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | `make eco`, `make check-eco` |
-| Port budgets, drivers, loads, derates | limits file | pass | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | sign-off `clocks` |
-| SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | flow reports |
-| Hold buffers | | 1,472 (4,221 at 1.1) | | | `make hold-breakdown` |
-| Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
-| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | sign-off `goals` |
-| Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | | sign-off `frozen`, `goals` |
-| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed | sign-off `frozen`, `goals` |
-| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) | sign-off `frozen`, `make metal-eco` |
-| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | sign-off `frozen`, `equiv`, `rtl` |
-| Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | `make check-spares` |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, with `ID` and `CLIPPED` checked in every run | sign-off `bench` |
-| Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | sign-off `coverage` |
-| Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | sign-off `mutants` |
-| SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | `flow/check_targets.py` |
-| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | `make check-floorplan` |
-| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | `make check-floorplan`, `flow/m7_bands.py` |
-| Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | `make scan-shift` |
-| No unknown control output after reset | | none | same RTL | none | `make fourstate` |
-| Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | sign-off `power` |
-| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,141 | 77,138 | `flow/check_targets.py` |
+| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Check |
+|---|---|---|---|---|---|---|
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.04 mW | `make power-breakdown` |
+| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +30.8 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | sign-off `slack` |
+| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps |  | `make metal-patch-timing` |
+| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | 40% | `make eco`, `make check-eco` |
+| Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | 9.7 ps | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | **23.2 ps, over the target**, 327 ps, 26.5 ps | sign-off `clocks` |
+| SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | every SRAM leading | flow reports |
+| Hold buffers | | 1,472 (4,221 at 1.1) | | | 1,325 | `make hold-breakdown` |
+| Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | 1.97% VDD, 2.71% VSS | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
+| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | sign-off `goals` |
+| Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | |  | sign-off `frozen`, `goals` |
+| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed |  | sign-off `frozen`, `goals` |
+| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) |  | sign-off `frozen`, `make metal-eco` |
+| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | proved equal to the revision 2 RTL | sign-off `frozen`, `equiv`, `rtl` |
+| Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | 690 (0.9%), each kind within 30 um | `make check-spares` |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | sign-off `bench` |
+| Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | sign-off `coverage` |
+| Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | 16.0% of 77,595 | `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | 61.5% at the floorplan (62% target), core 236.8 x 148.0 um | `make check-floorplan` |
+| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | 1,238 of 3,701 (33.5%) in 16 bands | `make check-floorplan`, `flow/m7_bands.py` |
+| Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | all 17 shift | `make scan-shift` |
+| No unknown control output after reset | | none | same RTL | none | none (revision 2 RTL) | `make fourstate` |
+| Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | 105.9 mW | sign-off `power` |
+| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,141 | 77,138 | 77,595 standard cells | `flow/check_targets.py` |
 
 ## Status
 
@@ -92,9 +106,19 @@ floorplan on the outline of the frozen netlist, power grid, scan, spare
 cells, placement, designed clock trees with placed gates, leading SRAM
 clocks and a leaf trim after routing, routing and GDS; the ECO revision;
 the metal revision; the hand-off views of all three; the sign-off of all
-three revisions at release 1.3. `signoff/pending` is empty.
+three revisions at release 1.3; the compact derivative, built by the same
+scripts with `flow/compact.mk`, signed off by the release 1.4 run.
+`signoff/pending` holds the derivative's clock spread.
 
 Open, and noticed:
+
+* release 1.4 has not been through `make signoff-release`;
+* the compact derivative's `clk` registers spread over 23.2 ps at sign-off
+  against the tree builder's 20 ps target; its trim reaches 19.3 ps on the
+  flow's extraction, which reads the write delay line leaves 3.5 ps earlier
+  than the sign-off's (run records, release 1.4);
+* the reset testbench sets `CLIPPED` only in its restart test, and has no
+  point where the AHB reset alone acts with the flag set;
 
 * setup is +29.0 ps against +34.4 ps at release 1.0; the cause is a slower
   synthesized netlist closed by a repair without margin, and a repair margin
@@ -124,26 +148,31 @@ unit testbenches with their clock-gate mutants, the four-state reset check
 and the testbench in the four-state simulator, the sign-off command's
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 from synthesis to global placement with the floorplan check, the early sign-
-off run and the equivalence proof of the placed netlist, the mutant proofs,
+off run and the equivalence proof of the placed netlist for the base
+revision and the compact derivative side by side, the reset testbench on
+both RTL revisions and on a bad copy, the mutant proofs,
 the supply feed-point check, the ECO check, the power and hold breakdowns,
 the spare-cell check and the metal revision's splice on bad inputs, and the
 metal revision's design file and configuration.
 
-    make signoff                         # all three revisions from a clean checkout
+    make signoff                         # all four revisions from a clean checkout
     make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
     make signoff-release                 # then the release bars, one configuration at a time
 
-`make signoff` builds the base revision to GDS, the ECO revision on its
+`make signoff` builds the base revision to GDS, the compact derivative
+(`make compact`, in `build/compact`), the ECO revision on its
 routed database (`make eco`), the metal revision on the same database
-(`make metal-eco`), the hand-off views of all three (`make views-base`,
-`make views-eco`, `make views-metal`, into `build/views/`), runs the sign-off
-command on `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml` and
-`signoff/ittiri_cfr_metal.toml`, and then the project's own checks: SLVT
+(`make metal-eco`), the hand-off views of all four (`make views-base`,
+`make views-eco`, `make views-metal`, `make views-compact`, into
+`build/views/`), runs the sign-off command on `signoff/ittiri_cfr.toml`,
+`signoff/ittiri_cfr_eco.toml`, `signoff/ittiri_cfr_metal.toml` and
+`signoff/ittiri_cfr_compact.toml`, and then the project's own checks: SLVT
 share, spare cells, scan shift of every revision, the ECO check, the
 four-state check of both RTL revisions, the testbench in the four-state
-simulator, the metal routing's checks on bad inputs, the power and hold
-breakdowns, the proof of release 1.1 against 1.0 and four further DRC draws
-on the metal revision. The three sign-off runs go one after another, since
+simulator, the reset testbench, the metal routing's checks on bad inputs,
+the power and hold breakdowns, the proof of release 1.1 against 1.0 and four
+further DRC draws on the base, the derivative and the metal revision. The
+four sign-off runs go one after another, since
 each takes about 29 GB of the machine's 47 GB; `make signoff-release` does
 the same.
 Each stage restarts only when the content of one of its inputs changes.
@@ -152,7 +181,9 @@ Other targets: `synth`, `floorplan`, `place`, `timing-place`, `cts`,
 `metal-patch-timing`, `check-spares`, `hold-breakdown`, `worst-setup`, `views`,
 `congestion`, `equivalence`, `early`, `check-floorplan`, `check-targets`,
 `scan-shift`, `fourstate`, `bench-four-state`, `proofs`, `supply-sources`,
-`picture`, `picture-layout`.
+`picture`, `picture-layout`, `picture-congestion`, `area-breakdown`,
+`reset-bench`, `compact`, `views-compact`, and `compact-TARGET` for any flow
+target on the derivative (such as `compact-timing-place`).
 
 The model writes the testbench's vectors:
 
