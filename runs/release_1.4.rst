@@ -269,9 +269,13 @@ coverage 98.4% of lines and 97.9% of branches.
 What failed or went unchecked
 -----------------------------
 
-* ``make signoff-release`` (``signoff run --release`` on the four
-  configurations) was not run in this session, so release 1.4 is not
-  released; the four configurations are signed off by the run above.
+* ``make signoff-release`` was not run on release 1.4. Only the derivative
+  was judged at the release bars, on the run's layout of commit a90baa8
+  (``signoff run signoff/ittiri_cfr_compact.toml --release``, 17 minutes):
+  ``SIGNOFF PASS ittiri_cfr-compact: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults``. The three earlier revisions' layouts
+  are unchanged from release 1.3, where they passed the release bars, but
+  they were not judged at the bars again.
 * The derivative's ``clk`` spread, 23.2 ps against the 20 ps target, is
   open (``signoff/pending``).
 * DRC is judged on draws: about half of each die's windows.

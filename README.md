@@ -15,9 +15,11 @@ a 400 MHz clock.
 
 Four revisions are delivered. The base, ECO and metal revisions are signed
 off and released (release 1.3). The compact derivative of release 1.4 is
-signed off (SIGNOFF PASS in the release 1.4 run) but **not released**: the
-release bars (`make signoff-release`) have not been run on 1.4, and its clock
-spread misses the tree builder's 20 ps target (`signoff/pending`). The base revision has the sample output on the east edge at a 40%
+signed off (SIGNOFF PASS in the release 1.4 run), and passed the release
+bars on its own (`signoff run --release`). Release 1.4 is **not released**,
+because `make signoff-release` has not been run on all four revisions, and
+the derivative's clock spread misses the tree builder's 20 ps target
+(`signoff/pending`). The base revision has the sample output on the east edge at a 40%
 budget and holds a pool of 840 spare cells. The ECO revision, for the next stepping, moves the sample
 interface's 34 pins to the east half of the south edge at a 52% budget, by a
 script on the base revision's routed database (`runs/layout_eco_labelled.png`
@@ -112,7 +114,8 @@ scripts with `flow/compact.mk`, signed off by the release 1.4 run.
 
 Open, and noticed:
 
-* release 1.4 has not been through `make signoff-release`;
+* release 1.4 has not been through `make signoff-release`; only the
+  derivative passed `signoff run --release`;
 * the compact derivative's `clk` registers spread over 23.2 ps at sign-off
   against the tree builder's 20 ps target; its trim reaches 19.3 ps on the
   flow's extraction, which reads the write delay line leaves 3.5 ps earlier
