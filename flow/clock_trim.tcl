@@ -72,7 +72,8 @@ set state [trim_state]
 set start $state
 set visited [dict create]
 set resized [dict create]
-for {set step 0} {$step < $::env(CLOCK_TRIM_STEPS)} {incr step} {
+# A later round stops once the spread is within ::trim_stop (ps).
+for {set step 0} {$step < $::env(CLOCK_TRIM_STEPS) && [lindex $state 0] > $::trim_stop} {incr step} {
     lassign $state spread early_pin early late_pin late mean
     set moved 0
     foreach end [lsort -real -decreasing -index 0 [list [list [expr {$mean - $early}] $early_pin 1] \

@@ -133,6 +133,11 @@ export CLOCK_TRIM_GAIN = 0.2
 export CLOCK_TRIM_PARENTS ?= 0
 # Sizes that the trim may give a leaf
 export CLOCK_TRIM_BUFFERS ?= $(CLOCK_BUFFERS)
+# Rounds of trim, extraction and routing, the spread at which a later round stops (ps), and the program
+# that extracts for the trim (empty: the router itself), see route_trim.tcl
+export CLOCK_TRIM_ROUNDS ?= 1
+export CLOCK_TRIM_TARGET ?= 0
+export CLOCK_TRIM_EXTRACTOR ?=
 # Slew and capacitance repair on the extracted wires after the trim, with only the changed cells legalized,
 # see route_trim.tcl
 export ROUTED_REPAIR ?= 0
