@@ -180,19 +180,37 @@ endef
 CLOCK_SINKS_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SINKS_SPEF ?=
 CLOCK_SINKS_OUT ?= $(REPORTS)/clock_sinks
+# A spread over this (ps) at any corner fails; empty: not judged
+CLOCK_SPREAD_LIMIT ?=
 
-.PHONY: clock-sinks
+.PHONY: clock-sinks clock-spread clock-spread-bad
 
 clock-sinks:
 	mkdir -p $(CLOCK_SINKS_OUT)
 	for corner in slow typical fast; do \
 		tag=$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac); \
 		LAYOUT_ODB=$(CLOCK_SINKS_ODB) CORNER=$$corner SDC_FILE=constraints/func.sdc REPORT_DIR=$(CLOCK_SINKS_OUT) \
+			CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
 			SPEF=$(if $(CLOCK_SINKS_SPEF),$(CLOCK_SINKS_SPEF)/$$tag.spef) \
 			$(LAYOUT_EXE) -exit -threads $(NUM_CORES) flow/clock_sinks.tcl > $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.log 2>&1 \
 			|| { tail -20 $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.log; exit 1; }; \
 		head -1 $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.rpt; \
+		grep -E "^(PASS|FAIL) clk spread" $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.log || true; \
 	done
+
+# The tree builder's 20 ps spread on the sign-off run's extraction, for the base and the derivative, and the
+# check seen to fail at a limit under the base's spread
+clock-spread:
+	$(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=20 CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr/parasitics \
+		CLOCK_SINKS_OUT=build/clock_spread/base
+	$(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=20 CLOCK_SINKS_ODB=$(COMPACT_RESULTS)/6_final.odb \
+		CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr_compact/parasitics CLOCK_SINKS_OUT=build/clock_spread/compact
+
+clock-spread-bad:
+	! $(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=15 CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr/parasitics \
+		CLOCK_SINKS_OUT=build/clock_spread/bad > build/clock_spread_bad.log 2>&1
+	grep -q "FAIL clk spread at SS" build/clock_spread/bad/clock_sinks_slow.log
+	@echo "the spread check failed at a 15 ps limit, as it must"
 
 # Equivalence of the placed netlist with the RTL, scan held off
 equivalence: $(BUILD)/equivalence/report.json
@@ -505,6 +523,7 @@ signoff: final gds check-floorplan eco metal-eco compact views-base views-eco vi
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
 	$(MAKE) hold-breakdown HOLD_DATABASE=$(COMPACT_RESULTS)/6_final.odb HOLD_POWER=build/signoff/ittiri_cfr_compact/power/instances.tsv \
 		HOLD_OUT=build/hold/compact || status=1; \
+	$(MAKE) clock-spread clock-spread-bad || status=1; \
 	$(MAKE) drc-seeds drc-windows || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
 	exit $$status

@@ -129,3 +129,13 @@ foreach line [lrange [lsort -real -decreasing -index 4 $table] 0 9] {
     puts $report [format "%-28s %-20s %5d %7.1f %7.1f  %s, %d, %s" {*}$line]
 }
 close $report
+
+# With CLOCK_SPREAD_LIMIT (ps), a wider spread fails the run.
+set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+if {[info exists ::env(CLOCK_SPREAD_LIMIT)] && $::env(CLOCK_SPREAD_LIMIT) ne ""} {
+    if {$spread > $::env(CLOCK_SPREAD_LIMIT)} {
+        puts [format "FAIL clk spread at %s: %.1f ps, limit %s ps" $corner_tag $spread $::env(CLOCK_SPREAD_LIMIT)]
+        exit 1
+    }
+    puts [format "PASS clk spread at %s: %.1f ps, limit %s ps" $corner_tag $spread $::env(CLOCK_SPREAD_LIMIT)]
+}
