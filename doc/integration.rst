@@ -355,7 +355,10 @@ Timing          ``lib/ittiri_cfr_ss.lib``,       one per corner, each written in
 Netlist         ``netlist/ittiri_cfr.v``,        without, and with, fill, tap and decap cells
                 ``ittiri_cfr_physical.v``        and the supply connections
 Parasitics      ``spef/ittiri_cfr.spef``         one file for SS, TT and FF, because the
-                                                 kit's extraction rules have one RC corner
+                                                 kit's extraction rules have one RC corner;
+                                                 the router's extraction, which reads the
+                                                 derivative's latest clock leaves up to
+                                                 3.7 ps earlier than the sign-off's
 Constraints     ``sdc/ittiri_cfr_func.sdc``,     as read on the layout, port budgets against
                 ``ittiri_cfr_shift.sdc``         a register at the mean clock arrival
 Pins            ``pins/ittiri_cfr_pins.csv``     pin placement file: a row per pin shape with

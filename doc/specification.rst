@@ -1020,9 +1020,19 @@ drivers and the buffers that feed them are already BUFx12f, the largest
 size of the tree's list. So the derivative's trim may also use BUFx16f, and
 a leaf that cannot be trimmed passes its step up the tree to the first
 buffer not yet tried, which moves every leaf below it. Only the cells that
-the trim changes are legalized again (see Repair margin). This trims 24.8
-to 19.3 ps on the flow's extraction; the sign-off figure is in the run
-records.
+the trim changes are legalized again (see Repair margin).
+
+That trim reached 19.3 ps on the router's own extraction, but the sign-off
+read 23.2 ps on the same layout. Two effects add up. The router's
+extraction reads the write delay line leaves up to 3.7 ps earlier than the
+sign-off's, and legalizing and routing the resized buffers moves the spread
+by up to 1.8 ps after the trim has judged it. So the derivative's trim reads
+the parasitics that OpenROAD's extractor gives for a DEF of the layout,
+which are the sign-off's own, and runs in up to three rounds: after each
+round the changed cells are routed, the layout is extracted again, and the
+next round trims only while the spread is over 18 ps. The check gate's
+leaves, the earliest registers, share one BUFx24, so BUFx24 joins the
+derivative's trim list. The run records give the sign-off figure.
 
 Repair margin. The base repairs setup to zero after the clock tree and on
 global-route wires. The derivative repairs to 10 ps past zero at both

@@ -271,10 +271,28 @@ ideal. Area is the placed design area with the SRAMs.
      - 22,106
    * - `Release 1.4 run, four revisions, PASS <release_1.4.rst>`_
      - a90baa8
-     - GDS, sign-off (no release run)
+     - GDS, sign-off; release bars on the base and derivative only
      - +29.0 base, +30.8 derivative
      - 0
      - +9.3 (FF)
      - 1 edge base, 0 derivative
      - 0 (five draws on base, derivative and metal)
      - 22,079 base, 22,106 derivative
+   * - `Compact derivative, trim on the sign-off's extraction in rounds <release_1.4.rst>`_
+     - c70d5ff
+     - route and sign-off slack, electrical, clocks on the a90baa8 run's routed database
+     - +33.1
+     - 0
+     - +6.8 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - 22,109
+   * - `Release 1.4 run, four revisions, PASS, clock spread met <release_1.4.rst>`_
+     - ac899f2
+     - GDS, sign-off, release bars
+     - +29.0 base, +33.1 derivative
+     - 0
+     - +9.3 base, +6.8 derivative (FF)
+     - 1 edge base, 0 derivative
+     - 0 (five draws on base, derivative and metal)
+     - 22,079 base, 22,109 derivative

@@ -16,19 +16,19 @@ ittiri_cfr,timed_endpoints,40111
 ittiri_cfr,wire_length_um,524379
 ittiri_cfr-compact,bench_symbol_cycles,30543
 ittiri_cfr-compact,bench_worst_symbol_cycles,36433
-ittiri_cfr-compact,cell_area_um2,10870.3
+ittiri_cfr-compact,cell_area_um2,10872.5
 ittiri_cfr-compact,core_area_um2,35043.4
 ittiri_cfr-compact,die_area_um2,36724.5
 ittiri_cfr-compact,excepted_endpoints,350
 ittiri_cfr-compact,exceptions,16
-ittiri_cfr-compact,hold_slack_ns,0.00931
+ittiri_cfr-compact,hold_slack_ns,0.006752
 ittiri_cfr-compact,max_delays_ns,0.9434
 ittiri_cfr-compact,period_ns,0.9434
-ittiri_cfr-compact,power_mw,105.897
-ittiri_cfr-compact,setup_slack_ns,0.030796
+ittiri_cfr-compact,power_mw,105.933
+ittiri_cfr-compact,setup_slack_ns,0.033136
 ittiri_cfr-compact,synth_cells,71679
 ittiri_cfr-compact,timed_endpoints,40095
-ittiri_cfr-compact,wire_length_um,537983
+ittiri_cfr-compact,wire_length_um,537999
 ittiri_cfr-eco,bench_symbol_cycles,30543
 ittiri_cfr-eco,bench_worst_symbol_cycles,36433
 ittiri_cfr-eco,cell_area_um2,10843.3

@@ -15,11 +15,9 @@ a 400 MHz clock.
 
 Four revisions are delivered. The base, ECO and metal revisions are signed
 off and released (release 1.3). The compact derivative of release 1.4 is
-signed off (SIGNOFF PASS in the release 1.4 run), and passed the release
-bars on its own (`signoff run --release`). Release 1.4 is **not released**,
-because `make signoff-release` has not been run on all four revisions, and
-the derivative's clock spread misses the tree builder's 20 ps target
-(`signoff/pending`). The base revision has the sample output on the east edge at a 40%
+signed off with them, SIGNOFF PASS on all four in one release run, and
+all four passed the release bars (`make signoff-release`): release 1.4 is
+released, on commit ac899f2. The base revision has the sample output on the east edge at a 40%
 budget and holds a pool of 840 spare cells. The ECO revision, for the next stepping, moves the sample
 interface's 34 pins to the east half of the south edge at a 52% budget, by a
 script on the base revision's routed database (`runs/layout_eco_labelled.png`
@@ -47,19 +45,21 @@ wrote their hand-off views and ran the sign-off command and every project
 check on each, all passing; `signoff run --release` then passed on each
 configuration (`make signoff-release`, commit 90ef79c). 1.4 (the compact
 derivative, the reset testbench's `CLIPPED` check, DRC draws on three
-revisions) has its sign-off run on a clean clone of commit a90baa8: one
-`make signoff SIGNOFF_ARGS=--record` with an empty build folder built all
-four revisions and gave SIGNOFF PASS on each with every project script
-passing; `signoff run --release` was not run on it.
+revisions, the derivative's leaf trim on the sign-off's extraction) has its
+release run on a clean clone of commit ac899f2: one `make signoff
+SIGNOFF_ARGS=--record` with an empty build folder built all four revisions
+and gave SIGNOFF PASS on each with every project script passing, the
+20 ps clock spread check included; `make signoff-release` then passed on
+all four configurations (run records, release 1.4).
 
 ## Targets and results
 
-Figures are from the release 1.3 run (`make signoff SIGNOFF_ARGS=--record`,
-commit d95935a), recorded in `runs/signoff.csv`; release 1.2's are given
-where they changed. The release 1.4 run (commit a90baa8) gave the same
-figures for the first three revisions and those of the compact derivative's
-column, whose limits are the specification's with a die of at most 36,800
-um2 and standard cells of at most 10,900 um2 (10,870 um2). The last column names the check. Slack is at SS for
+Figures are from the release 1.4 run (`make signoff SIGNOFF_ARGS=--record`,
+commit ac899f2), recorded in `runs/signoff.csv`; release 1.2's are given
+where they changed. The first three revisions' layouts are those of release
+1.3 (commit d95935a), whose figures they repeat. The compact derivative's
+limits are the specification's with a die of at most 36,800 um2 and
+standard cells of at most 10,900 um2. The last column names the check. Slack is at SS for
 setup and FF for hold, on extracted wires with 5% OCV. Power is at the
 operating point: the sign-off `power` check's run of the testbench's
 workload (`+test=workload`, three symbols of 16 users of 8 RBs whose clip
@@ -67,19 +67,20 @@ passes limit 16 to 29 samples each) on the final netlist.
 
 | Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Check |
 |---|---|---|---|---|---|---|
-| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.04 mW | `make power-breakdown` |
-| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +30.8 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | sign-off `slack` |
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.07 mW | `make power-breakdown` |
+| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +33.1 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | +6.8 ps (FF) | sign-off `slack` |
 | New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps |  | `make metal-patch-timing` |
 | Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | 40% | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | 9.7 ps | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps is the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | **23.2 ps, over the target**, 327 ps, 26.5 ps | sign-off `clocks` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | 8.3 ps | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | 17.8 ps (23.2 ps at the first 1.4 run), 328 ps, 25.4 ps | sign-off `clocks`, `make clock-spread` |
 | SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | every SRAM leading | flow reports |
 | Hold buffers | | 1,472 (4,221 at 1.1) | | | 1,325 | `make hold-breakdown` |
 | Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | 1.97% VDD, 2.71% VSS | sign-off `ir` |
 | DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
 | Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | sign-off `goals` |
+| Standard-cell area | <= 10,900 um2 on the derivative | 10,843 um2 | 10,843 um2 | 10,843 um2 | 10,872 um2 | sign-off `goals`, `make area-breakdown` |
 | Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | |  | sign-off `frozen`, `goals` |
 | Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed |  | sign-off `frozen`, `goals` |
 | Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) |  | sign-off `frozen`, `make metal-eco` |
@@ -109,17 +110,15 @@ cells, placement, designed clock trees with placed gates, leading SRAM
 clocks and a leaf trim after routing, routing and GDS; the ECO revision;
 the metal revision; the hand-off views of all three; the sign-off of all
 three revisions at release 1.3; the compact derivative, built by the same
-scripts with `flow/compact.mk`, signed off by the release 1.4 run.
-`signoff/pending` holds the derivative's clock spread.
+scripts with `flow/compact.mk`, signed off by the release 1.4 run with
+every target met. Nothing is pending, and `signoff/pending` is removed.
 
 Open, and noticed:
 
-* release 1.4 has not been through `make signoff-release`; only the
-  derivative passed `signoff run --release`;
-* the compact derivative's `clk` registers spread over 23.2 ps at sign-off
-  against the tree builder's 20 ps target; its trim reaches 19.3 ps on the
-  flow's extraction, which reads the write delay line leaves 3.5 ps earlier
-  than the sign-off's (run records, release 1.4);
+* the hand-off SPEF (`make views`) is the router's own extraction, which
+  reads the derivative's latest clock leaves up to 3.7 ps earlier than the
+  sign-off's extraction; the sign-off run's SPEF files are the ones that
+  were signed off (run records, release 1.4);
 * the reset testbench sets `CLIPPED` only in its restart test, and has no
   point where the AHB reset alone acts with the flag set;
 
