@@ -121,10 +121,10 @@ Open, and noticed:
   were signed off (run records, release 1.4);
 * the reset testbench sets `CLIPPED` only in its restart test, and has no
   point where the AHB reset alone acts with the flag set;
-
-* setup is +29.0 ps against +34.4 ps at release 1.0; the cause is a slower
-  synthesized netlist closed by a repair without margin, and a repair margin
-  was not tried;
+* the base revision's setup is +29.0 ps against +34.4 ps at release 1.0;
+  the cause is a slower synthesized netlist closed by a repair without
+  margin, and a repair margin was tried only on the compact derivative
+  (+33.1 ps);
 * the DRC deck runs on draws of the die's windows, so part of each die is
   not checked (run records, release 1.3);
 * the cell count is 1.54 times the planned 50,000, at 14-bit samples; the
@@ -196,9 +196,11 @@ The model writes the testbench's vectors:
 ## Tools
 
 The installed `signoff` command is the project's sign-off and must be on the
-path; `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml` and
-`signoff/ittiri_cfr_metal.toml` configure it, and
-`signoff/ittiri_cfr.limits.toml` holds the specification's locked limits. The synthesis, layout, simulation and equivalence tools are named
+path; `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml`,
+`signoff/ittiri_cfr_metal.toml` and `signoff/ittiri_cfr_compact.toml`
+configure it. `signoff/ittiri_cfr.limits.toml` holds the specification's
+locked limits, and `signoff/ittiri_cfr_compact.limits.toml` those of the
+compact derivative. The synthesis, layout, simulation and equivalence tools are named
 only in `tools/`, whose `README.rst` gives their versions and which tool runs
 each step. OpenROAD and KLayout draw the pictures and merge the GDS,
 Verilator runs the testbench as the sign-off command does and the scan shift
@@ -218,5 +220,5 @@ runs the model.
 | `flow/` | layout settings and hooks, outline, feed points, floorplan check, views, pictures |
 | `eco/` | the ECO revision's script, constraints share and check; `eco/metal/` the metal revision's patch, mapping and routing |
 | `tools/` | the tool layer |
-| `signoff/` | sign-off configurations of the three revisions, shared parts, feed points, locked limits, open items |
+| `signoff/` | sign-off configurations of the four revisions, shared parts, feed points, locked limits |
 | `runs/` | run table, records, recorded sign-off figures and pictures |
