@@ -23,6 +23,16 @@ read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x32.lef
 # Flip-flops must have a scan twin (SDFH), so the Q-output and falling-edge flops are barred.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
+# SYNTH_VT limits the mapping to the given thresholds (the fast speed grade maps to LVT alone). The
+# cells that the RTL instantiates keep their own.
+if {[info exists ::env(SYNTH_VT)] && $::env(SYNTH_VT) ne ""} {
+    foreach vt {RVT LVT} {
+        if {$vt ni $::env(SYNTH_VT)} {
+            set_dont_use *_ASAP7_75t_[string range $vt 0 end-2]
+        }
+    }
+}
+
 # SYNTH_CELLS confines a unit to the given cells, for the metal revision's patch on spare cells.
 if {[info exists ::env(SYNTH_CELLS)]} {
     set_dont_use -quiet {*}
