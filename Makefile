@@ -11,6 +11,12 @@ FLOW_CONFIG ?= flow/config.mk
 FLOW_VARIANT ?= base
 SIGNOFF_CONFIG ?= signoff/ittiri_cfr.toml
 
+# Settings of a layout that synthesis and the timing reports read as well: the clk period of a speed grade
+# (ps; empty for the constraints' own) and the thresholds that synthesis maps to (empty for RVT and LVT)
+CLK_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS = //p' $(FLOW_CONFIG))
+SYNTH_VT := $(shell sed -n 's/^export SYNTH_VT = //p' $(FLOW_CONFIG))
+export CLK_PERIOD_PS SYNTH_VT
+
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join('%s=%s' % item for item in json.load(open('$(DESIGN_JSON)')).get('defines', {}).items()))" 2>/dev/null)
 
@@ -42,7 +48,7 @@ endef
 
 $(STAMPS)/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$(NUM_CORES) $(RTL_DEFINES),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(NUM_CORES) $(RTL_DEFINES) $(CLK_PERIOD_PS) $(SYNTH_VT),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
@@ -627,6 +633,34 @@ design-compact:
 check-design-compact:
 	$(PYTHON) -c "import json, sys; d = json.load(open('design_metal.json')); d['flow']['config'] = 'flow/compact.mk'; \
 		sys.exit(0 if json.dumps(d, indent=1) + '\n' == open('design_compact.json').read() else 'design_compact.json is stale: make design-compact')"
+
+# Fast speed grade: revision 2 at 833.3 ps from the RTL through the whole flow, in the base's outline with its
+# pins, M7 bands and feed points (flow/fast.mk), in its own build folder. fast-TARGET runs any flow target on it.
+FAST_BUILD ?= build/fast
+FAST_RESULTS = $(abspath $(FAST_BUILD))/orfs/results/asap7/ittiri_cfr/fast
+FAST = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) DESIGN_JSON=design_fast.json FLOW_CONFIG=flow/fast.mk \
+	FLOW_VARIANT=fast SIGNOFF_CONFIG=signoff/ittiri_cfr_fast.toml
+
+.PHONY: fast design-fast check-design-fast validate-fast
+
+fast:
+	$(FAST) final gds check-floorplan
+
+fast-%: FORCE
+	$(FAST) $*
+
+# The grade's design file is the metal revision's with the grade's flow settings and clk period
+DESIGN_FAST = import json; d = json.load(open('design_metal.json')); d['flow']['config'] = 'flow/fast.mk'; \
+	d['clocks'][0].update(period_ns=0.8333, target_ns=0.8333); text = json.dumps(d, indent=1) + '\n'
+
+design-fast:
+	$(PYTHON) -c "$(DESIGN_FAST); open('design_fast.json', 'w').write(text)"
+
+check-design-fast:
+	$(PYTHON) -c "import sys; $(DESIGN_FAST); sys.exit(0 if text == open('design_fast.json').read() else 'design_fast.json is stale: make design-fast')"
+
+validate-fast:
+	signoff validate signoff/ittiri_cfr_fast.toml
 
 # Revisions beside the base: the ECO and the hand-off views
 -include eco/eco.mk

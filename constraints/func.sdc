@@ -1,7 +1,12 @@
 # Ittiri-CFR, functional mode (ps, fF)
 
 # Clocks
-set clk_period 943.4
+# The fast speed grade sets CLK_PERIOD_PS (833.3); every budget below follows the period.
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 943.4
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
