@@ -1049,3 +1049,131 @@ limit. Legalizing a routed layout with every cell free also moved about
 2,200 decap and logic cells by up to 85 um, so only the cells that the trim
 and this repair change are legalized, with every other cell locked, and
 routed again.
+
+Fast speed grade
+----------------
+
+Release 1.5 adds a faster speed grade of the block, configuration
+``ittiri_cfr-fast``: revision 2's function with ``clk`` at 833.3 ps (1.2
+GHz) at the same corner (SS, 0.63 V, 100 C), in the base's outline with the
+base's pins, M7 bands and power feed points, so that the top can take
+either grade without a change to its floorplan. At the same cycle count a
+symbol ends in 25.5 us in place of 28.8 us. The grade is built by the base's
+scripts with a few settings of its own (``flow/fast.mk``); the base, ECO,
+metal and compact configurations stay as they are.
+
+===============================  ==============  ===============
+Figure                           Base            Fast grade
+===============================  ==============  ===============
+``clk`` period                   943.4 ps        833.3 ps
+Setup uncertainty (3%)           28.3 ps         25.0 ps
+Symbol input budget (45%)        424.5 ps        375.0 ps
+Sample output budget (40%)       377.4 ps        333.3 ps
+Port registers from the mean     47.2 ps         41.7 ps
+SRAM power, 256x64 / 256x32      2 / 1 mW        2.27 / 1.14 mW
+Standard-cell power limit        24.5 mW         27.7 mW
+===============================  ==============  ===============
+
+The standard-cell limit is release 1.1's 24.5 mW at the same energy per
+cycle. The period sets every port budget and the crossings' bound through
+``CLK_PERIOD_PS``, which the functional constraints read.
+
+Where the time goes. The base's routed layout of release 1.4 (sign-off
+run of commit ac899f2), timed at 833.3 ps on that run's SS parasitics, fails
+setup by 77.8 ps on 1,053 endpoints, with 42.5 ns of total negative slack
+and 1,715 endpoints within 50 ps of failing (210 at 943.4 ps, none
+failing). The period loses 110.1 ps and the uncertainty gives back 3.3 ps,
+so every path of the base's +29.0 ps fails by about 78 ps. By group (the
+address generator's row includes the engine's history registers):
+
+===================================  =========  ===========  ==========
+Endpoints                            Failing    Within 50    Worst
+===================================  =========  ===========  ==========
+Twiddle multiply lanes               259        311          -77.8 ps
+Clipper magnitude-limit lanes (4)    334        415          -77.2 ps
+Twiddle generator                    122        131          -70.5 ps
+Butterfly                            128        217          -68.1 ps
+Constraint unit                      129        202          -68.2 ps
+Segment setup (sequencer)            52         273          -64.6 ps
+Address generator and sequencer      27         132          -44.5 ps
+Symbol input, ``sym_valid``          2          30           -10.8 ps
+Core reset synchronizer (recovery)   0          3            +41.4 ps
+SRAM read data into the engine       0          0            +67.3 ps
+SRAM inputs (write address)          0          1            +30.7 ps
+===================================  =========  ===========  ==========
+
+The worst path, from the twiddle generator's ``w_im`` register into the
+multiply lane's high product, runs through a select of 23 loads and five
+full adders (FAx1, 50 to 78 ps each) at 14 cells. The clipper's lanes run
+from the gain register through a select of 24 loads and a chain of full
+adders and majority cells. On both the clock costs about 24 ps of OCV beyond
+the reconvergence credit (launch at 352 ps, capture at 296 ps plus 31 ps),
+and the capture register's setup 36 ps. Only 14% of the base's cells are
+SLVT and 56% are RVT, the flip-flops included (8,280 of 9,389 synthesized
+RVT), because synthesis mapped to RVT and LVT at 943.4 ps.
+
+The SRAM paths are not the limit. The twiddle table's read data reach the
+twiddle generator 67 ps early at 833.3 ps: the macro's 218 ps clock-to-output
+(240 ps with the SRAMs' 10% derate) is covered by the 40 ps lead of its clock
+and a path of eight cells. The worst SRAM input, the write address of set A's
+bank 2 over the middle band, has 30.7 ps. The longest channel does not
+appear among the 1,715 endpoints.
+
+The symbol input fails by 10.8 ps. ``sym_valid`` comes in 375 ps after the
+mean clock arrival, fans out through two inverter levels to the 64 beat data
+registers (35 and 33 loads), and then passes four hold buffers (142 ps at
+SS) that hold repair put in for the input's 10 ps of extra hold margin.
+
+Means. Each is aimed at the groups above, and the placement trial of the
+run records measures it before routing.
+
+* Threshold voltage and synthesis. The grade is synthesized at 833.3 ps and
+  mapped to LVT alone, flip-flops included (``SYNTH_VT``). An LVT cell is
+  about a fifth faster than its RVT twin at SS, and the logic is built for
+  the shorter period, so every group above gains. Timing repair then swaps
+  to SLVT where a path still misses, within the 28% bar, and back to RVT
+  where a path has slack to spare. The placement trial gave -42.3 ps at
+  placement against -10.5 ps for the base at its own period, so the
+  synthesis and the threshold gain about 75 ps together.
+* Sizing and buffering. Setup is repaired to 10 ps past zero after the
+  clock tree and on global-route wires, as on the compact derivative, so
+  that the step from estimated to extracted wires does not eat into the
+  sign-off slack. The base repaired to zero and lost up to 30 ps there.
+* Placement. The macro rows, channels, regions and pins stay the base's.
+  The SRAM read and write paths keep over 30 ps at 833.3 ps on the base's
+  placement, so nothing moves for them. The input stage keeps its region
+  beside the west pins.
+* Clock. The tree is the base's structure with the base's buffers, gates at
+  their registers' mean, the 40 ps SRAM lead, and the compact derivative's
+  trim: on the sign-off's extraction, in up to three rounds, BUFx16f and
+  BUFx24 allowed. After the last trim, hold is read at SS, TT and FF on that
+  extraction and repaired where it falls below the stated margin.
+* RTL. None is planned. The ``sym_valid`` path is the only group that
+  sizing may not close, since its hold buffers and its setup share one
+  window. A duplicate of the input's valid for the beat registers is the
+  change held in reserve, and it would be made only if the placed and
+  routed paths show that sizing cannot close that path, as a parameter of
+  the grade's build alone.
+
+Power. The base draws 22.85 mW of standard-cell power at the workload
+(release 1.4 run), of which 0.13 mW is leakage at TT. Dynamic power scales
+with the clock to 25.7 mW. The grade's LVT cells, up to 28% SLVT and about
+3% more cell area add an estimated 0.7 mW, so we expect about 26.5 mW
+against the 27.7 mW limit. The SRAMs' Liberty clock-pin power scales from
+50.9 to 57.6 mW and their fixed figures from 32.0 to 36.3 mW, so the
+block's total rises from 105.7 to about 120 mW, 14% more current through
+the same grid and feed points. The base's static drop (1.91% VDD, 1.72%
+VSS) then becomes about 2.2% and 2.0%, within the 3% limit.
+
+Hold. Faster cells shorten the minimum paths, so hold needs more buffers at
+FF than the base's 1,472. The flow repairs hold 10 ps past zero after the
+tree, as in the base, and again after the trim on the extracted wires.
+
+Thresholds. 28% of about 78,000 cells allows about 21,800 SLVT cells. The
+placement trial used 15,796 (20.4%), against 6,967 in the base's placement.
+
+The other targets are the specification's at the new clock: port registers
+within 41.7 ps of the mean ``clk`` arrival, the tree builder's 20 ps spread,
+17 scan chains that shift at 100 MHz, the die within the base's outline,
+and the bench's cycle counts of release 1.4 (30,543 and 36,433), which the
+grade keeps because its RTL is revision 2's unchanged.
