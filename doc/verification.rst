@@ -340,8 +340,14 @@ bench in the sign-off configuration:
      - A 1 ns ``rst_n`` pulse, far below the minimum length, 2 to 4 ``hclk``
        cycles into a ``CLIP`` write at 24 points, so that the core leaves
        reset with the mailbox request still up. The core side must not serve
-       it, and ``CLIP`` must read its reset value afterwards.
-     - interface, Resets
+       it, and ``CLIP`` must read its reset value afterwards. Then a one-RB
+       symbol that clips sets ``CLIPPED``, which must still read 1 in the
+       first access after an AHB reset alone of minimum length and 0 in the
+       first access after a core reset of exactly the minimum length (20 ns);
+       bit 13 reads 0 throughout in revision 1. ``make
+       reset-bench-bad-short`` sees this run fail once, there, on a copy
+       whose flag clears only after 28 cycles of core reset.
+     - interface, Resets and Revisions
    * - ``+test=restart +seed=1``
      - A core reset at 16 points from the last beat of a one-RB symbol to
        well after its last sample, then ``CONTROL``, ``MAP_SWAP`` and the

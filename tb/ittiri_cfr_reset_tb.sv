@@ -1,4 +1,5 @@
-// Ittiri-CFR testbench of core resets: short pulses, and restarts from any point of a symbol
+// Ittiri-CFR testbench of resets: short core-reset pulses, CLIPPED through an AHB reset alone and a
+// core reset of minimum length, and restarts from any point of a symbol
 `timescale 1ns/1ps
 module ittiri_cfr_reset_tb;
   import cfr_tb_pkg::*;
@@ -20,6 +21,8 @@ module ittiri_cfr_reset_tb;
   real clk_period_ns = 0.9434;
   real hclk_phase_ns = 0.613;
   real rst_min_ns;
+  real rst_exact_ns;
+  int hresetn_min_hclk;
   longint cycle_limit = 200000;
 
   logic clk = 1'b0;
@@ -163,6 +166,17 @@ module ittiri_cfr_reset_tb;
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
+  endtask
+
+  // hresetn of minimum length, driven like every other hclk input; returns in the drive slot after
+  // the edge that follows its rise
+  task automatic ahb_reset_pulse();
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b0;
+    wait_hclk(hresetn_min_hclk);
+    #(DRIVE_DELAY_NS);
+    hresetn = 1'b1;
   endtask
 
   // Revision and CLIPPED
@@ -365,6 +379,26 @@ module ittiri_cfr_reset_tb;
     end
   endtask
 
+  // CLIPPED through each reset alone
+
+  // Ends the short-reset run, whose pulses leave CLIPPED clear. A clipping symbol sets it; an AHB
+  // reset alone of minimum length must leave it, and a core reset of exactly the minimum length,
+  // once the engine is idle, must clear it. The first transfer after hresetn rises is served, so
+  // the read that follows the AHB reset is taken on the first edge after it.
+  task automatic test_clipped_resets();
+    load_twiddles();
+    write_map();
+    start_symbol(1'b1);
+    wait (samples_seen == SYMBOL_SAMPLES);
+    wait_clk(20);
+    check_clipped(1'b1, "after a symbol whose clip passes limit samples");
+    ahb_reset_pulse();
+    u_ahb.claim_slot();
+    check_clipped(1'b1, $sformatf("in the first access after an AHB reset alone of %0d hclk cycles", hresetn_min_hclk));
+    core_reset_pulse(rst_exact_ns);
+    wait_ahb_sees_core($sformatf("a core reset of exactly the minimum length, %0.2f ns", rst_exact_ns));
+  endtask
+
   // Main
 
   initial begin
@@ -376,8 +410,11 @@ module ittiri_cfr_reset_tb;
     u_ahb.trace = $test$plusargs("trace_ahb");
     if (clk_period_ns < 0.1 || clk_period_ns > 100.0)
       abort_run($sformatf("period_ns %f out of range", clk_period_ns));
-    rst_min_ns = 16.0 * clk_period_ns > 8.0 * HCLK_PERIOD_NS ? 16.0 * clk_period_ns : 8.0 * HCLK_PERIOD_NS;
-    rst_min_ns += 0.05;
+    rst_exact_ns = 16.0 * clk_period_ns > 8.0 * HCLK_PERIOD_NS ? 16.0 * clk_period_ns : 8.0 * HCLK_PERIOD_NS;
+    rst_min_ns = rst_exact_ns + 0.05;
+    hresetn_min_hclk = 8;
+    while (real'(hresetn_min_hclk) * HCLK_PERIOD_NS < 4.0 * clk_period_ns)
+      hresetn_min_hclk++;
     note($sformatf("test %s, seed %0d, clk %0.4f ns, hclk %0.1f ns from %0.3f ns", test_name, seed, clk_period_ns,
                    HCLK_PERIOD_NS, hclk_phase_ns));
 
@@ -402,8 +439,9 @@ module ittiri_cfr_reset_tb;
 
     case (test_name)
       "short_reset": begin
-        cycle_limit = 20000;
+        cycle_limit = 80000;
         test_short_reset();
+        test_clipped_resets();
       end
       "restart": begin
         cycle_limit = 800000;
