@@ -1169,6 +1169,21 @@ Hold. Faster cells shorten the minimum paths, so hold needs more buffers at
 FF than the base's 1,472. The flow repairs hold 10 ps past zero after the
 tree, as in the base, and again after the trim on the extracted wires.
 
+The repair after the trim works on the trim's final extraction, which is the
+sign-off's. After the last round of the trim the routed layout is timed at
+SS, TT and FF, each corner in a session of its own with that corner's
+libraries and the functional constraints as written, as the sign-off times
+it. Where the worst hold at any corner is under 10 ps
+(``ROUTED_HOLD_MARGIN``), hold is repaired to 10 ps at SS and FF on the same
+wires. Only the endpoints under the margin are padded, and data inputs keep
+the flow's extra 10 ps. The added and resized cells are then legalized with
+every other cell locked, their nets are routed again, and the layout is
+extracted and timed at the three corners once more. The route step prints
+the worst hold and its corner, with setup at SS, before and after the
+repair, and stops where a corner's timing fails or gives no figure. The
+base, ECO, metal and compact configurations do not set the margin, so their
+layouts do not change.
+
 Thresholds. 28% of about 78,000 cells allows about 21,800 SLVT cells. The
 placement trial used 15,796 (20.4%), against 6,967 in the base's placement.
 

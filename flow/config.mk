@@ -142,5 +142,8 @@ export CLOCK_TRIM_EXTRACTOR ?=
 # see route_trim.tcl
 export ROUTED_REPAIR ?= 0
 export ROUTED_SLEW_MARGIN ?= 10
+# Hold after the last trim, read at SS, TT and FF on the sign-off's extraction and repaired where a corner
+# reads under this margin (ps; empty: not read), see route_hold.tcl
+export ROUTED_HOLD_MARGIN ?=
 # Fillers of all three thresholds, because a gap beside an LVT or SLVT cell needs a filler of that implant.
 override export FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

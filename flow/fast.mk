@@ -23,4 +23,9 @@ export CLOCK_TRIM_ROUNDS = 3
 export CLOCK_TRIM_TARGET = 18
 export ROUTED_REPAIR = 1
 
+# Hold is read at SS, TT and FF on the sign-off's extraction after the last trim, and repaired 10 ps past zero
+# where a corner reads less, as after the tree. On the compact derivative the trim took the worst hold at FF
+# from +9.6 to +6.8 ps (release 1.4), and no repair followed it.
+export ROUTED_HOLD_MARGIN = 10
+
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk

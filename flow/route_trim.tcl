@@ -109,3 +109,8 @@ if {$::env(CLOCK_TRIM_ROUNDS) > 1} {
     set state [trim_state]
     puts [format "Leaf trim: clk spread %.1f ps (%s) once routed" [lindex $state 0] [lindex $state end]]
 }
+
+# Hold on the sign-off's extraction after the last trim, see route_hold.tcl
+if {[info exists ::env(ROUTED_HOLD_MARGIN)] && $::env(ROUTED_HOLD_MARGIN) ne ""} {
+    source [file join $::trim_dir route_hold.tcl]
+}
