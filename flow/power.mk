@@ -1,10 +1,13 @@
 # Power of the signed-off runs by group, from the sign-off power check's own reports
 
 POWER_RUNS ?= build/signoff/ittiri_cfr build/signoff/ittiri_cfr_eco build/signoff/ittiri_cfr_metal build/signoff/ittiri_cfr_compact
+POWER_FAST_RUNS ?= build/signoff/ittiri_cfr_fast
 POWER_OUT ?= build/power
 POWER_CASES ?= tests/cases/power
-# Release 1.1's target for every instance but the SRAMs, on the workload
+# Release 1.1's target for every instance but the SRAMs, on the workload, and the same energy per cycle at
+# the fast grade's 1.2 GHz
 POWER_STANDARD_CELL_LIMIT ?= 24.5
+POWER_FAST_STANDARD_CELL_LIMIT ?= 27.7
 POWER_BAD_CASES = $(patsubst $(POWER_CASES)/%/expected_message,%,$(wildcard $(POWER_CASES)/*/expected_message))
 
 .PHONY: power-breakdown power-breakdown-bad
@@ -12,10 +15,12 @@ POWER_BAD_CASES = $(patsubst $(POWER_CASES)/%/expected_message,%,$(wildcard $(PO
 # The sign-off folders are read as they are and are not prerequisites, so that the tables never start the flow
 power-breakdown:
 	mkdir -p $(POWER_OUT)
-	@status=0; for run in $(POWER_RUNS); do \
+	@status=0; for run in $(POWER_RUNS) $(POWER_FAST_RUNS); do \
 		name=$$(basename $$run); \
+		limit=$(POWER_STANDARD_CELL_LIMIT); \
+		case " $(POWER_FAST_RUNS) " in *" $$run "*) limit=$(POWER_FAST_STANDARD_CELL_LIMIT);; esac; \
 		$(PYTHON) flow/power_breakdown.py $$run --label "$$name" --out $(POWER_OUT)/$$name.rst \
-			--standard-cell-limit $(POWER_STANDARD_CELL_LIMIT) || status=1; \
+			--standard-cell-limit $$limit || status=1; \
 	done; \
 	if test $$status -ne 0; then echo "power-breakdown: a run above could not be broken down"; fi; \
 	exit $$status
@@ -40,7 +45,7 @@ power-breakdown-bad:
 	@echo "the power breakdown failed on each of its $(words $(POWER_BAD_CASES)) bad cases, as it must"
 
 # Standard-cell area by group of the final layouts (the run records' table beside the base)
-AREA_DEFS ?= $(RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.def
+AREA_DEFS ?= $(RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.def $(FAST_RESULTS)/6_final.def
 
 .PHONY: area-breakdown area-breakdown-bad
 
