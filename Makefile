@@ -67,7 +67,8 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_layout.tcl)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/route_repair.tcl flow/decap.tcl flow/route_trim.tcl flow/clock_trim.tcl flow/extract_spef.tcl)
+	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/route_repair.tcl flow/decap.tcl flow/route_trim.tcl flow/clock_trim.tcl flow/extract_spef.tcl \
+		flow/route_hold.tcl flow/hold_corner.tcl)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stamp,,$(STAMPS)/route flow/report_layout.tcl)
@@ -145,10 +146,14 @@ $(REPORTS)/cts/summary_slow.rpt: $(RESULTS)/4_cts.odb
 # Routing: global route with repair, decap, detailed route, fillers
 route: $(RESULTS)/5_route.odb
 
+# Hold margin after the trim (ps), where the layout sets one
+ROUTED_HOLD_MARGIN := $(shell sed -n 's/^export ROUTED_HOLD_MARGIN = //p' $(FLOW_CONFIG))
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 	grep -E 'GRT-9038|Final congestion|^Total ' $(ORFS_LOGS)/5_1_grt.log | tail -3
 	grep -E 'DRT-0198|violations' $(ORFS_LOGS)/5_2_route.log | tail -3
+	$(if $(ROUTED_HOLD_MARGIN),grep '^Routed hold' $(ORFS_LOGS)/5_2_route.log)
 
 # Final views: DEF, database and netlist, then timing on extracted wires at both corners
 final: $(REPORTS)/final/summary_slow.rpt
@@ -204,13 +209,15 @@ clock-sinks:
 		grep -E "^(PASS|FAIL) clk spread" $(CLOCK_SINKS_OUT)/clock_sinks_$$corner.log || true; \
 	done
 
-# The tree builder's 20 ps spread on the sign-off run's extraction, for the base and the derivative, and the
-# check seen to fail at a limit under the base's spread
+# The tree builder's 20 ps spread on the sign-off run's extraction, for the base, the derivative and the fast
+# grade, and the check seen to fail at a limit under the base's spread
 clock-spread:
 	$(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=20 CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr/parasitics \
 		CLOCK_SINKS_OUT=build/clock_spread/base
 	$(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=20 CLOCK_SINKS_ODB=$(COMPACT_RESULTS)/6_final.odb \
 		CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr_compact/parasitics CLOCK_SINKS_OUT=build/clock_spread/compact
+	$(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=20 FLOW_CONFIG=flow/fast.mk CLOCK_SINKS_ODB=$(FAST_RESULTS)/6_final.odb \
+		CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr_fast/parasitics CLOCK_SINKS_OUT=build/clock_spread/fast
 
 clock-spread-bad:
 	! $(MAKE) clock-sinks CLOCK_SPREAD_LIMIT=15 CLOCK_SINKS_SPEF=build/signoff/ittiri_cfr/parasitics \
@@ -328,10 +335,10 @@ equivalence-release-bad: release-base
 	test $$status -eq 1 && echo "the release proof fails on the mutated gate enable, as it must"
 
 # More draws of the sign-off DRC check's windows, after make signoff, and the windows that all draws
-# together covered, for each revision with a layout of its own in metal: the base, the derivative and the
-# metal change. The revisions' draws run side by side, one seed after another within each.
+# together covered, for each revision with a layout of its own in metal: the base, the derivative, the
+# metal change and the fast grade. The revisions' draws run side by side, one seed after another within each.
 DRC_SEEDS = 11 12 13 14
-DRC_CONFIGS ?= ittiri_cfr ittiri_cfr_compact ittiri_cfr_metal
+DRC_CONFIGS ?= ittiri_cfr ittiri_cfr_compact ittiri_cfr_metal ittiri_cfr_fast
 DRC_THREADS ?= 4
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
@@ -381,19 +388,24 @@ signoff-function:
 	signoff run signoff/ittiri_cfr.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(NUM_CORES)
 
 # The test command of continuous integration
-# The base revision's and the derivative's flows to global placement run side by side, each with its own log
+# The base revision's, the derivative's and the fast grade's flows to global placement run side by side, each with
+# its own log
 ci-layouts:
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-flow > build/ci_flow_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory compact-ci-layout > build/ci_flow_compact.log 2>&1; compact=$$?; \
+	$(MAKE) --no-print-directory compact-ci-layout > build/ci_flow_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory fast-ci-layout > build/ci_flow_fast.log 2>&1; fast=$$?; \
 	wait $$base; base=$$?; \
+	wait $$compact; compact=$$?; \
 	echo "== base revision, synthesis to global placement"; tail -40 build/ci_flow_base.log; \
 	echo "== compact derivative, synthesis to global placement"; tail -40 build/ci_flow_compact.log; \
-	test $$base -eq 0 -a $$compact -eq 0
+	echo "== fast speed grade, synthesis to global placement"; tail -40 build/ci_flow_fast.log; \
+	test $$base -eq 0 -a $$compact -eq 0 -a $$fast -eq 0
 
 ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-layouts check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
-	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact reset-bench reset-bench-bad area-breakdown-bad
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact check-design-fast validate-fast reset-bench reset-bench-bad reset-bench-bad-short \
+	area-breakdown-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
 check-targets: $(REPORTS)/place/summary.rpt
@@ -502,10 +514,10 @@ scan-shift-bad: $(SCAN_BUILD)/netlist/obj/scan_shift $(SCAN_BUILD)/cut/obj/scan_
 # SIGNOFF_ARGS passes options to the sign-off command (--record, --release).
 SIGNOFF_ARGS ?=
 
-signoff: final gds check-floorplan eco metal-eco compact views-base views-eco views-metal views-compact
+signoff: final gds check-floorplan eco metal-eco compact fast views-base views-eco views-metal views-compact views-fast
 	status=0; \
 	mkdir -p build/signoff; \
-	for config in ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact; do \
+	for config in ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact ittiri_cfr_fast; do \
 		memory=build/signoff/$$config.memory; \
 		( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > $$memory & sampler=$$!; \
 		signoff run signoff/$$config.toml --out build/signoff/$$config -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -513,22 +525,31 @@ signoff: final gds check-floorplan eco metal-eco compact views-base views-eco vi
 		echo "$$config: peak memory in use $$(sort -n $$memory | tail -1) MB"; \
 	done; \
 	$(MAKE) views-signoff-ir || status=1; \
+	$(MAKE) check-fast-lef check-fast-lef-bad || status=1; \
+	$(MAKE) check-parasitics || status=1; $(MAKE) check-parasitics-bad || status=1; \
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(ECO_RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(METAL_LAYOUT)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(COMPACT_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) flow/check_targets.py $(FAST_RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_spares.py $(RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_spares.py $(COMPACT_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) flow/check_spares.py $(FAST_RESULTS)/6_final.def || status=1; \
 	$(MAKE) scan-shift NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(METAL_LAYOUT)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(COMPACT_RESULTS)/6_final.v CHAINS=$(COMPACT_RESULTS)/scan_chains.txt || status=1; \
-	$(MAKE) check-eco check-eco-bad fourstate bench-four-state reset-bench reset-bench-bad || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FAST_RESULTS)/6_final.v CHAINS=$(FAST_RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) check-eco check-eco-bad fourstate bench-four-state reset-bench reset-bench-bad reset-bench-bad-short || status=1; \
 	$(MAKE) metal-route-test check-design-metal || status=1; \
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \
 	$(MAKE) hold-breakdown HOLD_DATABASE=$(COMPACT_RESULTS)/6_final.odb HOLD_POWER=build/signoff/ittiri_cfr_compact/power/instances.tsv \
 		HOLD_OUT=build/hold/compact || status=1; \
+	$(MAKE) hold-breakdown HOLD_DATABASE=$(FAST_RESULTS)/6_final.odb HOLD_POWER=build/signoff/ittiri_cfr_fast/power/instances.tsv \
+		HOLD_OUT=build/hold/fast || status=1; \
+	$(MAKE) worst-setup HOLD_DATABASE=$(FAST_RESULTS)/6_final.odb WORST_SETUP_SPEF=build/signoff/ittiri_cfr_fast/parasitics/SS.spef \
+		HOLD_OUT=build/hold/fast || status=1; \
 	$(MAKE) clock-spread clock-spread-bad || status=1; \
 	$(MAKE) drc-seeds drc-windows || status=1; \
 	if test $$status -ne 0; then echo "make signoff: a step above failed"; fi; \
@@ -537,7 +558,7 @@ signoff: final gds check-floorplan eco metal-eco compact views-base views-eco vi
 # The release bars on each configuration, one run at a time. Three whole runs side by side ran out of the
 # machine's 47 GB at release 1.2, so they run in turn, and the memory in use is sampled every 10 s so that
 # each run's peak stands in its folder.
-RELEASE_CONFIGS ?= ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact
+RELEASE_CONFIGS ?= ittiri_cfr ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact ittiri_cfr_fast
 
 signoff-release:
 	mkdir -p build/signoff_release
@@ -553,7 +574,7 @@ signoff-release:
 
 # The hand-off's IR-drop report and maps are the sign-off run's, at the workload's power
 views-signoff-ir:
-	for revision in base:ittiri_cfr eco:ittiri_cfr_eco metal:ittiri_cfr_metal compact:ittiri_cfr_compact; do \
+	for revision in base:ittiri_cfr eco:ittiri_cfr_eco metal:ittiri_cfr_metal compact:ittiri_cfr_compact fast:ittiri_cfr_fast; do \
 		view=build/views/$${revision%%:*}/ir/signoff; run=build/signoff/$${revision#*:}; \
 		mkdir -p $$view; \
 		for net in VDD VSS; do \
@@ -661,6 +682,22 @@ check-design-fast:
 
 validate-fast:
 	signoff validate signoff/ittiri_cfr_fast.toml
+
+# The grade's abstract must equal the base's as the top sees it (footprint, pins, M7 bands), and the check
+# must fail on the compact derivative's, whose outline, pins and bands differ
+.PHONY: check-fast-lef check-fast-lef-bad
+
+check-fast-lef:
+	$(PYTHON) flow/views/compare_lef.py --lef build/views/base/lef/ittiri_cfr.lef build/views/fast/lef/ittiri_cfr.lef \
+		--def $(RESULTS)/2_floorplan.def $(FAST_RESULTS)/2_floorplan.def
+
+check-fast-lef-bad:
+	mkdir -p build/views
+	! $(PYTHON) flow/views/compare_lef.py --lef build/views/base/lef/ittiri_cfr.lef build/views/compact/lef/ittiri_cfr.lef \
+		--def $(RESULTS)/2_floorplan.def $(COMPACT_RESULTS)/2_floorplan.def > build/views/compare_lef_bad.log
+	grep -q "^FAIL footprint" build/views/compare_lef_bad.log && grep -q "^FAIL pins" build/views/compare_lef_bad.log \
+		&& grep -q "^FAIL M7 bands" build/views/compare_lef_bad.log
+	@echo "the abstract comparison failed on the compact derivative's abstract, as it must"
 
 # Revisions beside the base: the ECO and the hand-off views
 -include eco/eco.mk

@@ -355,10 +355,9 @@ Timing          ``lib/ittiri_cfr_ss.lib``,       one per corner, each written in
 Netlist         ``netlist/ittiri_cfr.v``,        without, and with, fill, tap and decap cells
                 ``ittiri_cfr_physical.v``        and the supply connections
 Parasitics      ``spef/ittiri_cfr.spef``         one file for SS, TT and FF, because the
-                                                 kit's extraction rules have one RC corner;
-                                                 the router's extraction, which reads the
-                                                 derivative's latest clock leaves up to
-                                                 3.7 ps earlier than the sign-off's
+                                                 kit's extraction rules have one RC corner,
+                                                 written by the sign-off's extractor from a
+                                                 DEF of the database
 Constraints     ``sdc/ittiri_cfr_func.sdc``,     as read on the layout, port budgets against
                 ``ittiri_cfr_shift.sdc``         a register at the mean clock arrival
 Pins            ``pins/ittiri_cfr_pins.csv``     pin placement file: a row per pin shape with
@@ -373,3 +372,7 @@ IR bound        ``ir/``                          a vectorless estimate at TT wit
 
 The timing models leave out the bounds between ``clk`` and ``hclk``, so they
 may be slightly tighter than the block.
+
+``make check-parasitics``, run by ``make signoff``, compares each revision's
+SPEF with its sign-off run's, within 0.001% in total capacitance and 0.1 ps in
+the ``clk`` arrivals and spread at each corner.

@@ -4,9 +4,11 @@
 import argparse
 import csv
 import datetime
+import os
 import re
 import subprocess
 import textwrap
+import tomllib
 from pathlib import Path
 
 
@@ -35,8 +37,11 @@ def main():
     views = args.views
 
     commit = git("rev-parse", "--short", "HEAD")
-    limits = "signoff/ittiri_cfr_compact.limits.toml" if "compact" in args.configuration else "signoff/ittiri_cfr.limits.toml"
-    inputs = ["flow/views", "flow/views.mk", args.configuration, args.supply, limits, *args.func_sdc.split(), *args.shift_sdc.split()]
+    with open(args.configuration, "rb") as stream:
+        includes = tomllib.load(stream).get("include", [])
+    limits = [path for path in ([includes] if isinstance(includes, str) else includes) if path.endswith(".limits.toml")]
+    inputs = ["flow/views", "flow/views.mk", "flow/extract_spef.tcl", args.configuration, args.supply, *limits,
+              *args.func_sdc.split(), *args.shift_sdc.split()]
     changed = git("status", "--porcelain", "--", *inputs)
     if changed:
         commit += " with local changes to " + ", ".join(sorted({line[3:] for line in changed.splitlines()}))
@@ -55,6 +60,19 @@ def main():
     with open(views / "logs" / "times.tsv", newline="") as stream:
         times = list(csv.reader(stream, delimiter="\t"))
     total = sum(float(row[1]) for row in times[1:])
+
+    with open(views / "spef" / "ittiri_cfr.spef") as stream:
+        header = "".join(stream.readline() for _ in range(20))
+    program = re.search(r'^\*PROGRAM\s+"([^"]*)"', header, re.M)
+    version = re.search(r'^\*VERSION\s+"([^"]*)"', header, re.M)
+    extractor = " ".join(found.group(1) for found in (program, version) if found and found.group(1))
+    extractor = extractor or "an extractor that the SPEF's header does not name"
+    if "from the platform's RC settings" in (views / "logs" / "spef_def.log").read_text():
+        cuts = "the platform's cut resistances, which the database lacks"
+    else:
+        cuts = "the database's cut resistances"
+    period = os.environ.get("CLK_PERIOD_PS", "")
+    period = f" at a clk period of {period} ps" if period else ""
 
     volts = {}
     for corner in ("ss", "tt", "ff"):
@@ -96,7 +114,7 @@ Timing models
 -------------
 
 Each corner's model was written in a session of its own, from the
-functional constraints ({args.func_sdc}) read with the clock ports left
+functional constraints ({args.func_sdc}) read{period} with the clock ports left
 undriven, so that the top counts its own clock driver once. The SRAMs have a
 typical Liberty only, which is used at every corner with the constraints'
 doubled derate. The largest clock-to-output delay falls from corner to corner
@@ -107,7 +125,11 @@ Parasitics
 ----------
 
 The platform's extraction rules hold a single process model, so one SPEF
-serves all three corners.
+serves all three corners. It was written by {extractor}, as its header
+names the program, from a DEF of the database with the platform's rules and
+{cuts}, the way the sign-off run extracts. After
+``make signoff``, ``make check-parasitics`` compares it with the sign-off
+run's SPEF.
 
 Pins
 ----

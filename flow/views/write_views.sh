@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Hand-off views of one revision, from its own database
 # Takes REVISION, DATABASE, GDS, OUT, FUNC_SDC and SHIFT_SDC (lists), CONFIGURATION and SUPPLY (the sign-off
-# configuration and feed points), LAYOUT_EXE, PYTHON and THREADS
+# configuration and feed points), LAYOUT_EXE, EXTRACTOR (the sign-off's extractor), PYTHON and THREADS
 # from the environment; run from the project's root.
 set -euo pipefail
 
@@ -12,6 +12,7 @@ for input in "$DATABASE" "$GDS" $FUNC_SDC $SHIFT_SDC; do
     test -s "$input" || fail "$input is missing or empty"
 done
 test -x "$LAYOUT_EXE" || fail "no layout executable ('$LAYOUT_EXE')"
+test -x "$EXTRACTOR" || fail "no extractor ('$EXTRACTOR')"
 
 work=$OUT.new
 rm -rf "$work"
@@ -49,7 +50,17 @@ step lef layout abstract.tcl VIEW_OUT="$work/lef/ittiri_cfr.lef"
 step netlist layout netlist.tcl VIEW_OUT="$work/netlist/ittiri_cfr_physical.v" \
     VIEW_LOGIC_OUT="$work/netlist/ittiri_cfr.v"
 step pins layout pins.tcl VIEW_OUT="$work/pins/ittiri_cfr_pins.csv"
-step spef layout parasitics.tcl VIEW_OUT="$work/spef/ittiri_cfr.spef"
+
+# Parasitics by the sign-off's extractor and rules, from a DEF of the database, because the router's own
+# extraction read the compact derivative's latest clk leaves earlier than the sign-off's.
+step spef_def layout parasitics.tcl VIEW_CORNER=tt VIEW_DEF="$work/spef/ittiri_cfr.def" VIEW_INPUTS="$work/spef/inputs.txt"
+lefs=$(sed -n 's/^lefs //p' "$work/spef/inputs.txt")
+cuts=$(sed -n 's/^cuts //p' "$work/spef/inputs.txt")
+test -n "$lefs" -a -n "$cuts" || fail "no LEF files or cut resistances in $work/spef/inputs.txt"
+step spef env EXTRACT_LEFS="$lefs" EXTRACT_DEF="$work/spef/ittiri_cfr.def" EXTRACT_CUTS="$cuts" \
+    EXTRACT_RULES="$FLOW_HOME/platforms/asap7/rcx_patterns.rules" EXTRACT_SPEF="$work/spef/ittiri_cfr.spef" \
+    "$EXTRACTOR" -exit -no_init -threads "$THREADS" flow/extract_spef.tcl
+rm "$work/spef/ittiri_cfr.def" "$work/spef/inputs.txt"
 
 # Timing views, a session each
 for corner in ss tt ff; do
