@@ -3,6 +3,11 @@
 # Layout: laypnr takes OpenROAD's commands and runs the flow's steps and hooks
 LAYOUT_EXE := $(shell command -v laypnr)
 
+# Hold repair after the leaf trim (flow/route_hold.tcl) pads only the endpoints under its margin. By default
+# laypnr also pads endpoints that meet the margin, which gave the compact derivative 773 buffers at a 12 ps
+# margin where 30 served.
+export ROUTED_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Synthesis: $(call synthesize,OUT_DIR,SDC,SOURCES)
 define synthesize
 gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synthesis.log 2>&1 || { tail -20 $(1)/synthesis.log; exit 1; }
