@@ -521,3 +521,96 @@ the table says.
      - The count comes from the placed layout and stands in the run
        records; the reach is checked on every layout.
      - ``make check-spares`` on the derivative
+
+Fast speed grade review
+-----------------------
+
+The plan of the fast speed grade (specification, Fast speed grade) was
+reviewed by a reviewer who had only the requirements, that section and the
+released base layout to compute from. The reviewer timed the base's routed
+layout at 833.3 ps on its sign-off parasitics, changed thresholds path by
+path and over the whole layout in scratch sessions, ran the layout tool's
+repair on the base's placement at 833.3 ps, and scaled the workload's power
+to 1.2 GHz. The plan's groups and figures held, the SRAM paths fit (every
+read path over 67 ps, the worst input 30.7 ps), hold at FF with every RVT
+cell made LVT kept every endpoint at 5 ps or more, and the drop scales to
+about 2.2%. The faults are below, and the plan was corrected as the table
+says. Note that the grade's first layout (run records, release 1.5,
+attempt A) was placed, routed and signed off while the review ran; the
+threshold recovery of F2 came after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ten worst base endpoints at 833.3 ps (multiply lane 2's
+       ``high_im_1`` from ``w_im[40]``, -77.8 ps; the clipper's ``y_re``
+       and ``gain_3``, -77.2 ps) run through paths that are LVT and SLVT but
+       for one to five cells. With every RVT cell of the layout made LVT the
+       worst slack moves only to -73.6 ps, with 816 endpoints failing, so
+       the plan's gain from the threshold does not hold for the groups that
+       set the slack, and the trial it rested on was not recorded and ran
+       on ideal clocks.
+     - serious
+     - The plan credits the gain to synthesis at 833.3 ps and names a
+       change in reserve for each of the two worst groups. The trial went
+       through the clock tree and its repair with propagated clocks before
+       routing (+11.3 ps) and is recorded with the groups' slack.
+     - placement trial and closure (run records, release 1.5); sign-off
+       ``slack`` on the routed grade
+   * - F2
+     - No step of the flow keeps the SLVT share within 28%. The layout
+       tool's repair of the base's placement at 833.3 ps, from every RVT
+       cell made LVT, ended at 32.3% SLVT and still -9.5 ps; the base's own
+       repair grew SLVT from 6,967 at placement to 10,883 after the tree.
+     - serious
+     - After the repair on global-route wires the flow swaps SLVT cells
+       whose paths keep 25 ps back to LVT until 26% are left
+       (``VT_SLVT_SHARE``). The grade's first routed layout had 30.0%, which
+       confirmed the finding.
+     - ``flow/check_targets.py`` on the routed grade (``make signoff``);
+       the share at each stage in the run records
+   * - F3
+     - With the workload's activity scaled to 1.2 GHz, the base's layout
+       with every RVT cell made LVT draws 26.5 mW, and repaired about 27.2
+       mW; with hold buffers and area still to come about 27.8 mW against
+       the 27.7 mW limit. The plan expected 26.5 mW.
+     - moderate
+     - The plan names the limit at risk and takes the figure from each
+       routed layout's sign-off run. The threshold recovery of F2 lowers the
+       power as well.
+     - sign-off ``power`` and ``make power-breakdown`` at 27.7 mW on the
+       routed grade
+   * - F4
+     - ``sym_valid`` misses by 10.8 ps into ``u_input.beat_data[3]``, but
+       the valid has 86.7 ps of hold at FF there. The four hold buffers
+       after the select (142.6 ps at SS) serve ``sym_data[3]``, which keeps
+       43 ps at FF with them, so setup and hold do not share one window and
+       the RTL change held in reserve is not needed. The plan also missed a
+       fifth hold buffer ahead of the two inverter levels.
+     - moderate
+     - The reserved RTL change is dropped, and the input closes in layout.
+       The plan's account is corrected.
+     - sign-off ``slack`` at SS from ``sym_valid`` and at FF from
+       ``sym_data`` (run records, release 1.5)
+   * - F5
+     - The worst path has 17 cells with four full adders, one passed
+       twice, not five in 14; of its 24 ps of clock cost 10.5 ps is skew
+       between the leaves and 13.7 ps derate; synthesis left 8,296 of 9,388
+       flip-flops RVT.
+     - minor
+     - Figures corrected.
+     - none needed
+   * - F6
+     - The twiddle table's read path keeps 67.3 ps because of the path
+       itself: the macro's clock pin arrives 1.8 ps after the capturing
+       register's, since the lead is set against the leaf beside the macro.
+     - minor
+     - Text corrected; no timing change.
+     - SRAM paths in the sign-off ``slack`` check on the routed grade

@@ -1104,37 +1104,63 @@ SRAM inputs (write address)          0          1            +30.7 ps
 
 The worst path, from the twiddle generator's ``w_im`` register into the
 multiply lane's high product, runs through a select of 23 loads and five
-full adders (FAx1, 50 to 78 ps each) at 14 cells. The clipper's lanes run
-from the gain register through a select of 24 loads and a chain of full
-adders and majority cells. On both the clock costs about 24 ps of OCV beyond
-the reconvergence credit (launch at 352 ps, capture at 296 ps plus 31 ps),
-and the capture register's setup 36 ps. Only 14% of the base's cells are
-SLVT and 56% are RVT, the flip-flops included (8,280 of 9,389 synthesized
-RVT), because synthesis mapped to RVT and LVT at 943.4 ps.
+full adders, one of them twice (44 to 78 ps a pass), in 17 cells. The
+clipper's lanes run from the gain register through a select of 24 loads and
+a chain of full adders and majority cells. On the multiply path the clock
+costs 24 ps beyond the reconvergence credit (launch at 352 ps, capture at
+296 ps plus 31 ps), of which 10.5 ps is skew between the two leaves and
+13.7 ps the derates; on the clipper's path it costs 9.1 ps, 5.4 ps of it
+skew. The capture register's setup takes 36 ps. Only 14% of the base's
+cells are SLVT and 56% are RVT, the flip-flops included (8,296 of 9,388
+synthesized RVT), because synthesis mapped to RVT and LVT at 943.4 ps. The
+worst paths themselves are LVT and SLVT but for one to five cells each, so
+the threshold alone gains them little: with every RVT cell of the base's
+layout made LVT (the clock tree aside) the worst slack moves only from
+-77.8 to -73.6 ps, and 816 endpoints still fail.
 
 The SRAM paths are not the limit. The twiddle table's read data reach the
-twiddle generator 67 ps early at 833.3 ps: the macro's 218 ps clock-to-output
-(240 ps with the SRAMs' 10% derate) is covered by the 40 ps lead of its clock
-and a path of eight cells. The worst SRAM input, the write address of set A's
-bank 2 over the middle band, has 30.7 ps. The longest channel does not
-appear among the 1,715 endpoints.
+twiddle generator with 67 ps to spare at 833.3 ps, after the macro's 218 ps
+clock-to-output (240 ps with the SRAMs' 10% derate) and a path of eight
+cells. The slack comes from the path itself: the 40 ps lead is set against
+the leaf beside the macro, and the macro's clock pin arrives 1.8 ps after
+the engine register that takes the data. The outgoing stack's upper pair,
+whose nets run 86 um down its channel, keeps over 280 ps, set A 144 ps and
+more. The worst SRAM input, the write address of set A's bank 2 over the
+middle band, has 30.7 ps.
 
 The symbol input fails by 10.8 ps. ``sym_valid`` comes in 375 ps after the
-mean clock arrival, fans out through two inverter levels to the 64 beat data
-registers (35 and 33 loads), and then passes four hold buffers (142 ps at
-SS) that hold repair put in for the input's 10 ps of extra hold margin.
+mean clock arrival, passes a hold buffer (41 ps at SS), fans out through two
+inverter levels to the 64 beat data registers (35 and 33 loads), and then
+passes four more hold buffers after the select (142 ps at SS). Those four
+serve the data bit (``sym_data[3]``), which keeps 43 ps of hold at FF with
+them, while the valid itself has 87 ps of hold at FF on that register. Set
+on the data bit's own leg ahead of the select, the hold delay gives the
+valid its 142 ps back, so the valid's setup and the data's hold do not
+share one window.
 
 Means. Each is aimed at the groups above, and the placement trial of the
 run records measures it before routing.
 
-* Threshold voltage and synthesis. The grade is synthesized at 833.3 ps and
-  mapped to LVT alone, flip-flops included (``SYNTH_VT``). An LVT cell is
-  about a fifth faster than its RVT twin at SS, and the logic is built for
-  the shorter period, so every group above gains. Timing repair then swaps
-  to SLVT where a path still misses, within the 28% bar, and back to RVT
-  where a path has slack to spare. The placement trial gave -42.3 ps at
-  placement against -10.5 ps for the base at its own period, so the
-  synthesis and the threshold gain about 75 ps together.
+* Synthesis and threshold voltage. The grade is synthesized at 833.3 ps and
+  mapped to LVT alone, flip-flops included (``SYNTH_VT``). Most of the gain
+  is expected from synthesis at the shorter period, which builds the
+  multiply, twiddle and clipper logic anew for it, since the base's worst
+  paths are already LVT and SLVT. The LVT flip-flops and the rest of the
+  logic make every path a little shorter, so that repair needs fewer
+  swaps. The placement trial (run records, release 1.5) gave -42.3 ps at
+  placement with ideal clocks against -117.3 ps for the base's placement
+  timed at 833.3 ps, and +11.3 ps after the clock tree and its repair with
+  propagated clocks. Held in reserve for the two worst groups, in case
+  sizing had not closed them: the twiddle select moved into the twiddle
+  generator, which runs ahead of the data outside the 13 cycles, and the
+  clock skew between the multiply lanes' leaves, which the port window does
+  not bind, taken back by the leaf trim.
+* Threshold share. Timing repair swaps to SLVT where a path misses and has
+  no share of its own to keep to, so the flow keeps it: after the repair on
+  global-route wires, SLVT cells whose paths keep 25 ps of setup slack are
+  swapped back to their LVT twins, most slack first, until 26% of the cells
+  are SLVT (``VT_SLVT_SHARE``). The twins share the footprint and pins, so
+  nothing moves. The share is checked on the routed layout.
 * Sizing and buffering. Setup is repaired to 10 ps past zero after the
   clock tree and on global-route wires, as on the compact derivative, so
   that the step from estimated to extracted wires does not eat into the
@@ -1148,18 +1174,19 @@ run records measures it before routing.
   trim: on the sign-off's extraction, in up to three rounds, BUFx16f and
   BUFx24 allowed. After the last trim, hold is read at SS, TT and FF on that
   extraction and repaired where it falls below the stated margin.
-* RTL. None is planned. The ``sym_valid`` path is the only group that
-  sizing may not close, since its hold buffers and its setup share one
-  window. A duplicate of the input's valid for the beat registers is the
-  change held in reserve, and it would be made only if the placed and
-  routed paths show that sizing cannot close that path, as a parameter of
-  the grade's build alone.
+* RTL. None. The ``sym_valid`` path closes in layout, because its setup
+  and the data bits' hold do not share one window (see above), so no RTL
+  change is held in reserve for it.
 
 Power. The base draws 22.85 mW of standard-cell power at the workload
 (release 1.4 run), of which 0.13 mW is leakage at TT. Dynamic power scales
-with the clock to 25.7 mW. The grade's LVT cells, up to 28% SLVT and about
-3% more cell area add an estimated 0.7 mW, so we expect about 26.5 mW
-against the 27.7 mW limit. The SRAMs' Liberty clock-pin power scales from
+with the clock to 25.7 mW. With the workload's activity scaled to 1.2 GHz,
+the base's layout with every RVT cell made LVT draws 26.5 mW, and repaired
+at 833.3 ps about 27.2 mW, so with the hold buffers and the area still to
+come the grade stands at about 27.8 mW against the 27.7 mW limit. The limit
+is therefore at risk, and the sign-off ``power`` check on each routed
+layout decides it. The threshold recovery above lowers the power too,
+since an LVT cell draws less internal power than its SLVT twin. The SRAMs' Liberty clock-pin power scales from
 50.9 to 57.6 mW and their fixed figures from 32.0 to 36.3 mW, so the
 block's total rises from 105.7 to about 120 mW, 14% more current through
 the same grid and feed points. The base's static drop (1.91% VDD, 1.72%
@@ -1184,8 +1211,10 @@ repair, and stops where a corner's timing fails or gives no figure. The
 base, ECO, metal and compact configurations do not set the margin, so their
 layouts do not change.
 
-Thresholds. 28% of about 78,000 cells allows about 21,800 SLVT cells. The
-placement trial used 15,796 (20.4%), against 6,967 in the base's placement.
+Thresholds. 28% of about 79,000 cells allows about 22,100 SLVT cells. The
+placement trial used 15,796 (20.4%), against 6,967 in the base's placement,
+and the repairs after it grow the count: the base's grew from 6,967 at
+placement to 10,883 after the tree.
 
 The other targets are the specification's at the new clock: port registers
 within 41.7 ps of the mean ``clk`` arrival, the tree builder's 20 ps spread,
