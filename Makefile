@@ -67,7 +67,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_layout.tcl)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/route_repair.tcl flow/decap.tcl flow/route_trim.tcl flow/clock_trim.tcl flow/extract_spef.tcl \
+	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/route_repair.tcl flow/vt_recover.tcl flow/decap.tcl flow/route_trim.tcl flow/clock_trim.tcl flow/extract_spef.tcl \
 		flow/route_hold.tcl flow/hold_corner.tcl)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE

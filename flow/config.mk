@@ -120,6 +120,10 @@ export INPUT_HOLD_MARGIN = 10
 # and plain fillers after it
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# SLVT share (%) that threshold recovery brings the cells to after the global-route repair (empty: none), by
+# swapping SLVT cells whose paths keep this much setup slack (ps) to LVT, see vt_recover.tcl
+export VT_SLVT_SHARE ?=
+export VT_SWAP_SLACK ?= 25
 # Slew margin (%) of the last repair on global-route wires, see route_repair.tcl
 export ROUTE_SLEW_MARGIN = 40
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl

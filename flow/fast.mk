@@ -12,6 +12,11 @@ export SYNTH_VT = LVT
 export CTS_SETUP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
+# The repairs after the tree and on global-route wires left 30.0% of the cells SLVT against the 28% bar.
+# After the global-route repair, SLVT cells whose paths keep 25 ps are swapped back to LVT until 26% are
+# left: on the first layout that took 3,170 cells in 27 s and left the worst slack at global route as it was.
+export VT_SLVT_SHARE = 26
+
 # Leaf trim and routed repair as on the compact derivative: the trim reads the sign-off's extraction in up to
 # three rounds, may use BUFx16f and BUFx24 and pass a step to a leaf's feeding buffer, and slew is repaired once
 # more on the extracted wires with only the changed cells legalized.
