@@ -15,6 +15,8 @@ SIGNOFF_CONFIG ?= signoff/ittiri_cfr.toml
 # (ps; empty for the constraints' own) and the thresholds that synthesis maps to (empty for RVT and LVT)
 CLK_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS = //p' $(FLOW_CONFIG))
 SYNTH_VT := $(shell sed -n 's/^export SYNTH_VT = //p' $(FLOW_CONFIG))
+# Pin file that the layout takes, as an input of its floorplan stage
+PIN_PLACEMENT_FILE := $(shell sed -n 's|^export PIN_PLACEMENT = $$(PROJECT_DIR)/||p' $(FLOW_CONFIG))
 export CLK_PERIOD_PS SYNTH_VT
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
@@ -51,7 +53,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(NUM_CORES) $(RTL_DEFINES) $(CLK_PERIOD_PS) $(SYNTH_VT),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl $(PIN_PLACEMENT_FILE) flow/scan_swap.tcl flow/macros.tcl \
 		flow/blockages.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl)
 
 $(STAMPS)/global-place: $(STAMPS)/floorplan FORCE
@@ -525,7 +527,7 @@ signoff: final gds check-floorplan eco metal-eco compact fast views-base views-e
 		echo "$$config: peak memory in use $$(sort -n $$memory | tail -1) MB"; \
 	done; \
 	$(MAKE) views-signoff-ir || status=1; \
-	$(MAKE) check-fast-lef check-fast-lef-bad || status=1; \
+	$(MAKE) check-base-pins check-fast-lef check-fast-lef-bad || status=1; \
 	$(MAKE) check-parasitics || status=1; $(MAKE) check-parasitics-bad || status=1; \
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(ECO_RESULTS)/6_final.def || status=1; \
@@ -548,7 +550,7 @@ signoff: final gds check-floorplan eco metal-eco compact fast views-base views-e
 		HOLD_OUT=build/hold/compact || status=1; \
 	$(MAKE) hold-breakdown HOLD_DATABASE=$(FAST_RESULTS)/6_final.odb HOLD_POWER=build/signoff/ittiri_cfr_fast/power/instances.tsv \
 		HOLD_OUT=build/hold/fast || status=1; \
-	$(MAKE) worst-setup HOLD_DATABASE=$(FAST_RESULTS)/6_final.odb WORST_SETUP_SPEF=build/signoff/ittiri_cfr_fast/parasitics/SS.spef \
+	$(MAKE) worst-setup FLOW_CONFIG=flow/fast.mk HOLD_DATABASE=$(FAST_RESULTS)/6_final.odb WORST_SETUP_SPEF=build/signoff/ittiri_cfr_fast/parasitics/SS.spef \
 		HOLD_OUT=build/hold/fast || status=1; \
 	$(MAKE) clock-spread clock-spread-bad || status=1; \
 	$(MAKE) drc-seeds drc-windows || status=1; \
@@ -690,6 +692,19 @@ validate-fast:
 check-fast-lef:
 	$(PYTHON) flow/views/compare_lef.py --lef build/views/base/lef/ittiri_cfr.lef build/views/fast/lef/ittiri_cfr.lef \
 		--def $(RESULTS)/2_floorplan.def $(FAST_RESULTS)/2_floorplan.def
+
+# The base's signal pins for the grade's floorplan, from the base's hand-off pin file, and the check that
+# the committed copy is still the base's
+BASE_PINS_HEADER = \# Signal pins of the base revision, from build/views/base/pins/ittiri_cfr_pins.csv by make base-pins
+
+.PHONY: base-pins check-base-pins
+
+base-pins:
+	{ echo "$(BASE_PINS_HEADER)"; grep -v ',none,' build/views/base/pins/ittiri_cfr_pins.csv; } > flow/base_pins.csv
+
+check-base-pins:
+	{ echo "$(BASE_PINS_HEADER)"; grep -v ',none,' build/views/base/pins/ittiri_cfr_pins.csv; } | cmp - flow/base_pins.csv \
+		|| { echo "flow/base_pins.csv is not the base's pin file: make base-pins"; exit 1; }
 
 check-fast-lef-bad:
 	mkdir -p build/views

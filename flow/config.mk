@@ -36,6 +36,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Pins stand at least this far apart (um)
 export PIN_MIN_DISTANCE ?= 1
+# Pin file whose signal pins the layout takes as they are (empty: placed by interface and edge), see pins.tcl
+export PIN_PLACEMENT ?=
 
 # Macros: rows along the north and south edges, 16 um channels (14 um of rows inside 1 um halos)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -3,6 +3,11 @@
 
 export CLK_PERIOD_PS = 833.3
 
+# Pins: the base's, shape for shape, from its hand-off pin file, so that the top takes either grade. The
+# I/O placer put 124 of the 233 pins (the AHB-Lite and sample interfaces) up to 9 um from the base's places,
+# since it places them by the netlist.
+export PIN_PLACEMENT = $(PROJECT_DIR)/flow/base_pins.csv
+
 # Synthesis maps to LVT alone, flip-flops included, and timing repair adds SLVT on the paths that still
 # miss. The base's RVT flip-flops and logic give about 20% of the 110 ps that the period loses.
 export SYNTH_VT = LVT

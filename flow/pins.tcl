@@ -47,7 +47,36 @@ set test_pins [concat test_mode scan_en [bus_bits scan_in 17] [bus_bits scan_out
 set_io_pin_constraint -pin_names $test_pins -region top:[expr {$middle + 12}]-[expr {$die_width - 4}]
 set_io_pin_constraint -pin_names $test_pins -group -order
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance $::env(PIN_MIN_DISTANCE) -corner_avoidance 4
+# A layout that must keep another's pins (PIN_PLACEMENT, a pin file as the hand-off views write it) puts
+# every signal pin on that file's shape; the I/O placer would place them by this netlist.
+if {$::env(PIN_PLACEMENT) eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance $::env(PIN_MIN_DISTANCE) -corner_avoidance 4
+} else {
+    set file [open $::env(PIN_PLACEMENT)]
+    set placed 0
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+            continue
+        }
+        lassign [split $line ,] name direction use layer edge x y width height
+        if {$use ne "signal"} {
+            continue
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "$::env(PIN_PLACEMENT): the design has no pin $name"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $file
+    set signals [llength [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set bterm
+    }]]
+    if {$placed != $signals} {
+        error "$::env(PIN_PLACEMENT) places $placed of the design's $signals signal pins"
+    }
+}
 
 # Fixed, so that the flow's later pin placement leaves them where they are
 foreach bterm [[ord::get_db_block] getBTerms] {
