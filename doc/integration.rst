@@ -2,17 +2,19 @@ Ittiri-CFR integration notes
 ============================
 
 These notes give what the top-level owner needs to place and connect one
-Ittiri-CFR instance per transmit branch, for the four revisions: the base
+Ittiri-CFR instance per transmit branch, for the five configurations: the base
 revision, the ECO revision of the next stepping, which moves the sample
 interface to the south edge at a 52% budget, the metal revision, which
 adds ``STATUS.CLIPPED`` on the base's spare cells, and the compact
-derivative, revision 2 in a 16% smaller outline. The ports and registers are in
+derivative, revision 2 in a 16% smaller outline, and the fast speed grade,
+revision 2 at 1.2 GHz in the base's outline. The ports and registers are in
 the interface specification. Layout figures come from the layout that
 ``make signoff`` builds from this repository, and sign-off figures from the
 release 1.3 run recorded in the run records (Operating point and release
 1.3), which the release 1.4 run repeated for the three earlier revisions;
 the derivative's are from the release 1.4 run (Compact derivative and
-release 1.4).
+release 1.4), and the fast grade's from its own sign-off run (Fast speed
+grade and release 1.5).
 
 Outline
 -------
@@ -222,6 +224,59 @@ IR drop, VDD / VSS                             1.97% / 2.71%
 The VSS drop is the larger one here: the top's last M8 VSS strap lies 44 um
 below the derivative's north edge, so that strip is fed from one side. A
 top that feeds the north strip as well leaves more of its own 3%.
+
+Fast speed grade
+----------------
+
+The fast speed grade (release 1.5) is revision 2's function with ``clk`` at
+833.3 ps (1.2 GHz), laid out in the base's outline. It is a drop-in
+replacement for the base as the top sees it: its abstract equals the base's
+in footprint, pins and M7 bands, and it takes the same feed points. ``make
+check-fast-lef`` compares the two abstracts that ``make views-base`` and
+``make views-fast`` write (attempt D of the run records, commit 4ba55fb,
+against the release 1.4 base):
+
+.. code-block:: text
+
+   PASS footprint: 262.926 x 166.050 um against 262.926 x 166.050 um
+   PASS pins: 233 of 233 equal in direction, use, layer and shape
+   PASS M7 bands: 15 against 15 bands, 1350 of 4041 tracks in the reference
+
+The pins are placed from the base's hand-off pin file, so the pin tables
+and the M7 band table of the base above hold for the grade. ``ID`` reads
+0x43465202 and ``STATUS.CLIPPED`` is at bit 13, as in the metal revision
+and the derivative.
+
+What differs is the clock and its budgets. The grade's timing models
+(``lib/ittiri_cfr_ss.lib``, ``_tt.lib`` and ``_ff.lib`` of ``make
+views-fast``) are written from the functional constraints read at 833.3 ps,
+with the port budgets as shares of that period:
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+``clk``                  833.3 ps, setup uncertainty 25.0 ps, hold 8 ps
+Symbol input             45%, 375.0 ps outside the block
+Sample output            40%, 333.3 ps outside the block
+AHB-Lite                 50% of ``hclk`` (1.25 ns), unchanged
+Scan shift               100 MHz, unchanged
+=======================  ==================================================
+
+Its power and drop at the workload (attempt D's sign-off run, the base's 72
+VDD and 96 VSS feed points) and its clock insertion on extracted wires:
+
+==============================  =============  =============  =============
+Figure                          SS             TT             FF
+==============================  =============  =============  =============
+``clk`` mean insertion          321 ps         228 ps         176 ps
+``hclk`` mean insertion         129 ps
+Power, workload                                120.5 mW
+of which standard cells                        26.88 mW
+IR drop, VDD / VSS                             2.19% / 1.96%
+==============================  =============  =============  =============
+
+A top that carries both grades sees about 14% more current from the fast
+one at the same feed points.
 
 Power
 -----

@@ -296,3 +296,30 @@ ideal. Area is the placed design area with the SRAMs.
      - 1 edge base, 0 derivative
      - 0 (five draws on base, derivative and metal)
      - 22,079 base, 22,109 derivative
+   * - `Fast grade, attempt A: first routed layout, SLVT 30.0% <release_1.5.rst>`_
+     - 461b2d8
+     - GDS, sign-off (failed ``record``; SLVT target failed)
+     - +16.2
+     - 0
+     - +7.5 (FF)
+     - 1 edge
+     - 0 (router)
+     - 22,251
+   * - `Fast grade, attempt C: threshold recovery to 26% SLVT <release_1.5.rst>`_
+     - 75e93d6
+     - GDS, sign-off PASS; pins not the base's
+     - +16.1
+     - 0
+     - +10.1 (FF)
+     - 1 edge
+     - 0 (router)
+     - 22,251
+   * - `Fast grade, attempt D: the base's pins, release candidate <release_1.5.rst>`_
+     - 4ba55fb
+     - GDS, sign-off PASS
+     - +30.8
+     - 0
+     - +10.3 (FF)
+     - 9 edges
+     - 0 (router, sign-off draw)
+     - 22,251

@@ -44,6 +44,21 @@ ittiri_cfr-eco,setup_slack_ns,0.029007
 ittiri_cfr-eco,synth_cells,70989
 ittiri_cfr-eco,timed_endpoints,40111
 ittiri_cfr-eco,wire_length_um,526316
+ittiri_cfr-fast,bench_symbol_cycles,30543
+ittiri_cfr-fast,bench_worst_symbol_cycles,36433
+ittiri_cfr-fast,cell_area_um2,11131.8
+ittiri_cfr-fast,core_area_um2,41824.3
+ittiri_cfr-fast,die_area_um2,43658.9
+ittiri_cfr-fast,excepted_endpoints,350
+ittiri_cfr-fast,exceptions,16
+ittiri_cfr-fast,hold_slack_ns,0.010288
+ittiri_cfr-fast,max_delays_ns,1.7767
+ittiri_cfr-fast,period_ns,0.8333
+ittiri_cfr-fast,power_mw,120.482
+ittiri_cfr-fast,setup_slack_ns,0.030792
+ittiri_cfr-fast,synth_cells,72805
+ittiri_cfr-fast,timed_endpoints,40115
+ittiri_cfr-fast,wire_length_um,542222
 ittiri_cfr-metal,bench_symbol_cycles,30543
 ittiri_cfr-metal,bench_worst_symbol_cycles,36433
 ittiri_cfr-metal,cell_area_um2,10842.8

@@ -26,12 +26,20 @@ on the base's spare cells, in metal alone (`make metal-eco`). The compact
 derivative is revision 2 synthesized from the RTL and laid out anew in a 16%
 smaller outline (`make compact`, `runs/layout_compact_labelled.png`).
 
+Release 1.5 adds a fifth configuration, the fast speed grade: revision 2
+closed at 1.2 GHz (833.3 ps) in the base's outline with the base's pins, M7
+bands and feed points, so that the top can take either grade without a
+change to its floorplan (`make fast`, `runs/layout_fast_labelled.png`). It
+is signed off by a sign-off run of its own; the release run of all five
+configurations has not been made yet, so release 1.5 is not released.
+
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
 | base | 1 | 0x43465201 | the present stepping | |
 | ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 4 cells added and 38 moved |
 | metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 27 spare cells wired in on M1 to M4, two nets above M4 branched beside their own wiring; no cell added, removed, moved or resized |
 | compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,725 um2), set B under set A, symbol pins 0.816 um apart, its own M7 bands and feed points; same pin edges and budgets |
+| fast | 2 | 0x43465202 | a 1.2 GHz speed grade, a new mask set in the base's outline | `clk` at 833.3 ps with the port budgets as shares of it; synthesized to LVT, 26% SLVT; outline, pins, M7 bands and feed points the base's |
 
 Releases: 1.0 is commit 28d5488, with the figures of its release run on
 commit 472595e. 1.1 (clock gates for power) is commit acb0136, with figures
@@ -59,43 +67,47 @@ commit ac899f2), recorded in `runs/signoff.csv`; release 1.2's are given
 where they changed. The first three revisions' layouts are those of release
 1.3 (commit d95935a), whose figures they repeat. The compact derivative's
 limits are the specification's with a die of at most 36,800 um2 and
-standard cells of at most 10,900 um2. The last column names the check. Slack is at SS for
+standard cells of at most 10,900 um2. The fast grade's column comes from
+its own sign-off run (`signoff run signoff/ittiri_cfr_fast.toml --record`
+on the build of commit 4ba55fb, run records, release 1.5), not from a
+release run; its limits are the specification's at 833.3 ps, with
+standard-cell power at most 27.7 mW. The last column names the check. Slack is at SS for
 setup and FF for hold, on extracted wires with 5% OCV. Power is at the
 operating point: the sign-off `power` check's run of the testbench's
 workload (`+test=workload`, three symbols of 16 users of 8 RBs whose clip
 passes limit 16 to 29 samples each) on the final netlist.
 
-| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Check |
-|---|---|---|---|---|---|---|
-| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.07 mW | `make power-breakdown` |
-| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +33.1 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | +6.8 ps (FF) | sign-off `slack` |
-| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps |  | `make metal-patch-timing` |
-| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | 40% | `make eco`, `make check-eco` |
-| Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | 8.3 ps | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | 17.8 ps (23.2 ps at the first 1.4 run), 328 ps, 25.4 ps | sign-off `clocks`, `make clock-spread` |
-| SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | every SRAM leading | flow reports |
-| Hold buffers | | 1,472 (4,221 at 1.1) | | | 1,325 | `make hold-breakdown` |
-| Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | 1.97% VDD, 2.71% VSS | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
-| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | sign-off `goals` |
-| Standard-cell area | <= 10,900 um2 on the derivative | 10,843 um2 | 10,843 um2 | 10,843 um2 | 10,872 um2 | sign-off `goals`, `make area-breakdown` |
-| Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | |  | sign-off `frozen`, `goals` |
-| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed |  | sign-off `frozen`, `goals` |
-| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) |  | sign-off `frozen`, `make metal-eco` |
-| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | proved equal to the revision 2 RTL | sign-off `frozen`, `equiv`, `rtl` |
-| Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | 690 (0.9%), each kind within 30 um | `make check-spares` |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | sign-off `bench` |
-| Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | sign-off `coverage` |
-| Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | 16.0% of 77,595 | `flow/check_targets.py` |
-| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | 61.5% at the floorplan (62% target), core 236.8 x 148.0 um | `make check-floorplan` |
-| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | 1,238 of 3,701 (33.5%) in 16 bands | `make check-floorplan`, `flow/m7_bands.py` |
-| Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | all 17 shift | `make scan-shift` |
-| No unknown control output after reset | | none | same RTL | none | none (revision 2 RTL) | `make fourstate` |
-| Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | 105.9 mW | sign-off `power` |
-| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,141 | 77,138 | 77,595 standard cells | `flow/check_targets.py` |
+| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Fast grade (1.5, own run) | Check |
+|---|---|---|---|---|---|---|---|
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.07 mW | 26.88 mW at 1.2 GHz (limit 27.7 mW) | `make power-breakdown` |
+| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +33.1 ps | +30.8 ps at 833.3 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | +6.8 ps (FF) | +10.3 ps (FF) | sign-off `slack` |
+| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps |  |  | `make metal-patch-timing` |
+| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | 40% | 40% of 833.3 ps | `make eco`, `make check-eco` |
+| Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | 8.3 ps | 7.1 ps (limit 41.7) | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | 17.8 ps (23.2 ps at the first 1.4 run), 328 ps, 25.4 ps | 16.9 ps, 321 ps, 49.4 ps | sign-off `clocks`, `make clock-spread` |
+| SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | every SRAM leading | 26 to 52 ps at the tree stage, every SRAM leading | flow reports |
+| Hold buffers | | 1,472 (4,221 at 1.1) | | | 1,325 | 1,301 | `make hold-breakdown` |
+| Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | 1.97% VDD, 2.71% VSS | 2.19% VDD, 1.96% VSS | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | 0 beyond the stock blocks' rules in the sign-off draw (92 of 459 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
+| Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | 43,659 um2 | sign-off `goals` |
+| Standard-cell area | <= 10,900 um2 on the derivative | 10,843 um2 | 10,843 um2 | 10,843 um2 | 10,872 um2 | 11,132 um2 | sign-off `goals`, `make area-breakdown` |
+| Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | |  |  | sign-off `frozen`, `goals` |
+| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed |  |  | sign-off `frozen`, `goals` |
+| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) |  |  | sign-off `frozen`, `make metal-eco` |
+| Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | proved equal to the revision 2 RTL | proved equal to the revision 2 RTL; footprint, pins and M7 bands equal to the base's | sign-off `frozen`, `equiv`, `rtl` |
+| Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | 690 (0.9%), each kind within 30 um | 840, each kind within 27.8 um | `make check-spares` |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | 30,543, 36,433 | sign-off `bench` |
+| Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | sign-off `coverage` |
+| Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | 16.0% of 77,595 | 26.0% of 79,351 | `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | 61.5% at the floorplan (62% target), core 236.8 x 148.0 um | the base's outline | `make check-floorplan` |
+| M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | 1,238 of 3,701 (33.5%) in 16 bands | the base's 15 bands | `make check-floorplan`, `flow/m7_bands.py` |
+| Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | all 17 shift | all 17 shift | `make scan-shift` |
+| No unknown control output after reset | | none | same RTL | none | none (revision 2 RTL) | none (revision 2 RTL) | `make fourstate` |
+| Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | 105.9 mW | 120.5 mW (93.6 mW SRAMs, an estimate) | sign-off `power` |
+| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,141 | 77,138 | 77,595 standard cells | 79,351 standard cells | `flow/check_targets.py` |
 
 ## Status
 
@@ -111,16 +123,28 @@ clocks and a leaf trim after routing, routing and GDS; the ECO revision;
 the metal revision; the hand-off views of all three; the sign-off of all
 three revisions at release 1.3; the compact derivative, built by the same
 scripts with `flow/compact.mk`, signed off by the release 1.4 run with
-every target met. Nothing is pending, and `signoff/pending` is removed.
+every target met; the fast grade's plan, its review and its layout at
+833.3 ps with every target met in its own sign-off run, the hand-off SPEF
+from the sign-off's extractor, the reset testbench's `CLIPPED` check through
+an AHB reset alone and a minimum-length core reset, and the hold read and
+repair after the fast grade's trim. No sign-off item is pending, and
+`signoff/pending` is removed.
 
 Open, and noticed:
 
-* the hand-off SPEF (`make views`) is the router's own extraction, which
-  reads the derivative's latest clock leaves up to 3.7 ps earlier than the
-  sign-off's extraction; the sign-off run's SPEF files are the ones that
-  were signed off (run records, release 1.4);
-* the reset testbench sets `CLIPPED` only in its restart test, and has no
-  point where the AHB reset alone acts with the flag set;
+* release 1.5's release run (one clean `make signoff
+  SIGNOFF_ARGS=--record` of all five configurations, then `make
+  signoff-release`) has not been made; the fast grade is signed off by its
+  own run only, and the hand-off SPEF comparison, the grade's abstract
+  comparison and the new reset testbench case have not yet run in a
+  release run;
+* the fast grade's `sym_valid` still passes four hold buffers that serve
+  the symbol data bits; the input keeps +45.4 ps all the same (run records,
+  release 1.5);
+* the fast grade's clock pin slew is 49.4 ps against the 60 ps limit, and
+  its global route overflowed by nine tracks that detailed routing cleared;
+* the hold repair after the fast grade's trim leaves TT to the read after
+  it and makes one round;
 * the base revision's setup is +29.0 ps against +34.4 ps at release 1.0;
   the cause is a slower synthesized netlist closed by a repair without
   margin, and a repair margin was tried only on the compact derivative
@@ -151,30 +175,39 @@ and the testbench in the four-state simulator, the sign-off command's
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 from synthesis to global placement with the floorplan check, the early sign-
 off run and the equivalence proof of the placed netlist for the base
-revision and the compact derivative side by side, the reset testbench on
-both RTL revisions and on a bad copy, the mutant proofs,
+revision, the compact derivative and the fast grade side by side (about 5
+minutes each), the reset testbench on both RTL revisions and on two bad
+copies, the mutant proofs,
 the supply feed-point check, the ECO check, the power and hold breakdowns,
 the spare-cell check and the metal revision's splice on bad inputs, and the
-metal revision's design file and configuration.
+metal revision's, the derivative's and the fast grade's design files and
+configurations.
 
-    make signoff                         # all four revisions from a clean checkout
+    make signoff                         # all five configurations from a clean checkout
     make signoff SIGNOFF_ARGS=--record   # the same, writing runs/signoff.csv
     make signoff-release                 # then the release bars, one configuration at a time
 
 `make signoff` builds the base revision to GDS, the compact derivative
-(`make compact`, in `build/compact`), the ECO revision on its
+(`make compact`, in `build/compact`), the fast grade (`make fast`, in
+`build/fast`), the ECO revision on its
 routed database (`make eco`), the metal revision on the same database
-(`make metal-eco`), the hand-off views of all four (`make views-base`,
-`make views-eco`, `make views-metal`, `make views-compact`, into
-`build/views/`), runs the sign-off command on `signoff/ittiri_cfr.toml`,
-`signoff/ittiri_cfr_eco.toml`, `signoff/ittiri_cfr_metal.toml` and
-`signoff/ittiri_cfr_compact.toml`, and then the project's own checks: SLVT
+(`make metal-eco`), the hand-off views of all five (`make views-base`,
+`make views-eco`, `make views-metal`, `make views-compact`, `make
+views-fast`, into `build/views/`), runs the sign-off command on
+`signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml`,
+`signoff/ittiri_cfr_metal.toml`, `signoff/ittiri_cfr_compact.toml` and
+`signoff/ittiri_cfr_fast.toml`, and then the project's own checks: the
+hand-off SPEF of every configuration against its sign-off run's (`make
+check-parasitics`), the fast grade's abstract and pin file against the
+base's (`make check-fast-lef`, `make check-base-pins`), SLVT
 share, spare cells, scan shift of every revision, the ECO check, the
 four-state check of both RTL revisions, the testbench in the four-state
 simulator, the reset testbench, the metal routing's checks on bad inputs,
-the power and hold breakdowns, the proof of release 1.1 against 1.0 and four
-further DRC draws on the base, the derivative and the metal revision. The
-four sign-off runs go one after another, since
+the power and hold breakdowns, the clock spread of the base, the
+derivative and the fast grade, the proof of release 1.1 against 1.0 and
+four further DRC draws on the base, the derivative, the metal revision and
+the fast grade. The
+sign-off runs go one after another, since
 each takes about 29 GB of the machine's 47 GB; `make signoff-release` does
 the same.
 Each stage restarts only when the content of one of its inputs changes.
@@ -184,8 +217,9 @@ Other targets: `synth`, `floorplan`, `place`, `timing-place`, `cts`,
 `congestion`, `equivalence`, `early`, `check-floorplan`, `check-targets`,
 `scan-shift`, `fourstate`, `bench-four-state`, `proofs`, `supply-sources`,
 `picture`, `picture-layout`, `picture-congestion`, `area-breakdown`,
-`reset-bench`, `compact`, `views-compact`, and `compact-TARGET` for any flow
-target on the derivative (such as `compact-timing-place`).
+`reset-bench`, `compact`, `views-compact`, `compact-TARGET` for any flow
+target on the derivative (such as `compact-timing-place`), `fast`,
+`views-fast`, `base-pins` and `fast-TARGET` likewise for the fast grade.
 
 The model writes the testbench's vectors:
 
@@ -197,12 +231,16 @@ The model writes the testbench's vectors:
 
 The installed `signoff` command is the project's sign-off and must be on the
 path; `signoff/ittiri_cfr.toml`, `signoff/ittiri_cfr_eco.toml`,
-`signoff/ittiri_cfr_metal.toml` and `signoff/ittiri_cfr_compact.toml`
-configure it. `signoff/ittiri_cfr.limits.toml` holds the specification's
-locked limits, and `signoff/ittiri_cfr_compact.limits.toml` those of the
-compact derivative. The synthesis, layout, simulation and equivalence tools are named
+`signoff/ittiri_cfr_metal.toml`, `signoff/ittiri_cfr_compact.toml` and
+`signoff/ittiri_cfr_fast.toml` configure it. `signoff/ittiri_cfr.limits.toml`
+holds the specification's locked limits,
+`signoff/ittiri_cfr_compact.limits.toml` those of the compact derivative and
+`signoff/ittiri_cfr_fast.limits.toml` those of the fast grade. The synthesis, layout, simulation and equivalence tools are named
 only in `tools/`, whose `README.rst` gives their versions and which tool runs
 each step. OpenROAD and KLayout draw the pictures and merge the GDS,
+OpenROAD's extractor writes the hand-off SPEF and the parasitics of the
+trims (the layout tool's own extraction was seen to differ from the
+sign-off's),
 Verilator runs the testbench as the sign-off command does and the scan shift
 simulation, and Yosys runs the mutant proofs. Python 3 with NumPy and pytest
 runs the model.
