@@ -53,7 +53,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(NUM_CORES) $(RTL_DEFINES) $(CLK_PERIOD_PS) $(SYNTH_VT),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl $(PIN_PLACEMENT_FILE) flow/scan_swap.tcl flow/macros.tcl \
+	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk flow/closure.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl $(PIN_PLACEMENT_FILE) flow/scan_swap.tcl flow/macros.tcl \
 		flow/blockages.tcl flow/regions.tcl flow/pdn.tcl flow/check_supply.tcl)
 
 $(STAMPS)/global-place: $(STAMPS)/floorplan FORCE
@@ -63,17 +63,17 @@ $(STAMPS)/place: $(STAMPS)/global-place FORCE
 	$(call stamp,,$(STAMPS)/global-place)
 
 $(STAMPS)/timing-%: $(STAMPS)/% FORCE
-	$(call stamp,,$(STAMPS)/$* constraints/func.sdc flow/report_place.tcl)
+	$(call stamp,,$(STAMPS)/$* constraints/func.sdc flow/report_place.tcl flow/endpoint_counts.tcl)
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_layout.tcl)
+	$(call stamp,,$(STAMPS)/place constraints/func.sdc flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/report_layout.tcl flow/endpoint_counts.tcl)
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call stamp,,$(STAMPS)/cts flow/route_prepare.tcl flow/route_repair.tcl flow/vt_recover.tcl flow/decap.tcl flow/route_trim.tcl flow/clock_trim.tcl flow/extract_spef.tcl \
 		flow/route_hold.tcl flow/hold_corner.tcl)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	$(call stamp,,$(STAMPS)/route flow/report_layout.tcl)
+	$(call stamp,,$(STAMPS)/route flow/report_layout.tcl flow/endpoint_counts.tcl)
 
 $(STAMPS)/equivalence: $(STAMPS)/timing-place FORCE
 	$(call stamp,,$(STAMPS)/timing-place tools/equivalence.sh)
@@ -695,15 +695,16 @@ check-fast-lef:
 
 # The base's signal pins for the grade's floorplan, from the base's hand-off pin file, and the check that
 # the committed copy is still the base's
-BASE_PINS_HEADER = \# Signal pins of the base revision, from build/views/base/pins/ittiri_cfr_pins.csv by make base-pins
+BASE_PINS = { echo "\# Signal pins of the base revision, from build/views/base/pins/ittiri_cfr_pins.csv by make base-pins"; \
+	grep -v ',none,' build/views/base/pins/ittiri_cfr_pins.csv; }
 
 .PHONY: base-pins check-base-pins
 
 base-pins:
-	{ echo "$(BASE_PINS_HEADER)"; grep -v ',none,' build/views/base/pins/ittiri_cfr_pins.csv; } > flow/base_pins.csv
+	$(BASE_PINS) > flow/base_pins.csv
 
 check-base-pins:
-	{ echo "$(BASE_PINS_HEADER)"; grep -v ',none,' build/views/base/pins/ittiri_cfr_pins.csv; } | cmp - flow/base_pins.csv \
+	$(BASE_PINS) | cmp - flow/base_pins.csv \
 		|| { echo "flow/base_pins.csv is not the base's pin file: make base-pins"; exit 1; }
 
 check-fast-lef-bad:

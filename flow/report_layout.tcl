@@ -50,18 +50,8 @@ report_clock_skew -hold >> $reports/clocks_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_$corner.rpt
 report_design_area >> $reports/summary_$corner.rpt
 
-# Endpoints failing and within 50 ps of failing
-set failing 0
-set near 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 50] {
-    incr near
-    if {[get_property $path slack] < 0} {
-        incr failing
-    }
-}
-set summary [open $reports/summary_$corner.rpt a]
-puts $summary "endpoints failing $failing, within 50 ps $near"
-close $summary
+source [file join [file dirname [info script]] endpoint_counts.tcl]
+report_endpoint_counts $reports/summary_$corner.rpt
 report_cell_usage -verbose > $reports/cells.rpt
 
 # Clock gate enables, timed against each gate's own clock, which arrives ahead of its registers'

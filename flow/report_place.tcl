@@ -22,18 +22,8 @@ report_worst_slack -max >> $reports/summary.rpt
 report_worst_slack -min >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 
-# Endpoints failing and within 50 ps of failing
-set failing 0
-set near 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 50] {
-    incr near
-    if {[get_property $path slack] < 0} {
-        incr failing
-    }
-}
-set summary [open $reports/summary.rpt a]
-puts $summary "endpoints failing $failing, within 50 ps $near"
-close $summary
+source [file join [file dirname [info script]] endpoint_counts.tcl]
+report_endpoint_counts $reports/summary.rpt
 report_cell_usage > $reports/cells.rpt
 check_setup -verbose > $reports/check_setup.rpt
 write_def $::env(PLACED_DEF)

@@ -83,39 +83,16 @@ if {[lindex [hold_worst $initial] 0] >= $margin} {
         read_spef -corner $corner $spef
     }
     set_dont_use $::env(DONT_USE_CELLS)
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
+    set before [cell_masters]
     # Only the endpoints under the margin are to be padded, which takes an option of the layout tool's own
     # (ROUTED_HOLD_REPAIR_ARGS). The session keeps the flow's constraints, so data inputs get
     # INPUT_HOLD_MARGIN on top.
     repair_timing -hold -hold_margin $margin {*}$::env(ROUTED_HOLD_REPAIR_ARGS) -verbose
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        }
-    }
+    set changed [changed_cells $before]
     puts "Routed hold: [llength $changed] cells added or resized"
 
     # Changed cells legalized, every other cell locked
-    set statuses [dict create]
-    foreach inst [$block getInsts] {
-        dict set statuses $inst [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    foreach inst $changed {
-        $inst setPlacementStatus PLACED
-    }
-    detailed_placement
-    dict for {inst status} $statuses {
-        $inst setPlacementStatus $status
-    }
+    legalize_changed $changed
 
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_hold.rpt -verbose 1

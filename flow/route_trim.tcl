@@ -36,6 +36,48 @@ proc trim_extract {name} {
     read_spef $spef
 }
 
+# Masters of every cell by name, the cells added or resized since, and their legalization with every
+# other cell locked: legalizing a routed layout with every cell free also moves a couple of thousand decap
+# and logic cells by up to 85 um.
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+proc legalize_changed {changed} {
+    set statuses [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set statuses $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    dict for {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # With CLOCK_TRIM_ROUNDS above one, the layout is extracted again after the resized cells are routed,
 # and trimmed once more while the spread stays over CLOCK_TRIM_TARGET (ps): legalizing and routing the
 # resized buffers moved the derivative's spread by up to 1.8 ps.
@@ -44,16 +86,12 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
     global_route -start_incremental
     trim_extract [expr {$round == 1 ? "5_2_route_trim" : "5_2_route_trim_$round"}]
     set ::trim_stop [expr {$round == 1 ? 0 : $::env(CLOCK_TRIM_TARGET)}]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
+    set before [cell_masters]
     source [file join $::trim_dir clock_trim.tcl]
 
     # With ROUTED_REPAIR, slew and capacitance are repaired once more on the extracted wires, where the
     # estimate on global-route wires fell short for a few nets, and only the cells that the trim or the
-    # repair changed are legalized: every other cell is locked, because legalizing a routed layout here
-    # also moves a couple of thousand decap and logic cells by up to 85 um.
+    # repair changed are legalized.
     set changed {}
     if {$::env(ROUTED_REPAIR)} {
         # The constraints hold scan_en constant in both modes, so the timer gives its tree no slew and the
@@ -61,35 +99,14 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
         unset_case_analysis [get_ports scan_en]
         repair_design -verbose -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
         set_case_analysis 0 [get_ports scan_en]
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-                lappend changed $inst
-            }
-        }
+        set changed [changed_cells $before]
         puts "Routed repair: [llength $changed] cells resized or added, [dict size $resized] of them by the leaf trim"
     }
 
     # Legalizing moves the decap cells as well, so it runs only when a cell changed, and the moved cells
     # are routed again then.
     if {$::env(ROUTED_REPAIR) && [llength $changed]} {
-        set statuses [dict create]
-        foreach inst [$block getInsts] {
-            dict set statuses $inst [$inst getPlacementStatus]
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-            }
-        }
-        foreach inst $changed {
-            $inst setPlacementStatus PLACED
-        }
-        detailed_placement
-        dict for {inst status} $statuses {
-            $inst setPlacementStatus $status
-        }
-        foreach inst $changed {
-            $inst setPlacementStatus PLACED
-        }
+        legalize_changed $changed
         global_route -end_incremental
         detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_trim.rpt -verbose 1
     } elseif {!$::env(ROUTED_REPAIR) && [dict size $resized]} {
