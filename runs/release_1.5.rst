@@ -233,6 +233,31 @@ pin file equals the base's (``make check-base-pins``), and its hand-off
 SPEF equals its sign-off run's but for the date, with the same ``clk``
 arrivals at every corner (``make check-parasitics``).
 
+Scripts of the release run, rehearsed
+-------------------------------------
+
+Ahead of the release run, the project's steps of ``make signoff`` were run
+on the release 1.4 build of the four earlier configurations (sign-off runs
+of commit ac899f2) and attempt D of the grade, at commit a894d3f: the
+hand-off views of all five written anew, the IR maps, the pin file and
+abstract comparisons with their bad case, the SPEF comparison of all five
+with its three bad cases, the SLVT share of the five layouts, the ECO
+check, the four-state checks, the reset testbench with both bad copies,
+the metal routing's bad inputs, the power tables (the grade's at 27.7
+mW), the grade's hold table and worst endpoints, the clock spread of the
+base, the derivative and the grade with its bad case, and the area table.
+Every step passed. One further DRC draw of the grade (seed 11) passed as
+well, in 31 minutes on two threads with 3.5 GB. The sign-off runs of the
+four earlier configurations, their scan shifts, the proof of release 1.1
+and the other DRC draws were not run again here.
+
+The flow's scripts were then tidied (the derivative's and the grade's
+closure settings in one include, shared procedures for the routed
+stages' legalization and the endpoint counts). The base's, the
+derivative's and the grade's final DEFs, rebuilt by make from commit
+a894d3f in scratch folders, equal those of release 1.4 and of attempt D
+line for line but for the header.
+
 Findings of the release 1.4 review
 ----------------------------------
 
@@ -276,9 +301,8 @@ What failed or went unchecked
 * Attempt D's global route overflowed by nine tracks where the base's
   overflowed by one; detailed routing cleared them, and the congestion map
   was not drawn.
-* The ECO and metal revisions, being the base's, and the compact
-  derivative were not rebuilt in this record; their settings are
-  unchanged, and the base's synthesized netlist was seen to be release
-  1.4's byte for byte.
+* The ECO and metal revisions, built on the base's routed database, were
+  not rebuilt in this record; the base's and the derivative's final DEFs
+  were, and equal release 1.4's.
 * SRAM timing and power rest on typical-only views and the specification's
   scaled figures, so they are estimates.
