@@ -238,7 +238,8 @@ Scripts of the release run, rehearsed
 
 Ahead of the release run, the project's steps of ``make signoff`` were run
 on the release 1.4 build of the four earlier configurations (sign-off runs
-of commit ac899f2) and attempt D of the grade, at commit a894d3f: the
+of commit ac899f2) and attempt D of the grade, with the scripts of commit
+8a6d955 (the tidying below was made while it ran): the
 hand-off views of all five written anew, the IR maps, the pin file and
 abstract comparisons with their bad case, the SPEF comparison of all five
 with its three bad cases, the SLVT share of the five layouts, the ECO
