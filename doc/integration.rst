@@ -13,8 +13,9 @@ the interface specification. Layout figures come from the layout that
 release 1.3 run recorded in the run records (Operating point and release
 1.3), which the release 1.4 run repeated for the three earlier revisions;
 the derivative's are from the release 1.4 run (Compact derivative and
-release 1.4), and the fast grade's from its own sign-off run (Fast speed
-grade and release 1.5).
+release 1.4), and the fast grade's from the release 1.5 run of commit
+f6bb4f5 (Fast speed grade and release 1.5), which repeated every figure of
+the grade's own earlier sign-off run and of the release 1.4 run.
 
 Outline
 -------
@@ -233,8 +234,7 @@ The fast speed grade (release 1.5) is revision 2's function with ``clk`` at
 replacement for the base as the top sees it: its abstract equals the base's
 in footprint, pins and M7 bands, and it takes the same feed points. ``make
 check-fast-lef`` compares the two abstracts that ``make views-base`` and
-``make views-fast`` write (attempt D of the run records, commit 4ba55fb,
-against the release 1.4 base):
+``make views-fast`` write (the release 1.5 run, commit f6bb4f5):
 
 .. code-block:: text
 
@@ -262,7 +262,7 @@ AHB-Lite                 50% of ``hclk`` (1.25 ns), unchanged
 Scan shift               100 MHz, unchanged
 =======================  ==================================================
 
-Its power and drop at the workload (attempt D's sign-off run, the base's 72
+Its power and drop at the workload (the release 1.5 run, the base's 72
 VDD and 96 VSS feed points) and its clock insertion on extracted wires:
 
 ==============================  =============  =============  =============

@@ -11,10 +11,10 @@ scripts, and none of their settings changed: the base's synthesized netlist
 from this release's scripts equals release 1.4's byte for byte. The release
 also answers the three findings of the release 1.4 review.
 
-This record covers the grade's plan, its placement trial and closure, and
-its sign-off run on its own. The release run of all five configurations
+This record covers the grade's plan, its placement trial and closure, its
+sign-off run on its own, and the release run of all five configurations
 (one clean ``make signoff SIGNOFF_ARGS=--record``, then ``make
-signoff-release``) has not been made yet.
+signoff-release``).
 
 Plan and review
 ---------------
@@ -259,6 +259,80 @@ derivative's and the grade's final DEFs, rebuilt by make from commit
 a894d3f in scratch folders, equal those of release 1.4 and of attempt D
 line for line but for the header.
 
+Release run
+-----------
+
+The release candidate is commit f6bb4f5. It was cloned into a fresh folder
+with an empty build folder, and one ``make signoff SIGNOFF_ARGS=--record``
+was run there with 8 threads. It ended with exit status 0 after 225
+minutes:
+
+=================================================  ==============  ========
+Step                                               Time (UTC)      Minutes
+=================================================  ==============  ========
+Base, ECO, metal, compact and fast layouts to GDS  02:06 to 02:25  19
+Hand-off views of all five                         02:25 to 02:30  5
+Sign-off runs, one at a time                       02:30 to 04:26  116
+Project scripts                                    04:26 to 04:45  19
+DRC draws, four seeds on four configurations       04:45 to 05:51  66
+=================================================  ==============  ========
+
+Every sign-off run gave SIGNOFF PASS, each within 31 GB of memory:
+
+.. code-block:: text
+
+   SIGNOFF PASS ittiri_cfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures came out equal to those already in ``runs/signoff.csv``
+(release 1.4's for the four earlier configurations, the grade's own run
+for the grade), so the file is unchanged; every other figure in the five
+reports equals that of the earlier runs as well. The five final DEFs equal
+release 1.4's and attempt D's line for line but for the header.
+
+Every project script passed, each bad case failing as it must. Some lines:
+
+.. code-block:: text
+
+   fast: the hand-off SPEF matches the sign-off run's at SS, TT, FF
+   PASS fast total capacitance at SS: 81.367295 pF in 86814 nets on the hand-off SPEF and 81.367295 pF in 86814 nets on the sign-off's, 0.0000% apart (limit 0.001%), the files are equal but for the date
+   the parasitics comparison failed on a net scaled by 1%, on the router's extraction and on a missing sign-off run, as it must
+   PASS pins: 233 of 233 equal in direction, use, layer and shape
+   the abstract comparison failed on the compact derivative's abstract, as it must
+   PASS SLVT share: 20642 of 79351 cells, 26.0% (limit 28%); RVT 34931, LVT 23778
+   17 passed, 0 failed
+   standard cells draw 26.88 mW, within the limit of 27.7 mW
+   PASS clk spread at FF: 16.9 ps, limit 20 ps
+   5 draws covered 233 distinct windows of 459 (50.8%), with 0 violations beyond the stock blocks' rules
+
+The first line pair is repeated for the base, ECO, metal and compact
+revisions, the scan line for all five, and the DRC line for the base, the
+metal revision and the derivative (205 of 400 windows there). The four
+extra draws of the grade added 141 windows to the sign-off run's 92, with
+no violation beyond the stock blocks' rules.
+
+Then ``make signoff-release`` was run on the same build, one configuration
+at a time, the grade first:
+
+==============================  ==============  ===================================================
+Configuration                   Time (UTC)      Verdict
+==============================  ==============  ===================================================
+``ittiri_cfr_fast``             05:53 to 06:20  SIGNOFF PASS, 29 passed, ``record`` 17 of 17
+``ittiri_cfr``                  06:20 to 06:47  SIGNOFF PASS, 29 passed
+``ittiri_cfr_eco``              06:47 to 07:12  SIGNOFF PASS, 30 passed
+``ittiri_cfr_metal``            07:12 to 07:36  SIGNOFF PASS, 30 passed
+``ittiri_cfr_compact``          07:36, stopped  no verdict
+==============================  ==============  ===================================================
+
+The derivative's release bars were stopped a minute after they started,
+before any verdict, because they would not have ended in time for this
+record. It passed them at release 1.4 on a layout whose final DEF equals
+this build's, but that does not stand in for a run on this build, so
+release 1.5 is not released until they pass.
+
 Findings of the release 1.4 review
 ----------------------------------
 
@@ -288,8 +362,8 @@ Findings of the release 1.4 review
 What failed or went unchecked
 -----------------------------
 
-* The release run of all five configurations and the release bars were not
-  run; the grade is signed off by its own run only.
+* The compact derivative's release bars were not completed on the release
+  1.5 build (see Release run).
 * The hold repair after the trim runs in the flow's two-corner session with
   the flow's constraints, so data inputs get the flow's extra 10 ps there,
   and TT is read but not repaired. It makes one round and reports a corner
@@ -300,10 +374,11 @@ What failed or went unchecked
 * The valid's hold buffers stay on its shared segment (see Worst setup
   endpoints); the input keeps +45.4 ps all the same.
 * Attempt D's global route overflowed by nine tracks where the base's
-  overflowed by one; detailed routing cleared them, and the congestion map
-  was not drawn.
-* The ECO and metal revisions, built on the base's routed database, were
-  not rebuilt in this record; the base's and the derivative's final DEFs
-  were, and equal release 1.4's.
+  overflowed by one; detailed routing cleared them. The placed congestion
+  maps of the grade and the base (``make fast-picture-congestion`` and
+  ``make picture-congestion`` at commit f6bb4f5, on placements equal to the
+  release run's) show the same hot areas between the two macro rows, the
+  grade's no larger. That points to the tree and the repairs after
+  placement, but the nine edges were not located.
 * SRAM timing and power rest on typical-only views and the specification's
   scaled figures, so they are estimates.

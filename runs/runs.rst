@@ -323,3 +323,12 @@ ideal. Area is the placed design area with the SRAMs.
      - 9 edges
      - 0 (router, sign-off draw)
      - 22,251
+   * - `Release 1.5 run, five configurations, PASS <release_1.5.rst>`_
+     - f6bb4f5
+     - GDS, sign-off, release bars on all but the derivative
+     - +29.0 base, +33.1 derivative, +30.8 fast
+     - 0
+     - +9.3 base, +6.8 derivative, +10.3 fast (FF)
+     - 1 edge base, 0 derivative, 9 edges fast
+     - 0 (five draws on base, derivative, metal and fast)
+     - 22,079 base, 22,109 derivative, 22,251 fast

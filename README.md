@@ -29,9 +29,14 @@ smaller outline (`make compact`, `runs/layout_compact_labelled.png`).
 Release 1.5 adds a fifth configuration, the fast speed grade: revision 2
 closed at 1.2 GHz (833.3 ps) in the base's outline with the base's pins, M7
 bands and feed points, so that the top can take either grade without a
-change to its floorplan (`make fast`, `runs/layout_fast_labelled.png`). It
-is signed off by a sign-off run of its own; the release run of all five
-configurations has not been made yet, so release 1.5 is not released.
+change to its floorplan (`make fast`, `runs/layout_fast_labelled.png`).
+The release 1.5 run on a clean clone of commit f6bb4f5, one `make signoff
+SIGNOFF_ARGS=--record` with an empty build folder, built all five
+configurations and gave SIGNOFF PASS on each, with every project script
+passing. The release bars (`make signoff-release`) then passed on that
+build for the fast grade, the base, the ECO and the metal revision. The
+compact derivative's release bars were not completed on it, so release
+1.5 is not yet released.
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
@@ -58,26 +63,33 @@ release run on a clean clone of commit ac899f2: one `make signoff
 SIGNOFF_ARGS=--record` with an empty build folder built all four revisions
 and gave SIGNOFF PASS on each with every project script passing, the
 20 ps clock spread check included; `make signoff-release` then passed on
-all four configurations (run records, release 1.4).
+all four configurations (run records, release 1.4). 1.5 (the fast speed
+grade, the hand-off SPEF from the sign-off's extractor, the reset
+testbench's `CLIPPED` check through an AHB reset alone, hold after the fast
+grade's trim) has its release run on a clean clone of commit f6bb4f5: one
+`make signoff SIGNOFF_ARGS=--record` with an empty build folder built all
+five configurations and gave SIGNOFF PASS on each with every project script
+passing; `make signoff-release` then passed on four of them, and the
+compact derivative's release bars are still to run on that build (run
+records, release 1.5).
 
 ## Targets and results
 
-Figures are from the release 1.4 run (`make signoff SIGNOFF_ARGS=--record`,
-commit ac899f2), recorded in `runs/signoff.csv`; release 1.2's are given
-where they changed. The first three revisions' layouts are those of release
-1.3 (commit d95935a), whose figures they repeat. The compact derivative's
-limits are the specification's with a die of at most 36,800 um2 and
-standard cells of at most 10,900 um2. The fast grade's column comes from
-its own sign-off run (`signoff run signoff/ittiri_cfr_fast.toml --record`
-on the build of commit 4ba55fb, run records, release 1.5), not from a
-release run; its limits are the specification's at 833.3 ps, with
-standard-cell power at most 27.7 mW. The last column names the check. Slack is at SS for
+Figures are from the release 1.5 run (`make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit f6bb4f5), recorded in `runs/signoff.csv`; release
+1.2's are given where they changed. Every recorded figure of the release 1.4
+run (commit ac899f2) and of the fast grade's own run came out equal. The
+first three revisions' layouts are those of release 1.3 (commit d95935a),
+whose figures they repeat. The compact derivative's limits are the
+specification's with a die of at most 36,800 um2 and standard cells of at
+most 10,900 um2. The fast grade's limits are the specification's at 833.3
+ps, with standard-cell power at most 27.7 mW. The last column names the check. Slack is at SS for
 setup and FF for hold, on extracted wires with 5% OCV. Power is at the
 operating point: the sign-off `power` check's run of the testbench's
 workload (`+test=workload`, three symbols of 16 users of 8 RBs whose clip
 passes limit 16 to 29 samples each) on the final netlist.
 
-| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Fast grade (1.5, own run) | Check |
+| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Fast grade (1.5) | Check |
 |---|---|---|---|---|---|---|---|
 | Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.07 mW | 26.88 mW at 1.2 GHz (limit 27.7 mW) | `make power-breakdown` |
 | Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +33.1 ps | +30.8 ps at 833.3 ps | sign-off `slack` |
@@ -90,7 +102,7 @@ passes limit 16 to 29 samples each) on the final netlist.
 | SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | every SRAM leading | 26 to 52 ps at the tree stage, every SRAM leading | flow reports |
 | Hold buffers | | 1,472 (4,221 at 1.1) | | | 1,325 | 1,301 | `make hold-breakdown` |
 | Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | 1.97% VDD, 2.71% VSS | 2.19% VDD, 1.96% VSS | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | 0 beyond the stock blocks' rules in the sign-off draw (92 of 459 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | 0 beyond the stock blocks' rules in five draws (233 of 459 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
 | Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | 43,659 um2 | sign-off `goals` |
 | Standard-cell area | <= 10,900 um2 on the derivative | 10,843 um2 | 10,843 um2 | 10,843 um2 | 10,872 um2 | 11,132 um2 | sign-off `goals`, `make area-breakdown` |
 | Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | |  |  | sign-off `frozen`, `goals` |
@@ -124,7 +136,8 @@ the metal revision; the hand-off views of all three; the sign-off of all
 three revisions at release 1.3; the compact derivative, built by the same
 scripts with `flow/compact.mk`, signed off by the release 1.4 run with
 every target met; the fast grade's plan, its review and its layout at
-833.3 ps with every target met in its own sign-off run, the hand-off SPEF
+833.3 ps with every target met, signed off by the release 1.5 run of all
+five configurations, the hand-off SPEF
 from the sign-off's extractor, the reset testbench's `CLIPPED` check through
 an AHB reset alone and a minimum-length core reset, and the hold read and
 repair after the fast grade's trim. No sign-off item is pending, and
@@ -132,12 +145,10 @@ repair after the fast grade's trim. No sign-off item is pending, and
 
 Open, and noticed:
 
-* release 1.5's release run (one clean `make signoff
-  SIGNOFF_ARGS=--record` of all five configurations, then `make
-  signoff-release`) has not been made; the fast grade is signed off by its
-  own run only, and the hand-off SPEF comparison, the grade's abstract
-  comparison and the new reset testbench case have not yet run in a
-  release run;
+* the compact derivative's release bars (`make signoff-release
+  RELEASE_CONFIGS=ittiri_cfr_compact`) were not completed on the release
+  1.5 build, so release 1.5 is not released; the other four
+  configurations passed them;
 * the fast grade's `sym_valid` still passes four hold buffers that serve
   the symbol data bits; the input keeps +45.4 ps all the same (run records,
   release 1.5);
