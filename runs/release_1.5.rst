@@ -324,14 +324,19 @@ Configuration                   Time (UTC)      Verdict
 ``ittiri_cfr``                  06:20 to 06:47  SIGNOFF PASS, 29 passed
 ``ittiri_cfr_eco``              06:47 to 07:12  SIGNOFF PASS, 30 passed
 ``ittiri_cfr_metal``            07:12 to 07:36  SIGNOFF PASS, 30 passed
-``ittiri_cfr_compact``          07:36, stopped  no verdict
+``ittiri_cfr_compact``          07:55 to 08:12  SIGNOFF PASS, 29 passed, ``record`` 17 of 17
 ==============================  ==============  ===================================================
 
-The derivative's release bars were stopped a minute after they started,
-before any verdict, because they would not have ended in time for this
-record. It passed them at release 1.4 on a layout whose final DEF equals
-this build's, but that does not stand in for a run on this build, so
-release 1.5 is not released until they pass.
+The derivative's release bars were first started at 07:36 and stopped a
+minute later, before any verdict, because they could not end in time for
+the first version of this record. They were run again from the start on the
+same build (26.9 GB of memory at most) and passed, so
+release 1.5 is released on commit f6bb4f5:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ittiri_cfr-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Findings of the release 1.4 review
 ----------------------------------
@@ -362,8 +367,8 @@ Findings of the release 1.4 review
 What failed or went unchecked
 -----------------------------
 
-* The compact derivative's release bars were not completed on the release
-  1.5 build (see Release run).
+* The compact derivative's release bars were interrupted once and passed
+  on the second start (see Release run).
 * The hold repair after the trim runs in the flow's two-corner session with
   the flow's constraints, so data inputs get the flow's extra 10 ps there,
   and TT is read but not repaired. It makes one round and reports a corner

@@ -325,7 +325,7 @@ ideal. Area is the placed design area with the SRAMs.
      - 22,251
    * - `Release 1.5 run, five configurations, PASS <release_1.5.rst>`_
      - f6bb4f5
-     - GDS, sign-off, release bars on all but the derivative
+     - GDS, sign-off, release bars on all five
      - +29.0 base, +33.1 derivative, +30.8 fast
      - 0
      - +9.3 base, +6.8 derivative, +10.3 fast (FF)

@@ -34,9 +34,8 @@ The release 1.5 run on a clean clone of commit f6bb4f5, one `make signoff
 SIGNOFF_ARGS=--record` with an empty build folder, built all five
 configurations and gave SIGNOFF PASS on each, with every project script
 passing. The release bars (`make signoff-release`) then passed on that
-build for the fast grade, the base, the ECO and the metal revision. The
-compact derivative's release bars were not completed on it, so release
-1.5 is not yet released.
+build for all five configurations, so release 1.5 is released on commit
+f6bb4f5.
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
@@ -69,9 +68,8 @@ testbench's `CLIPPED` check through an AHB reset alone, hold after the fast
 grade's trim) has its release run on a clean clone of commit f6bb4f5: one
 `make signoff SIGNOFF_ARGS=--record` with an empty build folder built all
 five configurations and gave SIGNOFF PASS on each with every project script
-passing; `make signoff-release` then passed on four of them, and the
-compact derivative's release bars are still to run on that build (run
-records, release 1.5).
+passing; `make signoff-release` then passed on all five configurations
+(run records, release 1.5).
 
 ## Targets and results
 
@@ -137,7 +135,7 @@ three revisions at release 1.3; the compact derivative, built by the same
 scripts with `flow/compact.mk`, signed off by the release 1.4 run with
 every target met; the fast grade's plan, its review and its layout at
 833.3 ps with every target met, signed off by the release 1.5 run of all
-five configurations, the hand-off SPEF
+five configurations and their release bars, the hand-off SPEF
 from the sign-off's extractor, the reset testbench's `CLIPPED` check through
 an AHB reset alone and a minimum-length core reset, and the hold read and
 repair after the fast grade's trim. No sign-off item is pending, and
@@ -145,10 +143,6 @@ repair after the fast grade's trim. No sign-off item is pending, and
 
 Open, and noticed:
 
-* the compact derivative's release bars (`make signoff-release
-  RELEASE_CONFIGS=ittiri_cfr_compact`) were not completed on the release
-  1.5 build, so release 1.5 is not released; the other four
-  configurations passed them;
 * the fast grade's `sym_valid` still passes four hold buffers that serve
   the symbol data bits; the input keeps +45.4 ps all the same (run records,
   release 1.5);
