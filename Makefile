@@ -406,7 +406,7 @@ ci-layouts:
 
 ci: test-model test-units gate-mutants fourstate bench-four-state signoff-function ci-layouts check-targets-global-place check-targets-bad \
 	check-supply-sources check-supply-sources-bad proofs proofs-bad check-eco-bad validate-eco power-breakdown-bad \
-	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact check-design-fast validate-fast reset-bench reset-bench-bad reset-bench-bad-short \
+	hold-breakdown-bad check-design-metal validate-metal metal-splice-bad check-design-compact validate-compact check-design-fast validate-fast reset-bench reset-bench-bad reset-bench-bad-short reset-bench-bad-ports \
 	area-breakdown-bad
 
 # Targets that the sign-off command does not measure (SLVT share, cell count), on a DEF
@@ -542,7 +542,7 @@ signoff: final gds check-floorplan eco metal-eco compact fast views-base views-e
 	$(MAKE) scan-shift NETLIST=$(METAL_LAYOUT)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(COMPACT_RESULTS)/6_final.v CHAINS=$(COMPACT_RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FAST_RESULTS)/6_final.v CHAINS=$(FAST_RESULTS)/scan_chains.txt || status=1; \
-	$(MAKE) check-eco check-eco-bad fourstate bench-four-state reset-bench reset-bench-bad reset-bench-bad-short || status=1; \
+	$(MAKE) check-eco check-eco-bad fourstate bench-four-state reset-bench reset-bench-bad reset-bench-bad-short reset-bench-bad-ports || status=1; \
 	$(MAKE) metal-route-test check-design-metal || status=1; \
 	$(MAKE) power-breakdown equivalence-release equivalence-release-bad || status=1; \
 	$(MAKE) hold-breakdown HOLD_POWER=build/signoff/ittiri_cfr/power/instances.tsv || status=1; \

@@ -10,6 +10,7 @@ module cfr_input_stage
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              port_reset,
   input  logic              test_enable,
 
   input  logic              sym_valid,
@@ -114,13 +115,17 @@ module cfr_input_stage
   always_ff @(posedge clk) begin
     if (core_reset) begin
       beat_valid <= 1'b0;
+    end else if (accept) begin
+      beat_valid <= 1'b1;
+    end else if (consume) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
       sym_ready <= 1'b0;
     end else begin
-      if (accept) begin
-        beat_valid <= 1'b1;
-      end else if (consume) begin
-        beat_valid <= 1'b0;
-      end
       sym_ready <= ~((accept & sym_first) | (beat_valid & beat_first & ~consume));
     end
   end

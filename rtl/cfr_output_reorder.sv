@@ -9,6 +9,7 @@ module cfr_output_reorder
 (
   input  logic              clk,
   input  logic              core_reset,
+  input  logic              port_reset,
   input  logic              test_enable,
 
   input  logic              symbol_written,
@@ -172,11 +173,17 @@ module cfr_output_reorder
 
   // Output register and skid buffer
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (port_reset) begin
       smp_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else if (!smp_valid || smp_ready) begin
       smp_valid <= skid_valid | pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      skid_valid <= 1'b0;
+    end else if (!smp_valid || smp_ready) begin
       skid_valid <= 1'b0;
     end else if (pop) begin
       skid_valid <= 1'b1;

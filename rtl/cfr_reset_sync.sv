@@ -2,7 +2,8 @@
 module cfr_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic core_reset
+  output logic core_reset,
+  output logic port_reset
 );
 
   logic [2:0] release_stage;
@@ -24,5 +25,9 @@ module cfr_reset_sync (
   end
 
   assign core_reset = retime_stage[1];
+
+  // The stream handshakes are registered, so they are cleared one edge ahead
+  // of the core. That keeps them low at every edge at which core_reset acts.
+  assign port_reset = retime_stage[0] | retime_stage[1];
 
 endmodule

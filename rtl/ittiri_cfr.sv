@@ -39,11 +39,13 @@ module ittiri_cfr
 
   // Core reset
   logic core_reset;
+  logic port_reset;
 
   cfr_reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .core_reset (core_reset)
+    .core_reset (core_reset),
+    .port_reset (port_reset)
   );
 
   // Register mailbox
@@ -161,6 +163,7 @@ module ittiri_cfr
   cfr_input_stage u_input (
     .clk              (clk),
     .core_reset       (core_reset),
+    .port_reset       (port_reset),
     .test_enable      (scan_en),
     .sym_valid        (sym_valid),
     .sym_ready        (sym_ready),
@@ -196,6 +199,7 @@ module ittiri_cfr
   cfr_output_reorder u_output (
     .clk            (clk),
     .core_reset     (core_reset),
+    .port_reset     (port_reset),
     .test_enable    (scan_en),
     .symbol_written (symbol_written),
     .outgoing_free  (outgoing_free),

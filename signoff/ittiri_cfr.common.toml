@@ -9,11 +9,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
-# Core resets below the minimum length, and restarts after a core reset at any point of a symbol
+# Core resets below the minimum length, restarts after a core reset at any point of a symbol, and the
+# stream handshakes while the core reset acts
 [[extra_bench]]
 top = "ittiri_cfr_reset_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cfr_tb_pkg.sv", "tb/cfr_tb_ahb_master.sv", "tb/ittiri_cfr_reset_tb.sv"]
-plusargs = ["+test=short_reset +seed=2", "+test=restart +seed=1"]
+plusargs = ["+test=short_reset +seed=2", "+test=restart +seed=1", "+test=ports +seed=3"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,6 @@
 // Ittiri-CFR testbench of resets: short core-reset pulses, CLIPPED through an AHB reset alone and a
-// core reset of minimum length, and restarts from any point of a symbol
+// core reset of minimum length, restarts from any point of a symbol, and the stream handshakes while
+// the core reset acts
 `timescale 1ns/1ps
 module ittiri_cfr_reset_tb;
   import cfr_tb_pkg::*;
@@ -110,6 +111,35 @@ module ittiri_cfr_reset_tb;
       if (samples_seen == 0)
         first_sample_cycle <= clk_cycles;
       samples_seen <= samples_seen + 1;
+    end
+  end
+
+  // Stream handshakes at the clk edges at which the core reset acts, from the third after rst_n
+  // falls to the fifth after it rises
+  bit in_core_reset = 0;
+  int edges_in_reset = 0;
+  int ready_in_reset = 0;
+  int valid_in_reset = 0;
+
+  always @(posedge clk) begin
+    if (in_core_reset) begin
+      edges_in_reset++;
+      ready_in_reset += int'(sym_ready);
+      valid_in_reset += int'(smp_valid);
+    end
+  end
+
+  // Sink paced at random while paced_sink is set
+  bit paced_sink = 0;
+  int unsigned sink_state = 32'h1234_5678;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY_NS);
+    if (paced_sink) begin
+      sink_state = next_random(sink_state);
+      smp_ready = sink_state[9:8] == 2'b00;
+    end else begin
+      smp_ready = 1'b1;
     end
   end
 
@@ -379,6 +409,117 @@ module ittiri_cfr_reset_tb;
     end
   endtask
 
+  // Stream ports during a core reset
+
+  // rst_n falls at a random point between two clk edges and is held for the minimum length. The
+  // window of edges at which the core reset acts is judged by the monitor above.
+  task automatic port_reset_pulse(input int unsigned state, input string when);
+    int ready_before;
+    int valid_before;
+    ready_before = ready_in_reset;
+    valid_before = valid_in_reset;
+    @(posedge clk);
+    #(0.05 + real'(state % 800) / 1000.0 * (clk_period_ns - 0.1));
+    rst_n = 1'b0;
+    fork
+      begin
+        #(rst_min_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_clk(2);
+        #(DRIVE_DELAY_NS);
+        in_core_reset = 1;
+      end
+    join
+    wait_clk(5);
+    #(DRIVE_DELAY_NS);
+    in_core_reset = 0;
+    if (ready_in_reset != ready_before)
+      fail($sformatf("core reset %s: sym_ready high at %0d clk edges at which the core reset acts", when,
+                     ready_in_reset - ready_before));
+    if (valid_in_reset != valid_before)
+      fail($sformatf("core reset %s: smp_valid high at %0d clk edges at which the core reset acts", when,
+                     valid_in_reset - valid_before));
+  endtask
+
+  // A first beat presented just after the second clk edge after rst_n falls must wait at the port
+  // through the reset, so its symbol is processed once the core is brought up again.
+  task automatic reset_with_first_beat(input int unsigned state, input int index);
+    string when;
+    longint start;
+    when = $sformatf("%0d with the engine idle", index);
+    samples_seen = 0;
+    fork
+      begin
+        port_reset_pulse(state, when);
+        wait_ahb_sees_core($sformatf("core reset %s", when));
+        u_ahb.write(REG_CLIP, CLIP_LIMITING);
+        u_ahb.write(REG_CONTROL, 32'h1);
+        u_ahb.write(REG_MAP_SWAP, 32'h1);
+      end
+      begin
+        wait (rst_n == 1'b0);
+        wait_clk(2);
+        #(DRIVE_DELAY_NS);
+        sym_valid = 1'b1;
+        sym_first = 1'b1;
+        sym_data = 64'h0706_0504_0302_0100;
+        do @(posedge clk); while (!sym_ready);
+        #(DRIVE_DELAY_NS);
+        sym_first = 1'b0;
+        sym_data = 64'h0F0E_0D0C_0B0A_0908;
+        do @(posedge clk); while (!sym_ready);
+        #(DRIVE_DELAY_NS);
+        sym_valid = 1'b0;
+      end
+    join
+    start = clk_cycles;
+    while (samples_seen < SYMBOL_SAMPLES && clk_cycles - start < 60000)
+      @(posedge clk);
+    if (samples_seen != SYMBOL_SAMPLES)
+      fail($sformatf("core reset %s: %0d samples of the symbol whose first beat was offered at the second clk edge, expected %0d",
+                     when, samples_seen, SYMBOL_SAMPLES));
+  endtask
+
+  // The core is reset while a paced sink reads a symbol out, then brought up again
+  task automatic reset_in_readout(input int unsigned state, input int index);
+    string when;
+    when = $sformatf("%0d in a paced readout", index);
+    samples_seen = 0;
+    paced_sink = 1;
+    send_symbol();
+    wait (samples_seen == 1 + int'(state % 1500));
+    port_reset_pulse(next_random(state), when);
+    paced_sink = 0;
+    wait_ahb_sees_core($sformatf("core reset %s", when));
+    u_ahb.write(REG_CLIP, CLIP_LIMITING);
+    u_ahb.write(REG_CONTROL, 32'h1);
+    u_ahb.write(REG_MAP_SWAP, 32'h1);
+  endtask
+
+  task automatic test_ports();
+    int unsigned state;
+    power_on_reset();
+    read_revision();
+    load_twiddles();
+    write_map();
+    start_symbol(1'b1);
+    wait (samples_seen == SYMBOL_SAMPLES);
+    state = seed_state(seed, 7);
+    for (int index = 0; index < 12; index++) begin
+      state = next_random(state);
+      wait_clk(3 + int'(state % 40));
+      state = next_random(state);
+      if (index % 2 == 0)
+        reset_with_first_beat(state, index);
+      else
+        reset_in_readout(state, index);
+    end
+    note($sformatf("%0d core resets, %0d clk edges judged in reset: sym_ready high at %0d, smp_valid high at %0d",
+                   12, edges_in_reset, ready_in_reset, valid_in_reset));
+  endtask
+
   // CLIPPED through each reset alone
 
   // Ends the short-reset run, whose pulses leave CLIPPED clear. A clipping symbol sets it; an AHB
@@ -446,6 +587,10 @@ module ittiri_cfr_reset_tb;
       "restart": begin
         cycle_limit = 800000;
         test_restart();
+      end
+      "ports": begin
+        cycle_limit = 700000;
+        test_ports();
       end
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase

@@ -46,6 +46,7 @@ module tb_input_stage;
   cfr_input_stage u_input (
     .clk              (clk),
     .core_reset       (core_reset),
+    .port_reset       (core_reset),
     .test_enable      (test_enable),
     .sym_valid        (sym_valid),
     .sym_ready        (sym_ready),

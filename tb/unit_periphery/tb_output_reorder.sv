@@ -32,6 +32,7 @@ module tb_output_reorder;
   cfr_output_reorder u_output (
     .clk            (clk),
     .core_reset     (core_reset),
+    .port_reset     (core_reset),
     .test_enable    (test_enable),
     .symbol_written (symbol_written),
     .outgoing_free  (outgoing_free),
