@@ -2,8 +2,10 @@
 // On start it reads entries 0 to 132 of the target map, one a cycle, and
 // follows the runs of valid entries: each new user gets the next table slot
 // in first-RB order, and each closed run has its length looked up in the size
-// table. When the last run has been closed it reports done with the refusal
-// reasons, which are all zero for a map that may become active.
+// table. A user found in a second run makes the map non-contiguous, and then
+// the map is read again, once for each pair of user IDs, to compare every
+// entry of those two users with the user's first. The check then reports done
+// with the refusal reasons, which are all zero for a map that may become active.
 module cfr_map_checker
   import cfr_pkg::*;
 (
@@ -52,10 +54,19 @@ module cfr_map_checker
   logic [7:0]  rb_total;
 
   logic        flush_seen;
+  logic        restart;
   logic [1:0]  finish;
   logic        not_contiguous;
   logic        size_refused;
   logic        fields_differ;
+
+  // Field passes, one per pair of user IDs. The even user's reference is held in run_fields, which
+  // no run uses then.
+  logic        field_pass;
+  logic [2:0]  pass_pair;
+  logic [1:0]  have_reference;
+  logic [17:0] odd_fields;
+  logic [1:0]  user_entry;
 
   // Entry decode
   logic        rb_valid;
@@ -75,9 +86,11 @@ module cfr_map_checker
   assign rb_valid = entry[0] & ~flush_entry;
   assign rb_user = entry[4:1];
   assign rb_fields = entry[22:5];
-  assign continues_run = entry_valid & rb_valid & run_open & (rb_user == run_user);
-  assign starts_run = entry_valid & rb_valid & ~continues_run;
-  assign closes_run = entry_valid & run_open & ~continues_run;
+  assign continues_run = entry_valid & ~field_pass & rb_valid & run_open & (rb_user == run_user);
+  assign starts_run = entry_valid & ~field_pass & rb_valid & ~continues_run;
+  assign closes_run = entry_valid & ~field_pass & run_open & ~continues_run;
+  assign user_entry[0] = entry_valid & field_pass & rb_valid & (rb_user == {pass_pair, 1'b0});
+  assign user_entry[1] = entry_valid & field_pass & rb_valid & (rb_user == {pass_pair, 1'b1});
   assign close_size_code = size_code_of(close_length);
 
   // Clock gates: the checker's own registers load only while a check runs, and each user table only
@@ -87,7 +100,7 @@ module cfr_map_checker
   logic       table_write;
   logic [1:0] table_clk;
 
-  assign check_enable = start | reading | fetch_valid | entry_valid | close_valid | finish[1];
+  assign check_enable = start | restart | reading | fetch_valid | entry_valid | close_valid | finish[1];
   assign table_write = (starts_run & ~seen[rb_user]) | (close_valid & close_has_slot) | finish[1];
 
   cfr_clock_gate u_check_gate (
@@ -117,7 +130,7 @@ module cfr_map_checker
       issued <= reading;
       fetch_valid <= issued;
       entry_valid <= fetch_valid;
-      if (start) begin
+      if (start || restart) begin
         reading <= 1'b1;
       end else if (read_index == 8'(RESOURCE_BLOCKS)) begin
         reading <= 1'b0;
@@ -128,6 +141,8 @@ module cfr_map_checker
   always_ff @(posedge check_clk) begin
     if (start) begin
       target <= start_target;
+    end
+    if (start || restart) begin
       read_index <= '0;
     end else if (reading) begin
       read_index <= read_index + 8'd1;
@@ -136,6 +151,10 @@ module cfr_map_checker
       entry <= map_rdata[target][22:0];
     end
   end
+
+  // After the first read of the map, a further read for each pair of user IDs while a user is split
+  // and no difference has been found yet
+  assign restart = flush_seen & ~fields_differ & (field_pass ? (pass_pair != 3'd7) : not_contiguous);
 
   // Run tracking
   always_ff @(posedge clk) begin
@@ -147,7 +166,7 @@ module cfr_map_checker
     end else begin
       close_valid <= closes_run;
       flush_seen <= entry_valid & flush_entry;
-      finish <= {finish[0], flush_seen};
+      finish <= {finish[0], flush_seen & ~restart};
       if (start) begin
         run_open <= 1'b0;
       end else if (starts_run) begin
@@ -160,11 +179,14 @@ module cfr_map_checker
 
   always_ff @(posedge check_clk) begin
     if (start) begin
-      entry_index <= '0;
       seen <= '0;
       user_count <= '0;
       not_contiguous <= 1'b0;
       fields_differ <= 1'b0;
+    end
+
+    if (start || restart) begin
+      entry_index <= '0;
     end else if (entry_valid) begin
       entry_index <= entry_index + 8'd1;
     end
@@ -194,6 +216,29 @@ module cfr_map_checker
       close_length <= run_length;
       close_slot <= run_slot;
       close_has_slot <= run_has_slot;
+    end
+
+    if (start) begin
+      field_pass <= 1'b0;
+    end else if (restart) begin
+      field_pass <= 1'b1;
+      pass_pair <= field_pass ? pass_pair + 3'd1 : 3'd0;
+      have_reference <= '0;
+    end
+
+    if (user_entry[0] && !have_reference[0]) begin
+      run_fields <= rb_fields;
+      have_reference[0] <= 1'b1;
+    end
+
+    if (user_entry[1] && !have_reference[1]) begin
+      odd_fields <= rb_fields;
+      have_reference[1] <= 1'b1;
+    end
+
+    if ((user_entry[0] && have_reference[0] && rb_fields != run_fields)
+        || (user_entry[1] && have_reference[1] && rb_fields != odd_fields)) begin
+      fields_differ <= 1'b1;
     end
   end
 

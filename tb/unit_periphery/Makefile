@@ -100,6 +100,10 @@ survivor-$(1): $(MUTANT_DIR)/$(1)/V$(5)
 survivor-mutants: survivor-$(1)
 endef
 
+# A checker that reads the map only once compares no user's later run with its first, so the bench's
+# split-user cases must fail
+$(eval $(call SURVIVOR_RULES,checker_one_read,cfr_map_checker,assign restart = flush_seen &,assign restart = 1'b0 & flush_seen &,tb_map_checker))
+
 # Slot 15 of user table 1 is written on every other slot's close and not on its own
 $(eval $(call SURVIVOR_RULES,table_1_slot_15,cfr_map_checker,user_table.users[close_slot].rb_count <= close_length;,for (int slot = 0; slot < 16; slot++) if ((4'(slot) == close_slot) != (map == 1 && slot == 15)) user_table.users[slot].rb_count <= close_length;,tb_map_checker))
 

@@ -325,6 +325,66 @@ module tb_map_checker;
     fill(9, 2, 2, 0, 0, 0);
     refused_case(4'b0011, "two reasons at once");
 
+    // A user in several runs: every run is compared with the user's first
+    clear_image();
+    fill(0, 4, 6, 1, 20, 128);
+    fill(5, 1, 6, 1, 21, 128);
+    checking_cycles = 0;
+    refused_case(4'b0101, "evm differs in a user's second run");
+    check(checking_cycles >= 4 * 137 && checking_cycles <= 5 * 140, "split user: reads of the map end with user IDs 6 and 7");
+    $display("  check of a split user whose fields differ took %0d cycles", checking_cycles);
+
+    clear_image();
+    fill(0, 4, 6, 1, 20, 128);
+    fill(5, 1, 6, 2, 20, 128);
+    refused_case(4'b0101, "modulation differs in a user's second run");
+
+    clear_image();
+    fill(0, 4, 6, 1, 20, 128);
+    fill(5, 1, 6, 1, 20, 127);
+    refused_case(4'b0101, "power differs in a user's second run");
+
+    clear_image();
+    fill(0, 2, 0, 3, 9, 9);
+    fill(2, 2, 15, 0, 1, 1);
+    fill(4, 2, 0, 3, 9, 9);
+    fill(6, 2, 15, 0, 1, 1);
+    fill(8, 2, 0, 3, 9, 9);
+    fill(10, 2, 15, 0, 1, 2);
+    refused_case(4'b0101, "last user ID differs in its third run");
+
+    clear_image();
+    fill(0, 3, 0, 3, 9, 9);
+    fill(3, 1, 8, 2, 7, 7);
+    fill(4, 2, 0, 3, 9, 8);
+    fill(6, 2, 8, 2, 7, 7);
+    refused_case(4'b0101, "user ID 0 differs in its second run");
+
+    clear_image();
+    fill(0, 2, 4, 1, 1, 1);
+    fill(2, 2, 5, 2, 2, 2);
+    fill(4, 2, 4, 1, 1, 1);
+    fill(6, 2, 5, 2, 3, 2);
+    refused_case(4'b0101, "odd user ID differs, its even partner split with equal fields");
+
+    clear_image();
+    fill(0, 2, 10, 1, 1, 1);
+    fill(2, 2, 11, 2, 2, 2);
+    fill(4, 2, 10, 1, 1, 0);
+    fill(6, 2, 11, 2, 2, 2);
+    refused_case(4'b0101, "even user ID differs, its odd partner split with equal fields");
+
+    clear_image();
+    fill(0, 2, 3, 1, 1, 1);
+    fill(2, 2, 9, 1, 1, 1);
+    fill(4, 2, 3, 1, 1, 1);
+    fill(6, 2, 9, 1, 1, 1);
+    fill(8, 2, 3, 1, 1, 1);
+    checking_cycles = 0;
+    refused_case(4'b0001, "equal fields in every run of two split users");
+    check(checking_cycles >= 9 * 137 && checking_cycles <= 9 * 140, "split users: one more read of the map per pair of user IDs");
+    $display("  check of split users with equal fields took %0d cycles", checking_cycles);
+
     // Good map while a map is active: waits for the symbol boundary
     clear_image();
     for (int u = 0; u < 16; u++) begin
