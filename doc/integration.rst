@@ -333,9 +333,19 @@ Sample rate
 -----------
 
 The block writes a symbol's 2,048 samples into its outgoing buffer only after
-the previous symbol has been read out, so the predistortion side must take a
-symbol within about 37,200 ``clk`` cycles (one sample per 18.1 cycles). The
-carrier's 61.44 Msps is one sample per 17.25 cycles.
+the previous symbol has been read out of that buffer, so the predistortion
+side must take a symbol within about 37,200 ``clk`` cycles (one sample per
+18.1 cycles). The carrier's 61.44 Msps is one sample per 17.25 cycles. Up to
+six samples of the previous symbol can still wait in the output path for the
+sink while the next symbol is written, counted in ``SYMBOLS``, and ``BUSY``
+falls, so neither tells software that the last sample has left the block.
+
+The block puts DC at subcarrier 800 of the 1,596 (specification, Map), two
+subcarriers above the carrier's centre in 3GPP TS 38.211 (OFDM baseband
+signal generation). Its output therefore lies 60 kHz below that placement,
+and the upconversion must add 60 kHz. Uncorrected, the lower guard band of
+the 50 MHz carrier shrinks from 1,045 kHz to 985 kHz. The clipping is not
+changed by the shift.
 
 Test
 ----
@@ -344,7 +354,10 @@ Test
 low. In scan shift (``scan_en`` high, both resets released, 100 MHz), 17
 chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 584 or
 585 flops, the spare registers included, and one on ``hclk`` of 88 flops.
-The chains of the clk domain invert. ``scan_out`` is low in functional mode.
+The chains of the clk domain invert. ``scan_out[16]`` is on ``hclk``. In
+functional mode each ``scan_out`` pin follows the last register of its chain
+through a buffer, with no ``scan_en`` gate, so a top that shares or combines
+these pins gates them with ``scan_en``.
 The ECO and metal revisions keep every chain as it is. The project holds no
 test pattern set: patterns for production test must be made for each
 revision, since a spare register in use captures its new function.

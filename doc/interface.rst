@@ -17,7 +17,9 @@ Port                  Dir   Clock   Description
 ``test_mode``         in    static  reserved, not read; the top ties it low
 ``scan_en``           in    static  scan shift enable
 ``scan_in[16:0]``     in    clk     scan chain inputs (chain 16 on ``hclk``)
-``scan_out[16:0]``    out   clk     scan chain outputs, low in functional mode
+``scan_out[16:0]``    out   clk     scan chain outputs (chain 16 on
+                                    ``hclk``); in functional mode each
+                                    follows its chain's last register
 ``sym_valid``         in    clk     symbol beat valid
 ``sym_ready``         out   clk     symbol beat accepted when both are high
 ``sym_first``         in    clk     first beat of a symbol
@@ -72,16 +74,19 @@ is open (fewer than B beats)              once as a short symbol
                                           (``SHORT_SYMBOL``); its missing
                                           indices read as zero; the beat then
                                           opens the next symbol as above
-core reset                                ``sym_ready`` low; an open symbol is
-                                          lost; after the reset, beats are
-                                          dropped until one with ``sym_first``
+core reset                                ``sym_ready`` low (see Resets); an
+                                          open symbol is lost; after the
+                                          reset, beats are dropped until one
+                                          with ``sym_first``
 ========================================  ====================================
 
 ``sym_ready`` is registered, so it cannot fall in the same cycle as a beat
 that must wait. A beat with ``sym_first`` that cannot open a symbol yet is
 therefore taken into the input register, and ``sym_ready`` then stays low
 until that beat has opened its symbol. ``sym_ready`` is also low for one cycle
-after every beat with ``sym_first``.
+after every beat with ``sym_first``, and for two after one that closes a short
+symbol, because the short symbol is completed on the first edge and the beat
+opens its own on the next.
 
 A completed symbol is processed when the engine is idle and
 ``CONTROL.ENABLE`` is 1, in arrival order.
@@ -91,10 +96,14 @@ Sample output
 
 Each processed symbol gives 2,048 samples in time order. The engine writes a
 symbol's samples into the outgoing buffer only after the previous symbol has
-been read out, so the sink must take 2,048 samples within about 37,200
-``clk`` cycles (one per 18.1 cycles) to keep up with back-to-back symbols.
-The carrier's 61.44 Msps is one sample per 17.25 cycles. ``smp_valid`` is low
-during a core reset, and a symbol being read out is lost at a core reset.
+been read out of that buffer, so the sink must take 2,048 samples within
+about 37,200 ``clk`` cycles (one per 18.1 cycles) to keep up with
+back-to-back symbols. The carrier's 61.44 Msps is one sample per 17.25
+cycles. Up to six samples of the previous symbol can still wait in the output
+path for the sink while the next symbol is written, counted in ``SYMBOLS``,
+and ``BUSY`` falls. ``smp_valid`` is low at every ``clk`` edge at which the
+core reset acts (see Resets), and a symbol being read out is lost at a core
+reset.
 
 AHB-Lite registers
 ------------------
@@ -104,7 +113,8 @@ accepted; any other NONSEQ or SEQ transfer gets an ERROR response. IDLE and
 BUSY transfers get a zero-wait OKAY. Every accepted transfer is carried to
 the core clock by a four-phase request and acknowledge handshake, and
 ``ahb_hreadyout`` is low until the core side has served it. An access takes
-7 ``hclk`` cycles from its address phase to its completion (about 17.5 ns).
+6 to 8 ``hclk`` cycles from its address phase to its completion, as the two
+clocks' phases fall: mostly 7 at 1.06 GHz and 6 at 1.2 GHz.
 Writes to read-only registers are ignored with an OKAY response.
 
 ===========  ================  ====  =========================================
@@ -115,7 +125,8 @@ Address      Name              Acc.  Description
 0x0004       ``CONTROL``       RW    bit 0 ``ENABLE`` (reset 0)
 0x0008       ``STATUS``        RO    bit 0 ``BUSY`` (engine processing),
                                W1C   bit 1 ``MAP_ACTIVE``, bit 2
-                                     ``ACTIVE_MAP`` (0 or 1), bit 3
+                                     ``ACTIVE_MAP`` (0 or 1; 0 while no
+                                     map is active), bit 3
                                      ``PENDING_LOCKED``, bits 5:4
                                      ``SWAP_STATE`` (0 idle, 1 checking,
                                      2 waiting for a symbol boundary);
@@ -130,8 +141,10 @@ Address      Name              Acc.  Description
 0x0010       ``MAP_SWAP``      WO    write 1 to bit 0 to request a map swap;
                                      reads 0
 0x0014       ``REFUSAL``       RO    reason of the last refused check: bit 0
-                                     user not contiguous, bit 1 size not
-                                     allowed, bit 2 ``mod``, ``evm`` or
+                                     user not contiguous, bit 1 a run of a
+                                     user has a length that is not allowed
+                                     (each run is judged), bit 2 ``mod``,
+                                     ``evm`` or
                                      ``power`` differ within a user, bit 3 no
                                      RB allocated
 0x0018       ``SAT_COUNT``     RW    bits 15:0 saturation events, saturating;
@@ -175,7 +188,10 @@ Map swap
 
 There are two user maps. One is active (used for new symbols) and the other
 is pending (the one the ``MAP`` window reads and writes). A write of 1 to
-``MAP_SWAP`` locks the pending map and checks it (about 140 ``clk`` cycles).
+``MAP_SWAP`` locks the pending map and checks it in about 140 ``clk`` cycles.
+When a user lies in more than one run, the map is read again for each pair of
+user IDs until a difference in ``mod``, ``evm`` or ``power`` is found, so the
+check takes up to about 1,250 cycles.
 A refused map sets ``SWAP_REFUSED`` and ``REFUSAL`` and is unlocked; the
 active map stays. An accepted map becomes active at the next symbol boundary
 of the input stream (the next beat with ``sym_first`` that opens a symbol
@@ -193,12 +209,13 @@ Request                                 Outcome
 ``MAP`` write, pending map locked       ERROR, nothing written
 ``MAP`` read, checking                  ERROR
 ``MAP`` read, otherwise                 OKAY, the pending map's entry
-``MAP_SWAP`` write, pending unlocked    OKAY, check starts
-``MAP_SWAP`` write, pending locked      ERROR
+``MAP_SWAP`` write of 1, map unlocked   OKAY, check starts
+``MAP_SWAP`` write of 1, map locked     ERROR
+``MAP_SWAP`` write of 0                 OKAY, nothing happens
 ======================================  ======================================
 
 After a core reset no map is active, map 1 is the pending map, and both maps
-are unlocked; their contents survive. A ``MAP_SWAP`` write of 0 does nothing.
+are unlocked; their contents survive.
 ``REFUSAL`` shows every reason found in the last refused check and is cleared
 by a core reset.
 
@@ -208,8 +225,10 @@ Twiddle table
 The table must be loaded before the first symbol. Accesses to ``TWIDDLE`` are
 served only while ``CONTROL.ENABLE`` is 0 and ``BUSY`` is 0; otherwise they
 get an ERROR response. A table word holds two entries, so a write of an even
-entry 2e is held in a register and the write of entry 2e+1 stores both. A
-read returns the stored entry.
+entry 2e is held in a register and the write of entry 2e+1 stores both. An
+odd write stores the data of the last even write, whatever entry that was
+written to, and an even write alone stores nothing, so software writes each
+even entry just before its odd partner. A read returns the stored entry.
 
 Other conflicts
 ~~~~~~~~~~~~~~~
@@ -241,8 +260,14 @@ both resets                          both sides cleared; memories keep their
 Minimum lengths: ``rst_n`` 16 ``clk`` cycles and 8 ``hclk`` cycles;
 ``hresetn`` 8 ``hclk`` cycles and 4 ``clk`` cycles.
 
-``sym_ready`` and ``smp_valid`` are low from the third ``clk`` edge after
-``rst_n`` falls. After ``rst_n`` rises the core leaves reset on the fifth
+``sym_ready`` and ``smp_valid`` fall after the second ``clk`` edge after
+``rst_n`` falls, so they are low at every edge at which the core reset acts,
+from the third edge after ``rst_n`` falls to the fifth after it rises, and no
+beat or sample is transferred there. A beat taken at the first or second
+edge is lost with the symbol it belongs to, and a beat offered after the
+second edge waits at the port until the core has left reset. A sample taken
+at the first or second edge has reached the sink, and the rest of its symbol
+is lost. After ``rst_n`` rises the core leaves reset on the fifth
 ``clk`` edge, and the AHB side sees it two ``hclk`` edges later; a transfer
 before then gets an ERROR response, so software waits about 10 ns after
 ``rst_n`` rises before its first access. After ``hresetn`` rises the first

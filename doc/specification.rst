@@ -38,7 +38,10 @@ Clock         Use
 synchronizer on ``clk``. Its output passes two further ``clk`` flops without
 asynchronous reset, and only that output is used as the core reset, so both
 assertion and release reach the core's synchronous-reset flops on a ``clk``
-edge. ``hresetn`` is released synchronously to ``hclk`` by the system and is
+edge. The stream handshake registers, ``sym_ready`` and ``smp_valid``, are
+cleared instead by the OR of the two retiming flops, which rises one edge
+before the core reset and falls with it, so that neither port transfers at an
+edge at which the core reset acts. ``hresetn`` is released synchronously to ``hclk`` by the system and is
 used directly by the AHB side. The AHB side sees the core reset through a
 two-flop synchronizer. The core side needs no copy of ``hresetn``: an AHB
 reset drops the request, and the core side finishes or drops its half of the
@@ -103,7 +106,10 @@ Bits     Field          Meaning
 A map passes the swap check when every user number that appears has one
 contiguous run of valid entries, the run length n (the user's RB count) is
 2^a 3^b 5^c and at most 128, and ``mod``, ``evm`` and ``power`` are equal in
-every entry of the user. At least one RB must be allocated. These three
+every entry of the user. At least one RB must be allocated. For a user found
+in several runs the size rule is applied to each run, so runs of 7 and 1 RBs
+are refused for their size and runs of 4 and 3 are not, although both maps
+are refused as not contiguous. These three
 values belong to the user, not to the RB. Entries 133 to 255 are ignored.
 
 Users are ordered by their first RB (``rb0``). User u has n_u RBs and
@@ -399,7 +405,10 @@ it is odd. User u takes part in sweeps K_max − K_u + 1 to K_max, running its
 stages in order, so every user ends in set A.
 
 Map. Subcarrier c (0 to 1,595) is IFFT bin b = (c + 1248) mod 2048, so DC is
-c = 800. For c = 0, 2, ..., 1594, the IFFT input word b/2 (type A layout,
+c = 800, two subcarriers above the carrier's centre at k = 798 in 3GPP TS
+38.211 (OFDM baseband signal generation). The output therefore lies 60 kHz
+below that placement, which the top's upconversion corrects (integration
+notes, Sample rate); the offset keeps the four-bin words aligned. For c = 0, 2, ..., 1594, the IFFT input word b/2 (type A layout,
 bins b and b+1) is written with user u's DFT outputs k = c − 12 · rb0_u and
 k + 1, read from positions P_u(k) and P_u(k+1), or with zeros when RB c/12 is
 not allocated. The two source words are read in one cycle unless they lie in
@@ -441,8 +450,11 @@ b bits per rail::
     c'   = ML(c, E_u)
     out.r = sat(a.r + c'.r + f.r)
 
-The error vector that reaches the output is therefore at most E_u in
-magnitude, apart from the outward part of an outer point's error.
+The error vector that leaves the constraint unit is therefore at most E_u in
+magnitude, apart from the outward part of an outer point's error. The bound
+holds there and not at the block's output: the last DFT and IFFT add their
+rounding after the last constraint pass, so an ideal receiver can see an
+error somewhat beyond E_u, most on symbol 0 of a user (Known limitations).
 
 Clip threshold and iterations. The clip threshold is read from its register
 when a symbol starts and held for the symbol. The number of iterations is
@@ -464,7 +476,9 @@ one user of 128 RBs the passes read 384 (load), 2,432 (DFT), 798 (map),
 3,072 (IFFT), 512 (clip), 3,072 (FFT), 384 (de-map), 2,432 (IDFT) and 768
 (constraint) cycles, 33,626 in all for two iterations, and 72 passes bring
 the estimate to 34,634. The heaviest allocation the model found (users of
-54, 54, 24 and 1 RBs) is estimated at 36,544 cycles, and the workload case
+54, 54, 24 and 1 RBs) is estimated at 36,544 cycles; the search is not
+exhaustive, and users of 1, 81, 6, 18 and 27 RBs are estimated at 36,564.
+The workload case
 (16 users of 8 RBs) at 30,654. The measured figure (``FIGURE
 symbol_cycles``) is the mean interval between symbol completions in the
 testbench's workload run, and must be at most 37,800.
@@ -513,7 +527,8 @@ Round half up biases every rounding by half an LSB. The bias collects at DC
 of each transform, and the IDFT puts it on symbol k = 0 of each user, where
 it grows with each iteration (about 140 LSB after two iterations for one user
 of 128 RBs with clipping off, against a median of 1 to 3 LSB elsewhere). The
-error allowance E_u bounds it like any other error.
+error allowance E_u bounds it at the constraint unit's output like any other
+error, and the last DFT and IFFT add their rounding after that.
 
 Memory pipeline
 ---------------

@@ -98,10 +98,11 @@ Checks in every run
   first beat that cannot open its symbol yet is taken into the input register,
   and the run that holds it checks that ``sym_ready`` stays low until the
   symbol can open.
-* ``sym_ready`` and ``smp_valid`` are low from the third ``clk`` edge after
-  ``rst_n`` falls until the core leaves reset on the fifth ``clk`` edge after
-  ``rst_n`` rises. The bench samples on the edge, so it sees the values that
-  an edge leaves at the next one.
+* ``sym_ready`` and ``smp_valid`` must be low at every ``clk`` edge at which
+  the core reset acts, from the third after ``rst_n`` falls to the fifth after
+  it rises. This bench samples on the edge, so it sees the values that an edge
+  leaves at the next one and judges from the fourth edge after the fall. The
+  third edge itself is judged by the reset testbench's ``ports`` run below.
 * Every AHB transfer is answered within 400 ``hclk`` cycles, an ERROR response
   takes exactly two cycles, and ``ahb_hreadyout`` and ``ahb_hresp`` are never
   unknown after reset.
@@ -355,6 +356,17 @@ bench in the sign-off configuration:
        must equal the one after power-on, so the engine is idle from the
        reset on.
      - interface, Resets
+   * - ``+test=ports +seed=3``
+     - Twelve core resets of minimum length, ``rst_n`` falling at a random
+       point of a ``clk`` cycle: six with the engine idle and a first beat
+       offered just after the second edge, six while a sink that is ready
+       in about one cycle in four, at random, reads a symbol out. ``sym_ready`` and ``smp_valid``
+       must be low at every edge from the third after the fall to the fifth
+       after the rise, and the held beat's symbol must come out once the core
+       is brought up again. ``make reset-bench-bad-ports`` sees this run fail
+       on a copy whose two handshakes are cleared with the core, one edge
+       late.
+     - interface, Resets
 
 The unit benches of the clipper and the constraint unit check at every edge
 that the unit's gated clock ticks exactly when ``clock_enable``,
@@ -406,6 +418,10 @@ length, is in the run records under Mutant runs and survivors.
 Not covered
 -----------
 
+* The main bench's ``swap`` run refuses one map per ``REFUSAL`` bit. A user
+  split over several runs whose later run differs in ``mod``, ``evm`` or
+  ``power`` is covered by the map checker's unit bench alone (nine refused
+  maps with split users, and the length of the check).
 * Bank conflicts are not visible at the ports. The RTL asserts that no bank
   is read or written twice in a cycle, and the model's ``banks`` check covers
   the address generation of every size (R2, R4).

@@ -108,7 +108,7 @@ passes limit 16 to 29 samples each) on the final netlist.
 | Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) |  |  | sign-off `frozen`, `make metal-eco` |
 | Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | proved equal to the revision 2 RTL | proved equal to the revision 2 RTL; footprint, pins and M7 bands equal to the base's | sign-off `frozen`, `equiv`, `rtl` |
 | Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | 690 (0.9%), each kind within 30 um | 840, each kind within 27.8 um | `make check-spares` |
-| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (heaviest allocation) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | 30,543, 36,433 | sign-off `bench` |
+| Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (users of 54, 54, 24 and 1 RBs; the model puts users of 1, 81, 6, 18 and 27 RBs 20 cycles higher, a case the bench does not run) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | 30,543, 36,433 | sign-off `bench` |
 | Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | sign-off `coverage` |
 | Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
 | SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | 16.0% of 77,595 | 26.0% of 79,351 | `flow/check_targets.py` |
