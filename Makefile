@@ -16,7 +16,7 @@ SIGNOFF_CONFIG ?= signoff/ittiri_cfr.toml
 CLK_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS = //p' $(FLOW_CONFIG))
 SYNTH_VT := $(shell sed -n 's/^export SYNTH_VT = //p' $(FLOW_CONFIG))
 # Pin file that the layout takes, as an input of its floorplan stage
-PIN_PLACEMENT_FILE := $(shell sed -n 's|^export PIN_PLACEMENT = $$(PROJECT_DIR)/||p' $(FLOW_CONFIG))
+PIN_PLACEMENT_FILE := $(shell sed -n 's|^export PIN_PLACEMENT ?*= $$(PROJECT_DIR)/||p' $(FLOW_CONFIG))
 export CLK_PERIOD_PS SYNTH_VT
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
@@ -527,7 +527,7 @@ signoff: final gds check-floorplan eco metal-eco compact fast views-base views-e
 		echo "$$config: peak memory in use $$(sort -n $$memory | tail -1) MB"; \
 	done; \
 	$(MAKE) views-signoff-ir || status=1; \
-	$(MAKE) check-base-pins check-fast-lef check-fast-lef-bad || status=1; \
+	$(MAKE) check-base-pins check-compact-pins check-fast-lef check-fast-lef-bad || status=1; \
 	$(MAKE) check-parasitics || status=1; $(MAKE) check-parasitics-bad || status=1; \
 	$(PYTHON) flow/check_targets.py $(RESULTS)/6_final.def || status=1; \
 	$(PYTHON) flow/check_targets.py $(ECO_RESULTS)/6_final.def || status=1; \
@@ -693,12 +693,14 @@ check-fast-lef:
 	$(PYTHON) flow/views/compare_lef.py --lef build/views/base/lef/ittiri_cfr.lef build/views/fast/lef/ittiri_cfr.lef \
 		--def $(RESULTS)/2_floorplan.def $(FAST_RESULTS)/2_floorplan.def
 
-# The base's signal pins for the grade's floorplan, from the base's hand-off pin file, and the check that
-# the committed copy is still the base's
+# The signal pins that the base and the grade, and the derivative in its outline, take for their floorplans,
+# from the hand-off pin files, and the checks that the committed copies are still the layouts' own
 BASE_PINS = { echo "\# Signal pins of the base revision, from build/views/base/pins/ittiri_cfr_pins.csv by make base-pins"; \
 	grep -v ',none,' build/views/base/pins/ittiri_cfr_pins.csv; }
+COMPACT_PINS = { echo "\# Signal pins of the compact derivative, from build/views/compact/pins/ittiri_cfr_pins.csv by make compact-pins"; \
+	grep -v ',none,' build/views/compact/pins/ittiri_cfr_pins.csv; }
 
-.PHONY: base-pins check-base-pins
+.PHONY: base-pins check-base-pins compact-pins check-compact-pins
 
 base-pins:
 	$(BASE_PINS) > flow/base_pins.csv
@@ -706,6 +708,13 @@ base-pins:
 check-base-pins:
 	$(BASE_PINS) | cmp - flow/base_pins.csv \
 		|| { echo "flow/base_pins.csv is not the base's pin file: make base-pins"; exit 1; }
+
+compact-pins:
+	$(COMPACT_PINS) > flow/compact_pins.csv
+
+check-compact-pins:
+	$(COMPACT_PINS) | cmp - flow/compact_pins.csv \
+		|| { echo "flow/compact_pins.csv is not the derivative's pin file: make compact-pins"; exit 1; }
 
 check-fast-lef-bad:
 	mkdir -p build/views

@@ -36,8 +36,10 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Pins stand at least this far apart (um)
 export PIN_MIN_DISTANCE ?= 1
-# Pin file whose signal pins the layout takes as they are (empty: placed by interface and edge), see pins.tcl
-export PIN_PLACEMENT ?=
+# Pin file whose signal pins the layout takes as they are (empty: placed by interface and edge), see pins.tcl.
+# A layout in the base's outline takes the base's hand-off pin file (make base-pins), so that a new netlist
+# leaves the top's floorplan as it is, since the I/O placer places pins by the netlist.
+export PIN_PLACEMENT ?= $(PROJECT_DIR)/flow/base_pins.csv
 
 # Macros: rows along the north and south edges, 16 um channels (14 um of rows inside 1 um halos)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

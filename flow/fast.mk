@@ -3,9 +3,7 @@
 
 export CLK_PERIOD_PS = 833.3
 
-# Pins: the base's, shape for shape, from its hand-off pin file, so that the top takes either grade. The
-# I/O placer put 124 of the 233 pins (the AHB-Lite and sample interfaces) up to 9 um from the base's places,
-# since it places them by the netlist.
+# Pins: the base's, shape for shape, from its hand-off pin file, so that the top takes either grade
 export PIN_PLACEMENT = $(PROJECT_DIR)/flow/base_pins.csv
 
 # Synthesis at 833.3 ps builds the multiply, twiddle and clipper logic for the period, mapped to LVT alone,
