@@ -55,7 +55,17 @@ set_design_rules -same_polarity
 set_thread_count 8
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize -stages $out_dir/stages
+
+# SYNTH_EFFORT and SYNTH_GOAL set the effort and goal of a layout that is held to a cell area (the compact
+# derivative)
+set options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    lappend options -effort $::env(SYNTH_EFFORT)
+}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    lappend options -goal $::env(SYNTH_GOAL)
+}
+synthesize {*}$options -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
