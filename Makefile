@@ -12,12 +12,15 @@ FLOW_VARIANT ?= base
 SIGNOFF_CONFIG ?= signoff/ittiri_cfr.toml
 
 # Settings of a layout that synthesis and the timing reports read as well: the clk period of a speed grade
-# (ps; empty for the constraints' own) and the thresholds that synthesis maps to (empty for RVT and LVT)
+# (ps; empty for the constraints' own), the thresholds that synthesis maps to (empty for RVT and LVT) and
+# the synthesis effort and goal (empty for the defaults)
 CLK_PERIOD_PS := $(shell sed -n 's/^export CLK_PERIOD_PS = //p' $(FLOW_CONFIG))
 SYNTH_VT := $(shell sed -n 's/^export SYNTH_VT = //p' $(FLOW_CONFIG))
+SYNTH_EFFORT := $(shell sed -n 's/^export SYNTH_EFFORT = //p' $(FLOW_CONFIG))
+SYNTH_GOAL := $(shell sed -n 's/^export SYNTH_GOAL = //p' $(FLOW_CONFIG))
 # Pin file that the layout takes, as an input of its floorplan stage
 PIN_PLACEMENT_FILE := $(shell sed -n 's|^export PIN_PLACEMENT ?*= $$(PROJECT_DIR)/||p' $(FLOW_CONFIG))
-export CLK_PERIOD_PS SYNTH_VT
+export CLK_PERIOD_PS SYNTH_VT SYNTH_EFFORT SYNTH_GOAL
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
 RTL_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join('%s=%s' % item for item in json.load(open('$(DESIGN_JSON)')).get('defines', {}).items()))" 2>/dev/null)
@@ -50,7 +53,7 @@ endef
 
 $(STAMPS)/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$(NUM_CORES) $(RTL_DEFINES) $(CLK_PERIOD_PS) $(SYNTH_VT),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(NUM_CORES) $(RTL_DEFINES) $(CLK_PERIOD_PS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_GOAL),$(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	$(call stamp,$(NUM_CORES),$(STAMPS)/synth $(sort flow/config.mk flow/closure.mk $(FLOW_CONFIG)) flow/outline.py flow/footprint.tcl flow/pins.tcl $(PIN_PLACEMENT_FILE) flow/scan_swap.tcl flow/macros.tcl \

@@ -1,6 +1,7 @@
-# Closure settings of the layouts made after the base, the compact derivative's and the fast grade's, which
-# include this file: a repair margin, the leaf trim on the sign-off's extraction and a routed repair. The
-# figures below are the compact derivative's, on which each setting was found.
+# Closure settings of every layout, which config.mk includes: a repair margin, the leaf trim on the sign-off's
+# extraction and a routed repair. The figures below are the compact derivative's, on which each setting was
+# found. The base takes them as well: with one round of trim on the router's extraction its tree spread
+# 36.8 ps at SS on the sign-off's extraction, and 16.7 ps with these.
 
 # Setup is repaired 10 ps past zero after the clock tree and on global-route wires, because the base closed
 # with a zero margin and lost up to 30 ps between those estimates and the extracted layout.

@@ -1,6 +1,9 @@
 FLOW_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
 
+# Closure settings of every layout: repair margins, the leaf trim and the routed repair
+include $(FLOW_DIR)/closure.mk
+
 # Design
 export DESIGN_NAME = ittiri_cfr
 export DESIGN_NICKNAME = ittiri_cfr
@@ -107,14 +110,13 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 # and clipper's registers fill the middle band (up to 190 um wide), and copies of their gates at 150 um
 # spread the tree 26 ps against 20 ps with one subtree a gate, so only a gate across the whole core
 # would be copied.
-export CLOCK_GATE_SPAN = 250
+export CLOCK_GATE_SPAN ?= 250
 # SRAM clocks lead the registers beside them by this much (ps, SS), through a buffer of their own
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 # An SRAM whose clock lead misses SRAM_CLOCK_LEAD by more than this (ps, SS) gets delay stages in its
 # clock buffer chain, see cts_finish.tcl
 export SRAM_CLOCK_LEAD_TOLERANCE = 15
-export CTS_SETUP_MARGIN ?= 0
 # Hold is repaired 10 ps past zero, for the change from estimated to extracted wires.
 export CTS_HOLD_MARGIN = 10
 # Data inputs get this much more (ps), see cts_finish.tcl.
@@ -132,23 +134,13 @@ export VT_SWAP_SLACK ?= 25
 export ROUTE_SLEW_MARGIN = 40
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_SHARE = 0.2
-# Leaf trim of the clk tree once routed, see clock_trim.tcl: at most this many steps, each of which must
-# narrow the spread by this much (ps) or take a leaf tied at the end off it, and whether a leaf that cannot
-# be trimmed passes its step to the buffer that feeds it
+# Leaf trim of the clk tree once routed, see clock_trim.tcl and route_trim.tcl: each step must narrow the
+# spread by this much (ps) or take a leaf tied at the end off it. Its steps, sizes, rounds and extractor
+# are set in closure.mk.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl
-export CLOCK_TRIM_STEPS ?= 12
 export CLOCK_TRIM_GAIN = 0.2
-export CLOCK_TRIM_PARENTS ?= 0
-# Sizes that the trim may give a leaf
-export CLOCK_TRIM_BUFFERS ?= $(CLOCK_BUFFERS)
-# Rounds of trim, extraction and routing, the spread at which a later round stops (ps), and the program
-# that extracts for the trim (empty: the router itself), see route_trim.tcl
-export CLOCK_TRIM_ROUNDS ?= 1
-export CLOCK_TRIM_TARGET ?= 0
-export CLOCK_TRIM_EXTRACTOR ?=
-# Slew and capacitance repair on the extracted wires after the trim, with only the changed cells legalized,
-# see route_trim.tcl
-export ROUTED_REPAIR ?= 0
+# Slew margin (%) of the repair on the extracted wires after the trim, with only the changed cells
+# legalized, see route_trim.tcl
 export ROUTED_SLEW_MARGIN ?= 10
 # Hold after the last trim, read at SS, TT and FF on the sign-off's extraction and repaired where a corner
 # reads under this margin (ps; empty: not read), see route_hold.tcl

@@ -21,5 +21,10 @@ export VT_SLVT_SHARE = 26
 # from +9.6 to +6.8 ps (release 1.4), and no repair followed it.
 export ROUTED_HOLD_MARGIN = 10
 
-include $(dir $(lastword $(MAKEFILE_LIST)))closure.mk
+# Clock gates are cloned at 120 um. With one gate each, the clipper's 1,098 registers over 155 um of the core's
+# height came 10 to 14 ps after the mean at FF, behind the engine's over 217 um, and the leaf trim stopped at
+# a 20.5 ps spread; with the clipper's gate in two and the engine's in three, the routed tree spread 17.9 ps
+# at SS before the trim and 14.2 ps at FF after it.
+export CLOCK_GATE_SPAN = 120
+
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
