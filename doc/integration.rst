@@ -352,8 +352,9 @@ Test
 
 ``test_mode`` is reserved: nothing in the block reads it, and the top ties it
 low. In scan shift (``scan_en`` high, both resets released, 100 MHz), 17
-chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 584 or
-585 flops, the spare registers included, and one on ``hclk`` of 88 flops.
+chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 586 or
+587 flops in the base's outline and 585 or 586 in the derivative's, the spare
+registers included, and one on ``hclk`` of 88 flops.
 The chains of the clk domain invert. ``scan_out[16]`` is on ``hclk``. In
 functional mode each ``scan_out`` pin follows the last register of its chain
 through a buffer, with no ``scan_en`` gate, so a top that shares or combines

@@ -683,9 +683,14 @@ The tree builder's skew target is 20 ps; the routed tree's figures are in the
 table below.
 
 Each clock gate stands at the mean position of its registers. A gate whose
-registers spread over more than 250 um would be copied; none does. Copies of
-the engine's and the clipper's gates, whose registers fill the middle band,
-gave a wider tree (26 ps against 20 ps) with a later mean arrival.
+registers spread wider than ``CLOCK_GATE_SPAN`` in either direction is
+copied, its registers split at the median of the wider direction. In the
+base the span is 250 um and no gate is copied: copies of the engine's and
+the clipper's gates, whose registers fill the middle band, gave the base a
+wider tree (26 ps against 20 ps) with a later mean arrival. The fast grade
+and the compact derivative copy at 120 um, because with single gates their
+trees left the clipper's branch, 1,098 registers over the core's height,
+well behind the mean (see the run records, release 1.6).
 
 The SRAM clock pins are taken off the clock net before the tree is built, or
 the builder would give them a tree of their own clocked well ahead of the
@@ -734,9 +739,10 @@ the 20 ps target. So the tree is trimmed once routed: on the extracted
 wires, the leaf of the earliest or the latest register, whichever lies
 farther from the mean, gets the size of clock buffer that narrows the widest
 corner's spread most, a leaf at a time, and the resized cells are routed
-again. The trim adds no cell and comes after every hold repair. With it the
-spread is 18.2 ps over all corners, with ten leaf drivers resized (sign-off
-run of commit e910579, run records, clock trim). The port register farthest
+again. The trim adds no cell and comes after every hold repair. It reads the
+sign-off's extraction and runs in up to three rounds, as the compact
+derivative's section describes, where it was first needed. The run records
+give each layout's spread. The port register farthest
 from the mean is a spare register that heads a scan chain, 10.9 ps from the
 mean at TT (6.9 ps at 1.1). Every SRAM leads the registers of its leaf by 18
 to 52 ps at SS.
@@ -901,9 +907,8 @@ nearest of its own cell pins on M1, which is spliced in beside the old
 wiring. The script refuses a net above M4 that would lose a pin, rather
 than touch an upper layer. Every other net is held in the router as a fixed
 obstacle, and only the new and changed nets and the branches are routed, on
-M2 to M4 with the cells' M1 pins. In the release, the outputs of
-``u_engine.control[9][0]`` and ``u_regs.write_data[13]`` run on M5 and get
-branches. The equivalence checks prove the result against the revision
+M2 to M4 with the cells' M1 pins. In the release 1.6 layout every changed
+net runs on M1 to M4 alone, so no branch is made. The equivalence checks prove the result against the revision
 2 RTL and its synthesized netlist, and it is timed at SS, TT and FF like the
 base.
 
@@ -920,7 +925,7 @@ specification's with a die of at most 36,800 um2 and at most 10,900 um2 of
 standard cells. The base, ECO and metal revisions stay as they are.
 
 Function. The derivative is revision 2 (``CFR_REVISION`` 2), synthesized
-from the RTL: ``STATUS.CLIPPED`` and the flag's set and clear are ordinary
+from the RTL at high effort for area, for its cell limit: ``STATUS.CLIPPED`` and the flag's set and clear are ordinary
 logic, and ``ID`` reads 0x43465202. A new outline is a new mask set, so it
 carries the latest function, and its ``ID`` is revision 2's because the
 function seen at the registers is exactly revision 2's. The top tells the
@@ -936,9 +941,9 @@ um. On the site and row grid that is 4,386 sites by 548 rows, a core of
 die of 241.164 x 152.280 um (36,725 um2), 15.9% smaller than the base's
 43,659 um2. The 62% holds at the floorplan, for the netlist's cells and the
 SRAMs; the flow's floorplan check reads it from the derivative's settings.
-The routed base has 10,843 um2 of standard cells, which with the SRAMs give
-63.0% of this core, and fill 45% of the core outside the SRAMs (35% in the
-base).
+The routed base has 11,015 um2 of standard cells (release 1.6 candidate's
+run), which with the SRAMs give 63.5% of this core, and would fill 46% of
+the core outside the SRAMs (36% in the base).
 
 Macro rows. The rows stay along the north and south core edges in the same
 order and orientations. The north row is unchanged relative to the core's
@@ -1049,10 +1054,11 @@ next round trims only while the spread is over 18 ps. The check gate's
 leaves, the earliest registers, share one BUFx24, so BUFx24 joins the
 derivative's trim list. The run records give the sign-off figure.
 
-Repair margin. The base repairs setup to zero after the clock tree and on
-global-route wires. The derivative repairs to 10 ps past zero at both
-steps, so that the change from estimated to extracted wires does not eat
-into the sign-off slack of the paths the repair leaves at its target.
+Repair margin. Setup is repaired to 10 ps past zero after the clock tree
+and on global-route wires, so that the change from estimated to extracted
+wires does not eat into the sign-off slack of the paths the repair leaves at
+its target. The derivative's settings of this section, the trim above
+included, are those of every layout (``flow/closure.mk``).
 
 After detailed routing the derivative also repairs slew and capacitance
 once more on the extracted wires, with ``scan_en`` free. Both modes'
@@ -1185,8 +1191,8 @@ run records measures it before routing.
   placement, so nothing moves for them. The input stage keeps its region
   beside the west pins.
 * Clock. The tree is the base's structure with the base's buffers, gates at
-  their registers' mean, the 40 ps SRAM lead, and the compact derivative's
-  trim: on the sign-off's extraction, in up to three rounds, BUFx16f and
+  their registers' mean and copied at 120 um, the 40 ps SRAM lead, and the
+  compact derivative's trim: on the sign-off's extraction, in up to three rounds, BUFx16f and
   BUFx24 allowed. After the last trim, hold is read at SS, TT and FF on that
   extraction and repaired where it falls below the stated margin.
 * RTL. None. The ``sym_valid`` path closes in layout, because its setup
@@ -1234,5 +1240,5 @@ placement to 10,883 after the tree.
 The other targets are the specification's at the new clock: port registers
 within 41.7 ps of the mean ``clk`` arrival, the tree builder's 20 ps spread,
 17 scan chains that shift at 100 MHz, the die within the base's outline,
-and the bench's cycle counts of release 1.4 (30,543 and 36,433), which the
-grade keeps because its RTL is revision 2's unchanged.
+and the bench's cycle counts (30,543 and 36,433), which the grade keeps
+because its RTL is revision 2's.

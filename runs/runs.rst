@@ -332,3 +332,21 @@ ideal. Area is the placed design area with the SRAMs.
      - 1 edge base, 0 derivative, 9 edges fast
      - 0 (five draws on base, derivative, metal and fast)
      - 22,079 base, 22,109 derivative, 22,251 fast
+   * - `Mended RTL, trial layouts: pins kept, closure settings on the base, gates at 120 um, derivative for area <release_1.6.rst>`_
+     - a800cb4 to c972700
+     - GDS (flow reports)
+     - +26.6 base, +30.1 derivative, +14.1 fast (flow, SS)
+     - 0
+     - +7.6 base, +8.5 derivative, +8.7 fast (flow, FF)
+     - 4 edges base, 8 derivative, 1 fast
+     - 0 (router)
+     - 22,411 base, 21,903 derivative, 22,419 fast
+   * - `Release 1.6 candidate run, five configurations, metal revision FAIL <release_1.6.rst>`_
+     - c972700
+     - GDS, sign-off; release bars not run
+     - +32.6 base, -123.0 metal, +39.0 derivative, +20.8 fast
+     - -123.0 metal (one endpoint), 0 elsewhere
+     - +8.5 base, +7.6 derivative, +10.1 fast (FF)
+     - 4 edges base, 8 derivative, 1 fast
+     - 0 (sign-off windows; two or three further draws each, the rest stopped)
+     - 22,251 base, 22,008 derivative, 22,572 fast

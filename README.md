@@ -13,37 +13,40 @@ a 400 MHz clock.
 
 ![Routed layout of the base revision: the SRAM macros by instance, the standard cells, the 15 M7 bands kept for the top's buses and the pin groups](runs/layout_labelled.png)
 
-Four revisions are delivered. The base, ECO and metal revisions are signed
-off and released (release 1.3). The compact derivative of release 1.4 is
-signed off with them, SIGNOFF PASS on all four in one release run, and
-all four passed the release bars (`make signoff-release`): release 1.4 is
-released, on commit ac899f2. The base revision has the sample output on the east edge at a 40%
-budget and holds a pool of 840 spare cells. The ECO revision, for the next stepping, moves the sample
+Five configurations are delivered. The base revision has the sample output
+on the east edge at a 40% budget and holds a pool of 840 spare cells. The ECO revision, for the next stepping, moves the sample
 interface's 34 pins to the east half of the south edge at a 52% budget, by a
 script on the base revision's routed database (`runs/layout_eco_labelled.png`
 shows it). The metal revision adds the `STATUS.CLIPPED` flag and a new `ID`
 on the base's spare cells, in metal alone (`make metal-eco`). The compact
 derivative is revision 2 synthesized from the RTL and laid out anew in a 16%
-smaller outline (`make compact`, `runs/layout_compact_labelled.png`).
+smaller outline (`make compact`, `runs/layout_compact_labelled.png`). The
+fast speed grade is revision 2 closed at 1.2 GHz (833.3 ps) in the base's
+outline with the base's pins, M7 bands and feed points, so that the top can
+take either grade without a change to its floorplan (`make fast`,
+`runs/layout_fast_labelled.png`).
 
-Release 1.5 adds a fifth configuration, the fast speed grade: revision 2
-closed at 1.2 GHz (833.3 ps) in the base's outline with the base's pins, M7
-bands and feed points, so that the top can take either grade without a
-change to its floorplan (`make fast`, `runs/layout_fast_labelled.png`).
-The release 1.5 run on a clean clone of commit f6bb4f5, one `make signoff
-SIGNOFF_ARGS=--record` with an empty build folder, built all five
-configurations and gave SIGNOFF PASS on each, with every project script
-passing. The release bars (`make signoff-release`) then passed on that
-build for all five configurations, so release 1.5 is released on commit
-f6bb4f5.
+Release 1.5 (commit f6bb4f5) is the released version of all five: its
+release run gave SIGNOFF PASS on each with every project script passing,
+and the release bars passed. The present RTL mends two faults of it at the
+ports: `sym_ready` and `smp_valid` were still high at the first `clk` edge at
+which the core reset acts, and the map check missed `REFUSAL` bit 2 for a
+user in several runs. Every configuration was laid out again from it, with
+the released pins kept. Its release run on a clean clone of commit c972700
+(release 1.6 candidate, one `make signoff SIGNOFF_ARGS=--record` with an
+empty build folder) gave SIGNOFF PASS on the base, ECO, compact and fast
+configurations and SIGNOFF FAIL on the metal revision, whose new flag misses
+setup by 123 ps on the new base's spares (`signoff/pending`). So the metal
+revision of the present RTL is not signed off, the release bars have not
+run, and release 1.6 is not released.
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
 | base | 1 | 0x43465201 | the present stepping | |
-| ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 4 cells added and 38 moved |
-| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 27 spare cells wired in on M1 to M4, two nets above M4 branched beside their own wiring; no cell added, removed, moved or resized |
-| compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,725 um2), set B under set A, symbol pins 0.816 um apart, its own M7 bands and feed points; same pin edges and budgets |
-| fast | 2 | 0x43465202 | a 1.2 GHz speed grade, a new mask set in the base's outline | `clk` at 833.3 ps with the port budgets as shares of it; synthesized to LVT, 26% SLVT; outline, pins, M7 bands and feed points the base's |
+| ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 14 cells added and 70 moved |
+| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 23 spare cells wired in on M1 to M4; no cell added, removed, moved or resized |
+| compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,725 um2), set B under set A, symbol pins 0.816 um apart, its own M7 bands and feed points, synthesis at high effort for area, clock gates copied at 120 um; same pin edges and budgets |
+| fast | 2 | 0x43465202 | a 1.2 GHz speed grade, a new mask set in the base's outline | `clk` at 833.3 ps with the port budgets as shares of it; synthesized to LVT, at most 26% SLVT, clock gates copied at 120 um; outline, pins, M7 bands and feed points the base's |
 
 Releases: 1.0 is commit 28d5488, with the figures of its release run on
 commit 472595e. 1.1 (clock gates for power) is commit acb0136, with figures
@@ -73,12 +76,9 @@ passing; `make signoff-release` then passed on all five configurations
 
 ## Targets and results
 
-Figures are from the release 1.5 run (`make signoff SIGNOFF_ARGS=--record`
-on a clean clone of commit f6bb4f5), recorded in `runs/signoff.csv`; release
-1.2's are given where they changed. Every recorded figure of the release 1.4
-run (commit ac899f2) and of the fast grade's own run came out equal. The
-first three revisions' layouts are those of release 1.3 (commit d95935a),
-whose figures they repeat. The compact derivative's limits are the
+Figures are from the release 1.6 candidate's run (`make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit c972700), recorded in
+`runs/signoff.csv`, on the layouts of the present RTL. The compact derivative's limits are the
 specification's with a die of at most 36,800 um2 and standard cells of at
 most 10,900 um2. The fast grade's limits are the specification's at 833.3
 ps, with standard-cell power at most 27.7 mW. The last column names the check. Slack is at SS for
@@ -87,37 +87,37 @@ operating point: the sign-off `power` check's run of the testbench's
 workload (`+test=workload`, three symbols of 16 users of 8 RBs whose clip
 passes limit 16 to 29 samples each) on the final netlist.
 
-| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative (1.4) | Fast grade (1.5) | Check |
+| Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative | Fast grade | Check |
 |---|---|---|---|---|---|---|---|
-| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 22.85 mW at the operating point, the spare cells in (22.80 at 1.2 with a workload that clipped nothing) | 22.85 mW | 22.85 mW | 23.07 mW | 26.88 mW at 1.2 GHz (limit 27.7 mW) | `make power-breakdown` |
-| Setup, both modes | >= 0 | +29.0 ps (+34.4 at 1.0) | +29.0 ps | +29.0 ps | +33.1 ps | +30.8 ps at 833.3 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | >= 0 | +9.3 ps (FF) | +9.3 ps (FF) | +9.3 ps (FF) | +6.8 ps (FF) | +10.3 ps (FF) | sign-off `slack` |
-| New paths of the metal change (SS setup, FF hold) | >= 0 | | | +39.0 ps into the flag, +158.3 ps into read data bit 13, +321.7 ps from the flag; hold +23.7 ps |  |  | `make metal-patch-timing` |
-| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +48.0 ps, outputs +87.1 ps (flow reports, SS) | 40% | 40% | 40% of 833.3 ps | `make eco`, `make check-eco` |
+| Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 23.23 mW at the operating point, the spare cells in | 23.24 mW | 23.24 mW | 23.39 mW | 27.52 mW at 1.2 GHz (limit 27.7 mW) | `make power-breakdown` |
+| Setup, both modes | >= 0 | +32.6 ps | +32.6 ps | -123.0 ps into the `CLIPPED` flag (pending); +32.6 ps elsewhere | +39.0 ps | +20.8 ps at 833.3 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | >= 0 | +8.5 ps (FF) | +8.5 ps (FF) | +8.5 ps (FF) | +7.6 ps (FF) | +10.1 ps (FF) | sign-off `slack` |
+| New paths of the metal change (SS setup, FF hold) | >= 0 | | | -166.5 ps into the flag from `u_regs.write` (-123.0 ps at sign-off), +78.0 ps from the clip lanes, +54.0 ps into read data bit 13, +130.4 ps from the flag; hold +17.4 ps |  |  | `make metal-patch-timing` |
+| Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +30.8 ps, outputs +88.7 ps (flow reports, SS) | 40% | 40% | 40% of 833.3 ps | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 10.9 ps | 10.9 ps | 10.8 ps | 8.3 ps | 7.1 ps (limit 41.7) | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 18.2 ps (21.9 at 1.2), 326 ps, 30.4 ps | 18.2 ps (21.1 at 1.2) | 18.1 ps | 17.8 ps (23.2 ps at the first 1.4 run), 328 ps, 25.4 ps | 16.9 ps, 321 ps, 49.4 ps | sign-off `clocks`, `make clock-spread` |
-| SRAM clock lead at SS | about 40 ps | 18 to 52 ps, every SRAM leading | same | same | every SRAM leading | 26 to 52 ps at the tree stage, every SRAM leading | flow reports |
-| Hold buffers | | 1,472 (4,221 at 1.1) | | | 1,325 | 1,301 | `make hold-breakdown` |
-| Static IR drop at the operating point | <= 3% per rail | 1.91% VDD, 1.72% VSS | same | same | 1.97% VDD, 2.71% VSS | 2.19% VDD, 1.96% VSS | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations | same | same, and 0 in four further draws (233 of 459 windows in five draws) | 0 beyond the stock blocks' rules in five draws (205 of 400 windows), 0 router violations | 0 beyond the stock blocks' rules in five draws (233 of 459 windows), 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 6.0 ps | 6.0 ps | 6.0 ps | 7.4 ps | 7.3 ps (limit 41.7) | sign-off `clocks` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 16.7 ps, 349 ps, 25.7 ps | 16.7 ps | 16.6 ps | 18.0 ps, 325 ps, 32.0 ps | 14.2 ps, 329 ps, 29.2 ps | sign-off `clocks`, `make clock-spread` |
+| SRAM clock lead at SS | about 40 ps | 30 to 54 ps at the tree stage, every SRAM leading | same | same | 25 to 55 ps, every SRAM leading | 29 to 51 ps, every SRAM leading | flow reports |
+| Hold buffers | | 1,402 | | | 1,167 | 2,007 | `make hold-breakdown` |
+| Static IR drop at the operating point | <= 3% per rail | 1.93% VDD, 1.73% VSS | same | same | 1.96% VDD, 2.73% VSS | 2.02% VDD, 1.95% VSS | sign-off `ir` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations; two further draws passed, two stopped | same | same, two further draws passed, two stopped | 0 beyond the stock blocks' rules, three further draws passed, one stopped; 0 router violations | 0 beyond the stock blocks' rules, two further draws passed, two stopped; 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
 | Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | 43,659 um2 | sign-off `goals` |
-| Standard-cell area | <= 10,900 um2 on the derivative | 10,843 um2 | 10,843 um2 | 10,843 um2 | 10,872 um2 | 11,132 um2 | sign-off `goals`, `make area-breakdown` |
-| Cells added and moved by the ECO | <= 1,500 each | | 4 added, 38 moved | |  |  | sign-off `frozen`, `goals` |
+| Standard-cell area | <= 10,900 um2 on the derivative | 11,015 um2 | 11,017 um2 | 11,015 um2 | 10,772 um2 | 11,336 um2 | sign-off `goals`, `make area-breakdown` |
+| Cells added and moved by the ECO | <= 1,500 each | | 14 added, 70 moved | |  |  | sign-off `frozen`, `goals` |
 | Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed |  |  | sign-off `frozen`, `goals` |
-| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged (M5 and V4 differed on two nets at 1.2) |  |  | sign-off `frozen`, `make metal-eco` |
+| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged; no net branched |  |  | sign-off `frozen`, `make metal-eco` |
 | Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | proved equal to the revision 2 RTL | proved equal to the revision 2 RTL; footprint, pins and M7 bands equal to the base's | sign-off `frozen`, `equiv`, `rtl` |
-| Spare cells | about 1%, each kind within 30 um | 840 (1.09%), within 27.8 um | same cells | 27 in use | 690 (0.9%), each kind within 30 um | 840, each kind within 27.8 um | `make check-spares` |
+| Spare cells | about 1%, each kind within 30 um | 840 (1.07%), within 27.8 um | same cells | 23 in use | 690 (0.91%), each kind within 30.0 um | 840 (1.04%), each kind within 27.8 um | `make check-spares` |
 | Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (users of 54, 54, 24 and 1 RBs; the model puts users of 1, 81, 6, 18 and 27 RBs 20 cycles higher, a case the bench does not run) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | 30,543, 36,433 | sign-off `bench` |
-| Coverage | 90% | 98.4% lines, 97.9% branches | same | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | 98.4% lines, 97.9% branches | sign-off `coverage` |
-| Mutants | 85% and 70% | 27 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
-| SLVT share | <= 28% of cells | 14.3% of 77,138 | 14.3% of 77,141 | 14.3% of 77,138 | 16.0% of 77,595 | 26.0% of 79,351 | `flow/check_targets.py` |
-| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | 61.5% at the floorplan (62% target), core 236.8 x 148.0 um | the base's outline | `make check-floorplan` |
+| Coverage | 90% | 98.2% lines, 97.9% branches | same | 98.2% lines, 97.9% branches | 98.2% lines, 97.9% branches | 98.2% lines, 97.9% branches | sign-off `coverage` |
+| Mutants | 85% and 70% | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| SLVT share | <= 28% of cells | 13.2% of 78,415 | 13.3% of 78,426 | 13.2% of 78,415 | 16.6% of 75,526 | 21.8% of 80,813 | `flow/check_targets.py` |
+| Utilization and outline | 52%, 1.6:1 | outline derived at 52% from the frozen netlist, core 258.6 x 161.7 um | same | same | 61.1% at the floorplan (62% target), core 236.8 x 148.0 um | the base's outline | `make check-floorplan` |
 | M7 tracks kept for the top | one third | 1,350 of the core's 4,041 (33.4%) in 15 bands | same | same | 1,238 of 3,701 (33.5%) in 16 bands | the base's 15 bands | `make check-floorplan`, `flow/m7_bands.py` |
-| Scan chains | 16 on `clk`, 1 on `hclk` | 584 or 585 flops, 88 on `hclk`; all 17 shift | same | same | all 17 shift | all 17 shift | `make scan-shift` |
+| Scan chains | 16 on `clk`, 1 on `hclk` | 586 or 587 flops, 88 on `hclk`; all 17 shift | same | same | 585 or 586 flops; all 17 shift | 586 or 587 flops; all 17 shift | `make scan-shift` |
 | No unknown control output after reset | | none | same RTL | none | none (revision 2 RTL) | none (revision 2 RTL) | `make fourstate` |
-| Power at the workload | | 105.7 mW (82.9 mW SRAMs, an estimate) | 105.7 mW | 105.7 mW | 105.9 mW | 120.5 mW (93.6 mW SRAMs, an estimate) | sign-off `power` |
-| Cell count | about 50,000 | 77,138 standard cells, 1.54 times the plan | 77,141 | 77,138 | 77,595 standard cells | 79,351 standard cells | `flow/check_targets.py` |
+| Power at the workload | | 106.1 mW (82.9 mW SRAMs, an estimate) | 106.1 mW | 106.1 mW | 106.3 mW | 121.1 mW (93.6 mW SRAMs, an estimate) | sign-off `power` |
+| Cell count | about 50,000 | 78,415 standard cells, 1.57 times the plan | 78,426 | 78,415 | 75,526 standard cells | 80,813 standard cells | `flow/check_targets.py` |
 
 ## Status
 
@@ -138,25 +138,39 @@ every target met; the fast grade's plan, its review and its layout at
 five configurations and their release bars, the hand-off SPEF
 from the sign-off's extractor, the reset testbench's `CLIPPED` check through
 an AHB reset alone and a minimum-length core reset, and the hold read and
-repair after the fast grade's trim. No sign-off item is pending, and
-`signoff/pending` is removed.
+repair after the fast grade's trim; the mends of the stream handshakes at
+the core reset and of the map check of split users, with their tests, and
+the layouts of all five configurations from the mended RTL with the
+released pins kept, four of them signed off by the release 1.6 candidate's
+run.
 
 Open, and noticed:
 
-* the fast grade's `sym_valid` still passes four hold buffers that serve
-  the symbol data bits; the input keeps +45.4 ps all the same (run records,
-  release 1.5);
-* the fast grade's clock pin slew is 49.4 ps against the 60 ps limit, and
-  its global route overflowed by nine tracks that detailed routing cleared;
+* the metal revision of the mended RTL is not signed off: on the new base
+  its `CLIPPED` flag misses setup by 123.0 ps at SS, from `u_regs.write`
+  through a tap behind an INVx1 with 16 loads and six spare gates in four
+  clusters, since the mapping places the patch by wire length alone
+  (`signoff/pending`, run records, release 1.6); the mapping needs a timing
+  rule and the revision a new run;
+* the release bars of the release 1.6 candidate have not run;
+* the fast grade's standard cells draw 27.52 mW against the 27.7 mW limit;
+* the compact derivative's cells stand at 10,772 um2 against 10,900 um2
+  only after synthesis at high effort for area; at the default effort the
+  mended RTL's netlist came out 200 um2 over, so the margin depends on the
+  synthesis draw;
+* the fast grade's `sym_valid` hold buffers and the nine overflow edges of
+  release 1.5 were not read again on the new layout;
 * the hold repair after the fast grade's trim leaves TT to the read after
   it and makes one round;
-* the base revision's setup is +29.0 ps against +34.4 ps at release 1.0;
-  the cause is a slower synthesized netlist closed by a repair without
-  margin, and a repair margin was tried only on the compact derivative
-  (+33.1 ps);
+* the model's map check judges a split user's size on its total RB count,
+  where the design judges each run; both refuse such a map as not
+  contiguous, and only `REFUSAL` bit 1 can differ;
+* the input stage's header comment says that `sym_ready` drops for one
+  cycle after a first beat; after a beat that closes a short symbol it
+  drops for two, as the interface specification says;
 * the DRC deck runs on draws of the die's windows, so part of each die is
   not checked (run records, release 1.3);
-* the cell count is 1.54 times the planned 50,000, at 14-bit samples; the
+* the cell count is 1.57 times the planned 50,000, at 14-bit samples; the
   clipper's magnitude-limit lanes and the twiddle multiply dominate;
 * outside the threshold run every case's symbols limit samples, so the
   `CLIPPED` checks there see the flag set and cannot tell which symbol set
@@ -181,7 +195,7 @@ function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow
 from synthesis to global placement with the floorplan check, the early sign-
 off run and the equivalence proof of the placed netlist for the base
 revision, the compact derivative and the fast grade side by side (about 5
-minutes each), the reset testbench on both RTL revisions and on two bad
+minutes each), the reset testbench on both RTL revisions and on three bad
 copies, the mutant proofs,
 the supply feed-point check, the ECO check, the power and hold breakdowns,
 the spare-cell check and the metal revision's splice on bad inputs, and the
@@ -203,8 +217,9 @@ views-fast`, into `build/views/`), runs the sign-off command on
 `signoff/ittiri_cfr_metal.toml`, `signoff/ittiri_cfr_compact.toml` and
 `signoff/ittiri_cfr_fast.toml`, and then the project's own checks: the
 hand-off SPEF of every configuration against its sign-off run's (`make
-check-parasitics`), the fast grade's abstract and pin file against the
-base's (`make check-fast-lef`, `make check-base-pins`), SLVT
+check-parasitics`), the fast grade's abstract against the base's (`make
+check-fast-lef`), the committed pin files of the base and the derivative
+against their layouts' (`make check-base-pins`, `make check-compact-pins`), SLVT
 share, spare cells, scan shift of every revision, the ECO check, the
 four-state check of both RTL revisions, the testbench in the four-state
 simulator, the reset testbench, the metal routing's checks on bad inputs,
@@ -224,7 +239,8 @@ Other targets: `synth`, `floorplan`, `place`, `timing-place`, `cts`,
 `picture`, `picture-layout`, `picture-congestion`, `area-breakdown`,
 `reset-bench`, `compact`, `views-compact`, `compact-TARGET` for any flow
 target on the derivative (such as `compact-timing-place`), `fast`,
-`views-fast`, `base-pins` and `fast-TARGET` likewise for the fast grade.
+`views-fast`, `base-pins`, `compact-pins` and `fast-TARGET` likewise for the
+fast grade.
 
 The model writes the testbench's vectors:
 
