@@ -383,8 +383,12 @@ A later change of function in metal is made as the metal revision was:
    synthesis settings), inside a wrapper that takes the registers' inverted
    outputs, as ``eco/metal/clip_status_patch.sv`` does.
 3. Map it with ``eco/metal/map_patch.py``, which picks spares near the mean
-   of what each gate joins and taps each register where its net, or a copy
-   behind buffers or an inverter, runs on M1 to M4 alone. Nets on M1 to M4
+   of what each gate joins, then moves them to lower a rough slow-corner
+   delay estimate of the patch's paths, and taps each register where its
+   net, or a copy behind buffers or an inverter, gives the earliest
+   estimated arrival, with a spare BUFx4 or INVx1 as a repeater where that
+   helps. The estimate's figures are set in the script from one layout's
+   paths; read the patch's paths in the timing reports. Nets on M1 to M4
    that gain or lose a pin are routed again. A net with wiring above M4 may
    only gain a pin: it keeps its wiring and gets a branch on M1 to M4 to one
    of its own M1 pins, and the script fails on one that would lose a pin.

@@ -890,10 +890,18 @@ read term into the read data register's input. The inputs are registers of
 the base layout: the clipper lanes' third-stage comparisons, the engine's lane
 control at the same stage, the register file's mailbox state, target,
 direction, error and write data bit 13, and the core reset. A script
-(``eco/metal/map_patch.py``) places each gate at the mean of what it joins,
-takes the nearest free spare of its kind, gives the flag a spare register, and
-takes each input from the register's QN net or from a copy of it behind
-buffers, whichever of those routed on M1 to M4 alone lies nearest the loads.
+(``eco/metal/map_patch.py``) first places each gate at the mean of what it
+joins, takes the nearest free spare of its kind and gives the flag a spare
+register. It then moves gates among the free spares, by annealing with fixed
+seeds, to lower a rough delay estimate at the slow corner: the worst arrival
+at the flag's register and at the read data register, with weights on the
+other endpoint, the patch's wire and the delay its taps add to the base's own
+paths. Each input is taken from the register's QN net or from a copy of it
+behind the base's buffers or inverters, whichever gives the earliest
+estimated arrival; a long net may take a spare BUFx4 as a repeater, and a
+copy of the other polarity a spare INVx1. A net routed above M4 is tapped
+only where that gains more than 60 ps on the estimate. The estimate orders
+the choices; the sign-off timing judges the result.
 The read data register of bit 13 gets the OR2's output, and its old input
 becomes the OR2's other input. ``ID`` bit 1's loads move to bit 0's own
 TIEHIx1, and bit 0's to the nearest low tie that already drives a net on M1

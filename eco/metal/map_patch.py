@@ -4,10 +4,18 @@
 Reads the patch (the synthesized clip_status_patch), the base layout's DEF and the cell LEFs, picks a
 spare for every gate and register, a tap for every input and the ID bits' new ties, and writes the
 edits as an OpenROAD Tcl script with the list of nets whose wiring changes.
+
+Spares are first taken by wire length, each gate at the mean of what it joins. The choice is then
+judged by a rough delay estimate at the slow corner: the patch's paths from the base registers to the
+flag's register and to the read data register, each tap's delay behind the base's own buffers, and the
+delay a tap adds to the base's paths through its net. Annealing over the free spares lowers the
+estimate, and a long net may take a spare BUFx4 (or, behind a tap of the other polarity, an INVx1) as a
+repeater. The sign-off timing judges the result; the estimate only orders the choices.
 """
 
 import argparse
 import math
+import random
 import re
 import sys
 from collections import defaultdict
@@ -50,6 +58,36 @@ SPARE_OF_CELL = {"DFFHQNx1_ASAP7_75t_R": "SDFHx1_ASAP7_75t_R"}
 SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z_]+?)_(\d+)$")
 LOW_LAYERS = ("M1", "M2", "M3", "M4")
 TIE_OUTPUT = {"TIELOx1_ASAP7_75t_R": "L", "TIEHIx1_ASAP7_75t_R": "H"}
+# A rough delay estimate at the slow corner, used only to choose among spares and taps; the sign-off timing
+# judges the result. A stage's delay is its cell's intrinsic delay plus its drive resistance times the load
+# (wire at WIRE_CAP per um of the net's estimated length plus PIN_CAP per load), plus WIRE_RC times the square
+# of the longest driver to load distance for the wire's own resistance. Values per cell kind (ps, ps/fF) were
+# read off the release 1.6 metal revision's slow-corner paths; other cells scale with their drive strength.
+WIRE_CAP = 0.16
+PIN_CAP = 0.7
+WIRE_RC = 0.002
+STAGE_DELAY = {"INV": (25.0, 9.0), "BUF": (45.0, 9.0), "HB": (45.0, 9.0), "NAND2": (45.0, 10.0), "NOR2": (50.0, 11.0),
+               "AND2": (65.0, 8.0), "OR2": (65.0, 8.0), "AO22": (70.0, 12.0), "DFF": (95.0, 10.0), "SDF": (95.0, 10.0)}
+DEFAULT_STAGE = (55.0, 10.0)
+# The mapping's annealing: weight of the patch's wire (ps per um) against the worst arrival, steps, seeds
+# and temperatures (ps)
+WIRE_WEIGHT = 0.05
+ANNEAL_STEPS = 30000
+ANNEAL_SEEDS = (1, 2, 3, 4)
+ANNEAL_START = 100.0
+ANNEAL_END = 0.5
+# A repeater is taken only where it gains this much (ps) on the estimate
+REPEATER_GAIN = 10.0
+# The read data register's old input: its arrival at its driver's input (ps), read off the release 1.6 metal
+# revision's slow-corner paths, and the weight of the delay a tap adds to the base's own paths through its net
+READ_DATA_BEFORE = 580.0
+SLOWDOWN_WEIGHT = 1.0
+# Weight of the sum of the endpoints' arrivals, so that the one below the worst is pressed down as well
+ENDPOINT_WEIGHT = 0.5
+# A tap on a net routed above M4 (a branch of its own wiring) is taken only where it gains this much (ps)
+UPPER_TAP_COST = 60.0
+BUFFER = "BUFx4_ASAP7_75t_R"
+INVERTER = "INVx1_ASAP7_75t_R"
 
 
 class MapError(Exception):
@@ -160,6 +198,33 @@ def centroid(points):
     return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
 
+def stage(cell, load, reach):
+    """Estimated delay (ps) of a cell driving load fF to pins up to reach um away."""
+    kind = re.match(r"^([A-Z]+\d*)", cell)
+    intrinsic, resistance = DEFAULT_STAGE
+    if kind:
+        for prefix, values in STAGE_DELAY.items():
+            if kind.group(1).startswith(prefix):
+                intrinsic, resistance = values
+                break
+    strength = re.search(r"x(\d*)p?(\d*)_", cell)
+    if strength and not cell.startswith(("DFF", "SDF")):
+        whole, fraction = strength.groups()
+        value = float(f"{whole or 0}.{fraction or 0}")
+        resistance /= max(value, 0.33)
+    return intrinsic + resistance * load + WIRE_RC * reach * reach
+
+
+def net_load(points, loads):
+    """Estimated load (fF) of a net through points (driver first) with a number of input pins."""
+    if len(points) < 2:
+        return PIN_CAP * loads
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    length = (max(xs) - min(xs) + max(ys) - min(ys)) * (1 + 0.1 * max(0, len(points) - 3) ** 0.5)
+    return WIRE_CAP * length + PIN_CAP * loads
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="synthesized patch netlist")
@@ -205,28 +270,6 @@ def main():
 
     def low(net):
         return arguments.upper_taps != "none" or wired_low(net)
-
-    # Taps: the register's QN net and its copies through buffers and inverters, with their polarity
-    def taps(instance):
-        found = []
-        frontier = [(pin_net[(instance, "QN")], True)]
-        seen = set()
-        while frontier:
-            net, inverted = frontier.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            found.append((net, inverted))
-            for name, pin in nets[net][0]:
-                if name == "PIN" or name not in components:
-                    continue
-                cell = components[name][0]
-                if re.match(r"^(BUF|HB)", cell) and pin == "A":
-                    frontier.append((pin_net.get((name, "Y")), inverted))
-                elif re.match(r"^INV", cell) and pin == "A":
-                    frontier.append((pin_net.get((name, "Y")), not inverted))
-            frontier = [(net, polarity) for net, polarity in frontier if net]
-        return found
 
     # Patch nets and the things they join
     ports = set(REGISTER_PORTS) | {"clk", "read_data_next", "read_data_patched"}
@@ -295,6 +338,288 @@ def main():
         for index in range(len(gates)):
             position[index] = centre(assigned[index])
 
+    # Tap candidates of each register input: the copies of its QN routed as allowed, each with its driver,
+    # the estimated arrival at the driver's input, the net's pin places and its present load
+    def driver_of(net):
+        return next(name for name, pin in nets[net][0]
+                    if name in components and directions[components[name][0]].get(pin) == "OUTPUT")
+
+    def candidate(net, inverted, before):
+        driver = driver_of(net)
+        points = [centre(driver)] + [centre(name) for name, pin in nets[net][0]
+                                     if name in components and name != driver]
+        present = net_load(points, len(points) - 1)
+        reach = max((distance(points[0], point) for point in points[1:]), default=0.0)
+        after = before + stage(components[driver][0], present, reach)
+        return {"net": net, "inverted": inverted, "driver": driver, "before": before, "after": after,
+                "points": points, "load": present, "upper": not wired_low(net), "fixed": False}
+
+    def copies_of(port, prefix):
+        found = []
+        frontier = [(pin_net[(register(prefix), "QN")], True, 0.0)]
+        seen = set()
+        while frontier:
+            net, inverted, before = frontier.pop()
+            if not net or net in seen:
+                continue
+            seen.add(net)
+            entry = candidate(net, inverted, before)
+            if low(net):
+                found.append(entry)
+            for name, pin in nets[net][0]:
+                if name == "PIN" or name not in components or pin != "A":
+                    continue
+                cell = components[name][0]
+                if re.match(r"^(BUF|HB)", cell):
+                    frontier.append((pin_net.get((name, "Y")), inverted, entry["after"]))
+                elif re.match(r"^INV", cell):
+                    frontier.append((pin_net.get((name, "Y")), not inverted, entry["after"]))
+        if port in RESET_MASKED_COPIES:
+            net = pin_net[(register(RESET_MASKED_COPIES[port]), "D")]
+            if low(net):
+                # Its driver's input arrival is not traced; one stage after the register's own QN
+                found.append(candidate(net, False, found[0]["after"] if found else 0.0))
+        if not found:
+            raise MapError(f"{port}: no copy of {prefix} routed on M1 to M4 alone")
+        return found
+
+    tap_candidates = {port: copies_of(port, prefix) for port, prefix in REGISTER_PORTS.items() if net_members.get(port)}
+    # A long net may take a spare as a repeater: a BUFx4 where the polarity is kept, an INVx1 behind a tap
+    # of the other polarity. Each repeater place is a spare's; which spare is free is settled at the end.
+    repeater_places = {kind: [centre(name) for name in spares[kind]] for kind in (BUFFER, INVERTER)}
+    for entry in (entry for entries in tap_candidates.values() for entry in entries):
+        kind = BUFFER if entry["inverted"] else INVERTER
+        entry["attach"] = [min(distance(place, point) for point in entry["points"]) for place in repeater_places[kind]]
+    tap_cache = {}
+    drive_cache = {}
+
+    def drive(cell, place, loads):
+        """A patch gate's output net: (delay from its inputs to its loads, wire, repeater place or None)."""
+        key = (cell, place, loads)
+        if key not in drive_cache:
+            reach = max((distance(place, load) for load in loads), default=0.0)
+            wire = sum(distance(place, load) for load in loads)
+            best = (stage(cell, net_load([place] + list(loads), len(loads)), reach), wire, None)
+            if loads:
+                for repeater in repeater_places[BUFFER]:
+                    delay = stage(cell, net_load([place, repeater], 1), distance(place, repeater)) + stage(
+                        BUFFER, net_load([repeater] + list(loads), len(loads)),
+                        max(distance(repeater, load) for load in loads))
+                    if delay < best[0] - REPEATER_GAIN:
+                        best = (delay, distance(place, repeater) + sum(distance(repeater, load) for load in loads),
+                                repeater)
+            drive_cache[key] = best
+        return drive_cache[key]
+
+    def tap_timing(port, loads, free=None):
+        """The best tap of a port for loads at the given places: (estimated arrival, added wire, candidate,
+        repeater place or None). A copy of the other polarity needs an INVx1 repeater; one of the wanted
+        polarity may take a BUFx4. A net above M4 needs a branch, and counts UPPER_TAP_COST more."""
+        key = (port, loads)
+        if free is None and key in tap_cache:
+            return tap_cache[key]
+        best = None
+        for entry in tap_candidates[port]:
+            points = entry["points"]
+            driver = components[entry["driver"]][0]
+            options = []
+            if entry["inverted"]:
+                added = sum(min(distance(load, point) for point in points) for load in loads)
+                reach = max([distance(points[0], point) for point in points[1:] + list(loads)])
+                driven = entry["before"] + stage(driver, entry["load"] + WIRE_CAP * added + PIN_CAP * len(loads), reach)
+                options.append((driven, driven, added, None))
+            kind = BUFFER if entry["inverted"] else INVERTER
+            for name, repeater, attach in zip(spares[kind] if not entry["fixed"] else [], repeater_places[kind],
+                                              entry["attach"]):
+                if free is not None and name not in free:
+                    continue
+                reach = max([distance(points[0], point) for point in points[1:]] + [distance(points[0], repeater)])
+                driven = entry["before"] + stage(driver, entry["load"] + WIRE_CAP * attach + PIN_CAP, reach)
+                arrival = driven + stage(kind, net_load([repeater] + list(loads), len(loads)),
+                                         max(distance(repeater, load) for load in loads))
+                if entry["inverted"]:
+                    arrival += REPEATER_GAIN
+                options.append((arrival, driven, attach + sum(distance(repeater, load) for load in loads), repeater))
+            for arrival, driven, added, repeater in options:
+                # The tap's load slows the base's own paths through the net as well
+                slowdown = driven - entry["after"]
+                score = (round(arrival + SLOWDOWN_WEIGHT * slowdown + (UPPER_TAP_COST if entry["upper"] else 0.0), 1),
+                         added)
+                if best is None or score < best[0]:
+                    best = (score, arrival, added, entry, repeater, slowdown)
+        if free is not None:
+            return best[1:]
+        tap_cache[key] = best[1:]
+        return tap_cache[key]
+
+    # The read data register's old input joins the read term's OR2; the base's read logic arrives late
+    read_data_next = pin_net[(read_register, "D")]
+    if not low(read_data_next):
+        raise MapError(f"{read_data_next}: the read register's data net is routed above M4")
+    tap_candidates["read_data_next"] = [candidate(read_data_next, True, READ_DATA_BEFORE)]
+    tap_candidates["read_data_next"][0].update(attach=[], fixed=True)
+
+    # The patch's nets in order: each gate's output net, its loads, and the gates in an order where every
+    # gate comes after the gates that drive it (the register's QN starts a path)
+    output_of = {}
+    for index, (name, cell, pins) in enumerate(gates):
+        for pin, net in pins.items():
+            if directions[SPARE_OF_CELL.get(cell, cell)].get(pin) == "OUTPUT":
+                output_of[index] = net
+    driven_by = {net: index for index, net in output_of.items()}
+    order = []
+    placed = set()
+    while len(order) < len(gates):
+        progress = False
+        for index, (name, cell, pins) in enumerate(gates):
+            if index in placed:
+                continue
+            inputs = [net for pin, net in pins.items() if net != "clk" and net != output_of[index]]
+            if cell in SPARE_OF_CELL or all(driven_by.get(net) in placed or net not in driven_by
+                                            or gates[driven_by[net]][1] in SPARE_OF_CELL for net in inputs):
+                order.append(index)
+                placed.add(index)
+                progress = True
+        if not progress:
+            raise MapError("the patch has a loop without a register")
+    endpoints = {"read_data_patched": centre(read_register)}
+    for index, (name, cell, pins) in enumerate(gates):
+        if cell in SPARE_OF_CELL:
+            endpoints[pins["D"]] = None
+
+    def estimate(places, trace=None):
+        """Estimated worst arrival at the flag's and the read register's inputs, and the patch's wire; with
+        trace, a dict, the estimated arrival of every patch net and its repeater place are left in it."""
+        arrival = {}
+        repeaters = {}
+        wire = slowed = 0.0
+        for port in tap_candidates:
+            loads = tuple(sorted(places[index] for index in set(net_members[port])))
+            time, added, entry, repeaters[port], slowdown = tap_timing(port, loads)
+            arrival[port] = time
+            wire += added
+            slowed += slowdown
+        worst = total = 0.0
+        for index in order:
+            name, cell, pins = gates[index]
+            net = output_of[index]
+            if cell in SPARE_OF_CELL:
+                start = 0.0
+            else:
+                start = max(arrival[other] for pin, other in pins.items() if other not in ("clk", net))
+            loads = [places[other] for other in net_members[net] if other != index]
+            if net == "read_data_patched":
+                loads.append(endpoints[net])
+            if cell in SPARE_OF_CELL or net == "read_data_patched":
+                # The register's QN net is its own and the read term's output goes to the read register: no
+                # repeater on either
+                reach = max((distance(places[index], load) for load in loads), default=0.0)
+                kind = SPARE_OF_CELL.get(cell, cell)
+                delay, added, repeaters[net] = stage(kind, net_load([places[index]] + loads, len(loads)), reach), \
+                    sum(distance(places[index], load) for load in loads), None
+            else:
+                delay, added, repeaters[net] = drive(cell, places[index], tuple(sorted(loads)))
+            arrival[net] = start + delay
+            wire += added
+            if net in endpoints:
+                worst = max(worst, arrival[net])
+                total += arrival[net]
+        if trace is not None:
+            trace.update(arrival)
+            trace["repeaters"] = repeaters
+        return round(worst, 1), round(wire, 1), round(slowed, 1), round(total, 1)
+
+    # Annealing over the spares from the wire-length choice, once for each of a few fixed seeds (so the
+    # mapping repeats), keeping the best seen: a gate moves to a free spare of its kind, in the cluster of a
+    # gate it joins or anywhere. The cost is the estimated worst arrival, with weights on the other
+    # endpoint's arrival, the patch's wire and the delay added to the base's paths. Then single moves while
+    # any still lowers the cost.
+    def cost(score):
+        return score[0] + WIRE_WEIGHT * score[1] + SLOWDOWN_WEIGHT * score[2] + ENDPOINT_WEIGHT * score[3]
+
+    kinds = [SPARE_OF_CELL.get(cell, cell) for name, cell, pins in gates]
+    allowed = {index: [spare for spare in spares[kinds[index]]
+                       if gates[index][1] not in SPARE_OF_CELL or wired_low(pin_net[(spare, "QN")])]
+               for index in range(len(gates))}
+    neighbours = {index: sorted({other for pin, net in gates[index][2].items() if net != "clk"
+                                 for other in net_members[net] if other != index}) for index in range(len(gates))}
+    cluster_of = {spare: SPARE_NAME.match(spare).group(1) for kind in spares for spare in spares[kind]}
+    before_refinement = estimate([centre(name) for name in assigned])
+    start_assigned = list(assigned)
+    best = before_refinement
+    best_assigned = list(assigned)
+    for seed in ANNEAL_SEEDS:
+        assigned = list(start_assigned)
+        places = [centre(name) for name in assigned]
+        current = before_refinement
+        taken = set(assigned)
+        draw = random.Random(seed)
+        steps = ANNEAL_STEPS
+        for step in range(steps):
+            temperature = ANNEAL_START * (ANNEAL_END / ANNEAL_START) ** (step / steps)
+            index = draw.randrange(len(gates))
+            free = [spare for spare in allowed[index] if spare not in taken]
+            if not free:
+                continue
+            if neighbours[index] and draw.random() < 0.7:
+                near = cluster_of[assigned[draw.choice(neighbours[index])]]
+                local = [spare for spare in free if cluster_of[spare] == near]
+                free = local or free
+            spare = draw.choice(free)
+            old = places[index]
+            places[index] = centre(spare)
+            score = estimate(places)
+            change = cost(score) - cost(current)
+            if change <= 0 or draw.random() < math.exp(-change / temperature):
+                taken.discard(assigned[index])
+                taken.add(spare)
+                assigned[index] = spare
+                current = score
+                if cost(score) < cost(best):
+                    best, best_assigned = score, list(assigned)
+            else:
+                places[index] = old
+    assigned = best_assigned
+    places = [centre(name) for name in assigned]
+    taken = set(assigned)
+    for _ in range(40):
+        improved = False
+        for index in range(len(gates)):
+            choice = None
+            for spare in allowed[index]:
+                if spare in taken:
+                    continue
+                old = places[index]
+                places[index] = centre(spare)
+                score = estimate(places)
+                places[index] = old
+                if cost(score) < cost(best):
+                    best, choice = score, spare
+            if choice:
+                taken.discard(assigned[index])
+                taken.add(choice)
+                assigned[index] = choice
+                places[index] = centre(choice)
+                improved = True
+        if not improved:
+            break
+    # The estimated worst path, from its endpoint back through each gate's latest input
+    arrival = {}
+    estimate([centre(name) for name in assigned], arrival)
+    net = max((net for net in endpoints if net in arrival), key=lambda net: arrival[net])
+    path = []
+    while net in driven_by and gates[driven_by[net]][1] not in SPARE_OF_CELL:
+        index = driven_by[net]
+        path.append(f"{assigned[index]} {arrival[net]:.0f}")
+        net = max((other for pin, other in gates[index][2].items() if other not in ("clk", net)),
+                  key=lambda other: arrival[other])
+    path.append(f"{net} {arrival[net]:.0f}")
+    print("estimated worst path: " + " <- ".join(path))
+    print("estimated arrival at " + ", ".join(f"{net} {arrival[net]:.0f} ps" for net in sorted(endpoints)))
+    print(f"estimated worst arrival {before_refinement[0]:.0f} ps by wire length, {best[0]:.0f} ps after the timing "
+          f"moves; patch wire {before_refinement[1]:.0f} um, then {best[1]:.0f} um; delay added to the base's paths "
+          f"through the taps {before_refinement[2]:.0f} ps, then {best[2]:.0f} ps")
+
     # Edits
     tcl = ["# Generated by eco/metal/map_patch.py from the patch netlist and the base layout's DEF",
            "set block [ord::get_db_block]",
@@ -333,44 +658,43 @@ def main():
         changed.add(net)
         tcl.append(f"move {{{instance}}} {pin} {{{net}}}")
 
-    # The tap of each register input: a net copy nearest its loads, of the wanted polarity or, through a
-    # spare inverter, of the other, routed on M1 to M4 alone where any copy is
+    # The tap of each register input and the repeaters: the copy with the earliest estimated arrival at its
+    # loads, routed on M1 to M4 alone where any copy is, and for each repeater the free spare of its kind
+    # nearest the place the estimate took
+    final = {}
+    estimate([centre(name) for name in assigned], final)
     tap_of = {}
-    inverters = []
+    repeaters = []
     used = set(assigned)
-    for port, prefix in REGISTER_PORTS.items():
-        loads = [centre(assigned[index]) for index in net_members.get(port, [])]
-        if not loads:
-            continue
-        candidates = []
-        copies = taps(register(prefix))
-        if port in RESET_MASKED_COPIES:
-            copies.append((pin_net[(register(RESET_MASKED_COPIES[port]), "D")], False))
-        for net, inverted in copies:
-            if not low(net):
-                continue
-            driver = next(name for name, pin in nets[net][0]
-                          if name in components and directions[components[name][0]].get(pin) == "OUTPUT")
-            cost = sum(distance(centre(driver), load) for load in loads)
-            cost += 0 if wired_low(net) else 1000
-            cost += 0 if inverted else 20
-            candidates.append((cost, net, inverted, centre(driver)))
-        if not candidates:
-            raise MapError(f"{port}: no copy of {prefix} routed on M1 to M4 alone")
-        cost, net, inverted, place = min(candidates)
-        if inverted:
-            tap_of[port] = net
-            continue
-        spare = min((distance(centroid(loads + [place]), centre(name)), name) for name in spares["INVx1_ASAP7_75t_R"]
-                    if name not in used)[1]
-        used.add(spare)
-        tap_of[port] = f"metal_{port.replace('[', '_').replace(']', '')}"
-        inverters.append((spare, net, tap_of[port]))
-        report.append((f"inverter for {port}", "INVx1_ASAP7_75t_R", spare, centre(spare)))
 
-    read_data_next = pin_net[(read_register, "D")]
-    if not low(read_data_next):
-        raise MapError(f"{read_data_next}: the read register's data net is routed above M4")
+    def repeater_spare(kind, place, source, target, purpose, delay=None):
+        """The free spare of a kind at the place the estimate took or, where that one is taken, the free one
+        with the least estimated delay (delay(place)) or else the nearest."""
+        free = [name for name in spares[kind] if name not in used]
+        if delay is None:
+            spare = min((distance(place, centre(name)), name) for name in free)[1]
+        else:
+            spare = min((round(delay(centre(name)), 1), distance(place, centre(name)), name) for name in free)[2]
+        used.add(spare)
+        repeaters.append((spare, source, target))
+        report.append((purpose, kind, spare, centre(spare)))
+
+    for port in sorted((port for port in REGISTER_PORTS if port in tap_candidates), key=lambda port: -final[port]):
+        loads = tuple(sorted(centre(assigned[index]) for index in set(net_members[port])))
+        time, added, entry, place, slowdown = tap_timing(port, loads)
+        if place is not None and not any(distance(place, centre(name)) == 0 and name not in used
+                                         for name in spares[BUFFER if entry["inverted"] else INVERTER]):
+            # The repeater's spare is taken: the best tap again over the free spares
+            time, added, entry, place, slowdown = tap_timing(
+                port, loads, {name for kind in (BUFFER, INVERTER) for name in spares[kind] if name not in used})
+        if place is None:
+            tap_of[port] = entry["net"]
+            continue
+        tap_of[port] = f"metal_{port.replace('[', '_').replace(']', '')}"
+        kind = BUFFER if entry["inverted"] else INVERTER
+        purpose = "buffer" if entry["inverted"] else "inverter"
+        repeater_spare(kind, place, entry["net"], tap_of[port], f"{purpose} for {port}")
+
     tap_of["read_data_next"] = read_data_next
     tap_of["read_data_patched"] = "metal_read_data_13"
     connect(read_register, "D", "metal_read_data_13")
@@ -385,6 +709,19 @@ def main():
             if net in ports:
                 raise MapError(f"patch port {net} has no tap")
             layout_net[net] = "metal_" + net.strip("_")
+    # A gate output with a repeater: the gate drives its net, the repeater its loads' net
+    load_net = dict(layout_net)
+    for net, place in sorted(final["repeaters"].items(), key=lambda item: -final[item[0]]):
+        if place is not None and net in driven_by:
+            index = driven_by[net]
+            here = centre(assigned[index])
+            loads = [centre(assigned[other]) for other in net_members[net] if other != index]
+
+            def delay(repeater):
+                return stage(gates[index][1], net_load([here, repeater], 1), distance(here, repeater)) + stage(
+                    BUFFER, net_load([repeater] + loads, len(loads)), max(distance(repeater, load) for load in loads))
+            load_net[net] = layout_net[net] + "_repeated"
+            repeater_spare(BUFFER, place, layout_net[net], load_net[net], f"buffer for {net}", delay)
 
     for index, (name, cell, pins) in enumerate(gates):
         spare = assigned[index]
@@ -397,10 +734,11 @@ def main():
             if cell in SPARE_OF_CELL and pin == "QN":
                 changed.add(layout_net[net])
                 continue
-            connect(spare, pin, layout_net[net])
+            output = directions[SPARE_OF_CELL.get(cell, cell)].get(pin) == "OUTPUT"
+            connect(spare, pin, layout_net[net] if output else load_net[net])
         report.append((name, cell, spare, centre(spare)))
 
-    for spare, source, target in inverters:
+    for spare, source, target in repeaters:
         connect(spare, "A", source)
         connect(spare, "Y", target)
 
