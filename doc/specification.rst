@@ -915,8 +915,11 @@ nearest of its own cell pins on M1, which is spliced in beside the old
 wiring. The script refuses a net above M4 that would lose a pin, rather
 than touch an upper layer. Every other net is held in the router as a fixed
 obstacle, and only the new and changed nets and the branches are routed, on
-M2 to M4 with the cells' M1 pins. In the release 1.6 layout every changed
-net runs on M1 to M4 alone, so no branch is made. The equivalence checks prove the result against the revision
+M2 to M4 with the cells' M1 pins. In the release 1.6 layout four taps get
+branches: the QN nets of ``u_regs.write``, ``u_regs.write_data[13]`` and
+``u_regs.target[2]``, and the first inverter's output behind
+``u_clipper.g_shared[0].u_limit.over_3``, which run above M4. The equivalence
+checks prove the result against the revision
 2 RTL and its synthesized netlist, and it is timed at SS, TT and FF like the
 base.
 

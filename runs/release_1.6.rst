@@ -5,7 +5,9 @@ Two faults of the RTL of release 1.5 (commit f6bb4f5), seen at the ports in
 revision 1 and revision 2 alike, were mended in the RTL, and every
 configuration built from the RTL was laid out again. This record covers the
 two mends and their tests, the trial layouts that the new netlists needed,
-and the release run of all five configurations.
+the first release run of all five configurations, in which the metal
+revision failed, the metal mapping's timing rule that mended it, and the
+second release run.
 
 Stream handshakes at the core reset
 -----------------------------------
@@ -144,10 +146,10 @@ time to spare by the synthesis estimate), but its tree spread 34.9 ps at SS
 and 24.9 ps after two rounds of trim; with gates copied at 120 um, as on the
 grade, it spread 18.0 ps and the layout came to 10,772.2 um2.
 
-Release run
------------
+First release run
+-----------------
 
-The release 1.6 candidate is commit c972700. It was cloned into a fresh
+The first release 1.6 candidate was commit c972700. It was cloned into a fresh
 folder with an empty build folder, and one ``make signoff
 SIGNOFF_ARGS=--record`` was run there with 8 threads from 17:29 UTC. The
 continuous-integration run of the same commit (``.ci/run`` on another clean
@@ -241,13 +243,154 @@ derivative's 14 were not finished. The window count over all draws was not
 taken. With the metal revision's failure the run could not have ended with
 exit status 0 in any case.
 
+Metal mapping by delay
+----------------------
+
+The mapping (``eco/metal/map_patch.py``) now judges its choice by a rough
+delay estimate at the slow corner: a stage's delay from its cell's kind and
+drive strength and a load from the net's extent, the patch's paths from the
+base registers to the flag's register and to the read data register, each
+tap's arrival behind the base's own buffers, and the delay a tap adds to the
+base's paths through its net. It starts from the wire-length choice and
+anneals over the free spares; a long net may take a spare BUFx4 as a
+repeater, a copy of the other polarity a spare INVx1, and a net above M4 is
+branched only for a gain of more than 60 ps. Three settings were tried on the
+first run's base database (clone of c972700, 8 threads), each with ``make
+metal-eco`` (about 2 minutes) and the flow's patch timing at SS:
+
+=============================================  ===========  ============  ==========
+Mapping                                        Estimated    Flag setup    Read data
+                                               worst (ps)   (ps)          bit 13 (ps)
+=============================================  ===========  ============  ==========
+By wire length (first release run)                          -166.5        +125.1
+Estimate, gates moved, no repeaters            892          -30.4         not read
+Estimate with repeaters and branches           722          +292.2        -13.6
+As above, the read logic's arrival and the     769          +204.7        +59.9
+added delay in the estimate, four seeds
+=============================================  ===========  ============  ==========
+
+With gates moved alone the worst path came from the clip lane 0 comparison,
+which the mapping took behind the base's INVx1 with eight loads and a spare
+inverter (148 and 155 ps). With repeaters the flag met its setup by 292 ps,
+but the OR2 of the read term went to cluster 18, about 70 um from the read data
+register, and ``u_regs.mailbox_error``'s own QN took a tap that slowed it to
+177.6 ps, so read data bit 13 missed by 13.6 ps. The last setting gives the
+read data register's old input its late arrival (580 ps at its driver's
+input, read off the first run's path) and weighs what each tap adds to the
+base's paths; the OR2 stays in cluster 30 by the register. Two weightings
+were judged on the estimate alone and dropped (808 and 812 ps). The last
+setting is commit 09d297a. On the first run's base it gave +26.6 ps setup
+over the whole metal revision in the flow's timing and +32.6 ps setup,
++8.5 ps hold in the sign-off's ``slack`` group alone
+(``signoff run --only slack``, 277 s). The mapping still refused a branch on
+a net that loses a pin (``make metal-map-branch-bad``).
+
+The flag's register is now spare 55's, at (129.8, 88.2) um between the
+register file and the clipper. The mapping takes 42 spares: the 23 cells of
+the synthesized logic, 17 BUFx4 and 2 INVx1 as repeaters, and it branches
+four nets above M4 (the QN nets of ``u_regs.write``, ``u_regs.write_data[13]``
+and ``u_regs.target[2]``, and the first inverter behind clip lane 0's
+comparison). 83 nets change. The delay estimate is rough: on the second
+setting it put the flag's worst path about 180 ps later than the flow's
+timing did.
+
+Second release run
+------------------
+
+The second release 1.6 candidate is commit 09d297a, the mapping above on the
+tree of c972700. It was cloned into a fresh folder with an empty build
+folder, and one ``make signoff SIGNOFF_ARGS=--record`` was run there with 8
+threads from 22:40 UTC. At 23:09, while the hand-off views were written, the
+clone was brought to commit 5e7d7ea, which only removes the metal revision's
+row from ``signoff/pending`` (a row under which nothing fails must go); no
+input of a layout or a view changed, and the sign-off runs began at 23:13.
+The continuous-integration run of 09d297a (``.ci/run`` on another clean clone
+with an empty HOME) ran beside it from 22:41 to 23:04 and passed.
+
+=================================================  ==============  ========
+Step                                               Time (UTC)      Minutes
+=================================================  ==============  ========
+Base, ECO, metal, compact and fast layouts to GDS  22:40 to 23:07  27
+Hand-off views of all five                         23:07 to 23:13  6
+Sign-off runs, one at a time                       23:13 to 01:14  121
+Project scripts                                    01:14 to 01:38  24
+DRC draws, four seeds on four configurations       01:38 to 02:49  71
+=================================================  ==============  ========
+
+The base, ECO, compact and fast layouts came out equal to those of the first
+run (the same figures to the last digit in ``runs/signoff.csv``), and the
+metal mapping equal to the last trial above (the same spares). The sign-off
+runs, each within 31 GB of memory:
+
+.. code-block:: text
+
+   SIGNOFF PASS ittiri_cfr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ittiri_cfr-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure (sign-off)           Base        ECO         Metal       Compact     Fast
+==========================  ==========  ==========  ==========  ==========  ==========
+Setup at SS                 +32.6 ps    +32.6 ps    +32.6 ps    +39.0 ps    +20.8 ps
+Hold at FF                  +8.5 ps     +8.5 ps     +8.5 ps     +7.6 ps     +10.1 ps
+Standard cells              11,015 um2  11,017 um2  11,015 um2  10,772 um2  11,336 um2
+``clk`` spread at SS        16.7 ps     16.7 ps     17.2 ps     18.0 ps     14.1 ps
+Static IR drop, VDD / VSS   1.93/1.73%  1.93/1.73%  1.93/1.73%  1.96/2.73%  2.02/1.95%
+Power at the workload       106.1 mW    106.1 mW    106.1 mW    106.3 mW    121.1 mW
+Peak memory in use          24.3 GB     29.1 GB     30.3 GB     25.1 GB     22.9 GB
+==========================  ==========  ==========  ==========  ==========  ==========
+
+The metal revision's ``clk`` spread rose from 16.6 to 17.2 ps (project clock
+report on the sign-off's extraction; 14.0 ps at TT, 15.5 ps at FF), since
+the flag's register moved to spare 55. Its wire grew by 750 um to
+539,262 um. The patch's own paths (``make metal-patch-timing``, flow
+extraction):
+
+========================================================  ==========  ==========
+Path                                                      SS          FF
+========================================================  ==========  ==========
+Setup into the flag (from ``u_regs.state[2]``)            +204.7 ps   +564.0 ps
+Setup into read data bit 13 (from ``u_regs.state[0]``)    +59.9 ps    +510.0 ps
+Setup from the flag                                       +468.4 ps   +696.4 ps
+Hold into the flag's scan input                           +83.7 ps    +33.2 ps
+Hold into read data bit 13                                +54.0 ps    +17.4 ps
+Hold from the flag                                        +160.7 ps   +65.5 ps
+========================================================  ==========  ==========
+
+Every project script up to the DRC draws passed, each check on a bad input
+failing as it must: the pin files, the abstract comparisons, the hand-off
+SPEF against the sign-off's on all five, the targets and spare checks, the
+scan shift (17 of 17 chains on all five netlists), the ECO check, the
+four-state check (663 of 663 on both revisions), the reset bench with its
+``ports`` run on both revisions and its three bad copies, the metal routing's
+tests, the power breakdowns (23.23, 23.24, 23.24, 23.39 and 27.52 mW of
+standard-cell power), the release equivalence proofs, the hold breakdowns,
+the fast grade's worst setup paths and the spread check.
+
+The four further DRC draws (seeds 11 to 14) passed on the base, the
+derivative, the metal revision and the fast grade, and ``make signoff``
+ended with exit status 0 at 02:49. With the sign-off's own draw, five draws
+covered 235 of the base's 459 windows (51.2%), 235 of the metal revision's,
+234 of the fast grade's and 207 of the derivative's 400 (51.8%), with no
+violation beyond the stock blocks' rules.
+
 What failed or went unchecked
 -----------------------------
 
-* The metal revision fails setup by 123.0 ps at SS (see Release run), so it
-  is not signed off, and the release bars of the candidate were not run.
-* The four further DRC draws were stopped with two or three of four seeds
-  done on each configuration.
+* In the first release run the metal revision failed setup by 123.0 ps at
+  SS, and its further DRC draws were stopped; the second run replaces it.
+* The release bars (``make signoff-release``) of the second candidate have
+  not run.
+* The metal mapping's delay estimate was compared with the flow's timing on
+  three trial mappings only; it put the worst flag path about 30 ps later
+  than the flow's timing on the first and about 180 ps later on the second,
+  so the estimate orders choices and the timing reports judge them.
+* The annealing's weights, steps and seeds were set by the three trials
+  above, not by a search.
+* The DRC deck runs on draws of windows: about half of each die's windows
+  were checked over the five draws, and the rest were not.
 * The first build of the mended RTL was stopped once its layouts had shown
   the moved pins, the fast grade's spread and the derivative's area; its
   sign-off runs did not start.

@@ -341,7 +341,7 @@ ideal. Area is the placed design area with the SRAMs.
      - 4 edges base, 8 derivative, 1 fast
      - 0 (router)
      - 22,411 base, 21,903 derivative, 22,419 fast
-   * - `Release 1.6 candidate run, five configurations, metal revision FAIL <release_1.6.rst>`_
+   * - `First release 1.6 candidate run, five configurations, metal revision FAIL <release_1.6.rst>`_
      - c972700
      - GDS, sign-off; release bars not run
      - +32.6 base, -123.0 metal, +39.0 derivative, +20.8 fast
@@ -349,4 +349,22 @@ ideal. Area is the placed design area with the SRAMs.
      - +8.5 base, +7.6 derivative, +10.1 fast (FF)
      - 4 edges base, 8 derivative, 1 fast
      - 0 (sign-off windows; two or three further draws each, the rest stopped)
+     - 22,251 base, 22,008 derivative, 22,572 fast
+   * - `Metal mapping by a delay estimate, three settings on the first candidate's base <release_1.6.rst>`_
+     - c972700 base, mapping of 09d297a
+     - metal change, flow timing
+     - -30.4, then +292.2 with -13.6 at read data, then +204.7 (patch paths, SS); +26.6 whole revision
+     - 0 (last setting)
+     - +17.4 (patch paths, FF)
+     - 
+     - 
+     - 
+   * - `Second release 1.6 candidate run, five configurations <release_1.6.rst>`_
+     - 09d297a, signed off at 5e7d7ea
+     - GDS, sign-off; release bars not run
+     - +32.6 base, +32.6 metal, +39.0 derivative, +20.8 fast
+     - 0
+     - +8.5 base, +8.5 metal, +7.6 derivative, +10.1 fast (FF)
+     - 4 edges base, 8 derivative, 1 fast
+     - 0 (five draws each, about half of each die's windows)
      - 22,251 base, 22,008 derivative, 22,572 fast

@@ -66,11 +66,11 @@ ittiri_cfr-metal,core_area_um2,41824.3
 ittiri_cfr-metal,die_area_um2,43658.9
 ittiri_cfr-metal,excepted_endpoints,350
 ittiri_cfr-metal,exceptions,16
-ittiri_cfr-metal,hold_slack_ns,0.008494
+ittiri_cfr-metal,hold_slack_ns,0.008508
 ittiri_cfr-metal,max_delays_ns,0.9434
 ittiri_cfr-metal,period_ns,0.9434
-ittiri_cfr-metal,power_mw,106.103
-ittiri_cfr-metal,setup_slack_ns,-0.123048
+ittiri_cfr-metal,power_mw,106.104
+ittiri_cfr-metal,setup_slack_ns,0.032552
 ittiri_cfr-metal,synth_cells,73093
 ittiri_cfr-metal,timed_endpoints,40209
-ittiri_cfr-metal,wire_length_um,538512
+ittiri_cfr-metal,wire_length_um,539262

@@ -32,19 +32,20 @@ and the release bars passed. The present RTL mends two faults of it at the
 ports: `sym_ready` and `smp_valid` were still high at the first `clk` edge at
 which the core reset acts, and the map check missed `REFUSAL` bit 2 for a
 user in several runs. Every configuration was laid out again from it, with
-the released pins kept. Its release run on a clean clone of commit c972700
-(release 1.6 candidate, one `make signoff SIGNOFF_ARGS=--record` with an
-empty build folder) gave SIGNOFF PASS on the base, ECO, compact and fast
-configurations and SIGNOFF FAIL on the metal revision, whose new flag misses
-setup by 123 ps on the new base's spares (`signoff/pending`). So the metal
-revision of the present RTL is not signed off, the release bars have not
-run, and release 1.6 is not released.
+the released pins kept, and the metal revision's mapping now chooses its
+spares, taps and repeaters by a delay estimate. Its release run (release
+1.6 candidate: one `make signoff SIGNOFF_ARGS=--record` with an empty build
+folder on a clean clone of commit 09d297a, brought to commit 5e7d7ea, which
+only removes the last row of `signoff/pending`, before its sign-off runs
+began) gave SIGNOFF PASS on all five configurations, with every project script
+passing and all four further DRC draws clean on each layout. The
+release bars have not run, so release 1.6 is not released.
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
 | base | 1 | 0x43465201 | the present stepping | |
 | ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 14 cells added and 70 moved |
-| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 23 spare cells wired in on M1 to M4; no cell added, removed, moved or resized |
+| metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 42 spare cells wired in on M1 to M4 (23 for the logic, 19 as repeaters); no cell added, removed, moved or resized |
 | compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,725 um2), set B under set A, symbol pins 0.816 um apart, its own M7 bands and feed points, synthesis at high effort for area, clock gates copied at 120 um; same pin edges and budgets |
 | fast | 2 | 0x43465202 | a 1.2 GHz speed grade, a new mask set in the base's outline | `clk` at 833.3 ps with the port budgets as shares of it; synthesized to LVT, at most 26% SLVT, clock gates copied at 120 um; outline, pins, M7 bands and feed points the base's |
 
@@ -77,7 +78,8 @@ passing; `make signoff-release` then passed on all five configurations
 ## Targets and results
 
 Figures are from the release 1.6 candidate's run (`make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit c972700), recorded in
+SIGNOFF_ARGS=--record` on a clean clone of commit 09d297a, signed off at
+5e7d7ea), recorded in
 `runs/signoff.csv`, on the layouts of the present RTL. The compact derivative's limits are the
 specification's with a die of at most 36,800 um2 and standard cells of at
 most 10,900 um2. The fast grade's limits are the specification's at 833.3
@@ -90,24 +92,24 @@ passes limit 16 to 29 samples each) on the final netlist.
 | Target (specification) | Limit | Base revision | ECO revision | Metal revision | Compact derivative | Fast grade | Check |
 |---|---|---|---|---|---|---|---|
 | Standard-cell power at the workload (all but the SRAMs) | <= 24.5 mW (release 1.1) | 23.23 mW at the operating point, the spare cells in | 23.24 mW | 23.24 mW | 23.39 mW | 27.52 mW at 1.2 GHz (limit 27.7 mW) | `make power-breakdown` |
-| Setup, both modes | >= 0 | +32.6 ps | +32.6 ps | -123.0 ps into the `CLIPPED` flag (pending); +32.6 ps elsewhere | +39.0 ps | +20.8 ps at 833.3 ps | sign-off `slack` |
+| Setup, both modes | >= 0 | +32.6 ps | +32.6 ps | +32.6 ps | +39.0 ps | +20.8 ps at 833.3 ps | sign-off `slack` |
 | Hold, both modes, SS, TT and FF | >= 0 | +8.5 ps (FF) | +8.5 ps (FF) | +8.5 ps (FF) | +7.6 ps (FF) | +10.1 ps (FF) | sign-off `slack` |
-| New paths of the metal change (SS setup, FF hold) | >= 0 | | | -166.5 ps into the flag from `u_regs.write` (-123.0 ps at sign-off), +78.0 ps from the clip lanes, +54.0 ps into read data bit 13, +130.4 ps from the flag; hold +17.4 ps |  |  | `make metal-patch-timing` |
+| New paths of the metal change (SS setup, FF hold) | >= 0 | | | setup +204.7 ps into the flag (from `u_regs.state[2]`), +59.9 ps into read data bit 13, +468.4 ps from the flag; hold at FF +33.2, +17.4 and +65.5 ps |  |  | `make metal-patch-timing` |
 | Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +30.8 ps, outputs +88.7 ps (flow reports, SS) | 40% | 40% | 40% of 833.3 ps | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
 | Port registers near the mean clock arrival | 47.2 ps (5%) | 6.0 ps | 6.0 ps | 6.0 ps | 7.4 ps | 7.3 ps (limit 41.7) | sign-off `clocks` |
-| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 16.7 ps, 349 ps, 25.7 ps | 16.7 ps | 16.6 ps | 18.0 ps, 325 ps, 32.0 ps | 14.2 ps, 329 ps, 29.2 ps | sign-off `clocks`, `make clock-spread` |
+| Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 16.7 ps, 349 ps, 25.7 ps | 16.7 ps | 17.2 ps | 18.0 ps, 325 ps, 32.0 ps | 14.2 ps, 329 ps, 29.2 ps | sign-off `clocks`, `make clock-spread` |
 | SRAM clock lead at SS | about 40 ps | 30 to 54 ps at the tree stage, every SRAM leading | same | same | 25 to 55 ps, every SRAM leading | 29 to 51 ps, every SRAM leading | flow reports |
 | Hold buffers | | 1,402 | | | 1,167 | 2,007 | `make hold-breakdown` |
 | Static IR drop at the operating point | <= 3% per rail | 1.93% VDD, 1.73% VSS | same | same | 1.96% VDD, 2.73% VSS | 2.02% VDD, 1.95% VSS | sign-off `ir` |
-| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations; two further draws passed, two stopped | same | same, two further draws passed, two stopped | 0 beyond the stock blocks' rules, three further draws passed, one stopped; 0 router violations | 0 beyond the stock blocks' rules, two further draws passed, two stopped; 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
+| DRC, LVS, routing | clean | 0 beyond the stock blocks' rules in the windows drawn, 0 router violations; five draws over 235 of 459 windows (51.2%) | same | same, five draws over 235 of 459 windows | 0 beyond the stock blocks' rules, five draws over 207 of 400 windows (51.8%); 0 router violations | 0 beyond the stock blocks' rules, five draws over 234 of 459 windows (51.0%); 0 router violations | sign-off `drc`, `lvs`, `routing`, `make drc-seeds` |
 | Die area | <= 43,700 um2 | 43,659 um2 | 43,659 um2 | 43,659 um2 | 36,724 um2 (limit 36,800) | 43,659 um2 | sign-off `goals` |
 | Standard-cell area | <= 10,900 um2 on the derivative | 11,015 um2 | 11,017 um2 | 11,015 um2 | 10,772 um2 | 11,336 um2 | sign-off `goals`, `make area-breakdown` |
 | Cells added and moved by the ECO | <= 1,500 each | | 14 added, 70 moved | |  |  | sign-off `frozen`, `goals` |
-| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 61 nets changed |  |  | sign-off `frozen`, `goals` |
-| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged; no net branched |  |  | sign-off `frozen`, `make metal-eco` |
+| Cells added, removed, moved or resized by the metal change | 0 | | | 0 added, 0 removed, 0 moved, 0 resized; 83 nets changed |  |  | sign-off `frozen`, `goals` |
+| Masks M5 to M7 and V4 to V6 unchanged by the metal change | unchanged | | | unchanged; 4 nets branched on M1 to M4 |  |  | sign-off `frozen`, `make metal-eco` |
 | Logic, clock tree, macros, other pins frozen | unchanged | | 0 changes; proved equal to the RTL | cells, pins, outline, tree unchanged; proved equal to the revision 2 RTL and its synthesis | proved equal to the revision 2 RTL | proved equal to the revision 2 RTL; footprint, pins and M7 bands equal to the base's | sign-off `frozen`, `equiv`, `rtl` |
-| Spare cells | about 1%, each kind within 30 um | 840 (1.07%), within 27.8 um | same cells | 23 in use | 690 (0.91%), each kind within 30.0 um | 840 (1.04%), each kind within 27.8 um | `make check-spares` |
+| Spare cells | about 1%, each kind within 30 um | 840 (1.07%), within 27.8 um | same cells | 42 in use: 23 for the logic, 17 BUFx4 and 2 INVx1 as repeaters | 690 (0.91%), each kind within 30.0 um | 840 (1.04%), each kind within 27.8 um | `make check-spares` |
 | Symbol cycles, two iterations | <= 37,800 | 30,543 (workload), 36,433 (users of 54, 54, 24 and 1 RBs; the model puts users of 1, 81, 6, 18 and 27 RBs 20 cycles higher, a case the bench does not run) | same RTL | same, with `ID` and `CLIPPED` checked in every run | 30,543, 36,433 | 30,543, 36,433 | sign-off `bench` |
 | Coverage | 90% | 98.2% lines, 97.9% branches | same | 98.2% lines, 97.9% branches | 98.2% lines, 97.9% branches | 98.2% lines, 97.9% branches | sign-off `coverage` |
 | Mutants | 85% and 70% | 28 of 30, 20 of 20 | same | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
@@ -141,18 +143,18 @@ an AHB reset alone and a minimum-length core reset, and the hold read and
 repair after the fast grade's trim; the mends of the stream handshakes at
 the core reset and of the map check of split users, with their tests, and
 the layouts of all five configurations from the mended RTL with the
-released pins kept, four of them signed off by the release 1.6 candidate's
-run.
+released pins kept, and the metal mapping's choice of spares, taps and
+repeaters by a delay estimate; all five signed off by the release 1.6
+candidate's run.
 
 Open, and noticed:
 
-* the metal revision of the mended RTL is not signed off: on the new base
-  its `CLIPPED` flag misses setup by 123.0 ps at SS, from `u_regs.write`
-  through a tap behind an INVx1 with 16 loads and six spare gates in four
-  clusters, since the mapping places the patch by wire length alone
-  (`signoff/pending`, run records, release 1.6); the mapping needs a timing
-  rule and the revision a new run;
 * the release bars of the release 1.6 candidate have not run;
+* the metal mapping's delay estimate is rough: its figures were read off one
+  layout's paths, and in its trials it put one path about 180 ps later
+  than the flow's timing did, so only the timing reports judge a mapping; the
+  release mapping takes 17 of the pool's 56 BUFx4 as repeaters, which
+  leaves fewer for a later change in metal;
 * the fast grade's standard cells draw 27.52 mW against the 27.7 mW limit;
 * the compact derivative's cells stand at 10,772 um2 against 10,900 um2
   only after synthesis at high effort for area; at the default effort the
