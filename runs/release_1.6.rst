@@ -376,13 +376,27 @@ covered 235 of the base's 459 windows (51.2%), 235 of the metal revision's,
 234 of the fast grade's and 207 of the derivative's 400 (51.8%), with no
 violation beyond the stock blocks' rules.
 
+The release bars then ran on the base alone, in the same clone brought to
+commit 99cbe62 (which only adds this run's records) and on the same build
+folder, from 02:53 to 03:22 (``make signoff-release
+RELEASE_CONFIGS=ittiri_cfr``, 25.6 GB of memory at most):
+
+.. code-block:: text
+
+   SIGNOFF PASS ittiri_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other four configurations' release bars were not run. The
+continuous-integration run of 99cbe62 on a clean clone with an empty HOME
+ran beside it and passed.
+
 What failed or went unchecked
 -----------------------------
 
 * In the first release run the metal revision failed setup by 123.0 ps at
   SS, and its further DRC draws were stopped; the second run replaces it.
 * The release bars (``make signoff-release``) of the second candidate have
-  not run.
+  run on the base alone, not on the ECO, metal, compact and fast
+  configurations.
 * The metal mapping's delay estimate was compared with the flow's timing on
   three trial mappings only; it put the worst flag path about 30 ps later
   than the flow's timing on the first and about 180 ps later on the second,

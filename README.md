@@ -39,7 +39,7 @@ folder on a clean clone of commit 09d297a, brought to commit 5e7d7ea, which
 only removes the last row of `signoff/pending`, before its sign-off runs
 began) gave SIGNOFF PASS on all five configurations, with every project script
 passing and all four further DRC draws clean on each layout. The
-release bars have not run, so release 1.6 is not released.
+release bars have run on the base alone, so release 1.6 is not released.
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
@@ -149,7 +149,9 @@ candidate's run.
 
 Open, and noticed:
 
-* the release bars of the release 1.6 candidate have not run;
+* the release bars of the release 1.6 candidate have run on the base alone
+  (SIGNOFF PASS, `make signoff-release RELEASE_CONFIGS=ittiri_cfr` at
+  commit 99cbe62, run records, release 1.6), not on the other four;
 * the metal mapping's delay estimate is rough: its figures were read off one
   layout's paths, and in its trials it put one path about 180 ps later
   than the flow's timing did, so only the timing reports judge a mapping; the
