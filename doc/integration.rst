@@ -341,9 +341,10 @@ sink while the next symbol is written, counted in ``SYMBOLS``, and ``BUSY``
 falls, so neither tells software that the last sample has left the block.
 
 The block puts DC at subcarrier 800 of the 1,596 (specification, Map), two
-subcarriers above the carrier's centre in 3GPP TS 38.211 (OFDM baseband
-signal generation). Its output therefore lies 60 kHz below that placement,
-and the upconversion must add 60 kHz. Uncorrected, the lower guard band of
+subcarriers above the carrier's centre in the 3GPP NR specification Physical
+channels and modulation, section OFDM baseband signal generation. Its output
+therefore lies 60 kHz below that placement, and the upconversion must add
+60 kHz. Uncorrected, the lower guard band of
 the 50 MHz carrier shrinks from 1,045 kHz to 985 kHz. The clipping is not
 changed by the shift.
 

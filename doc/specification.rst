@@ -405,8 +405,9 @@ it is odd. User u takes part in sweeps K_max − K_u + 1 to K_max, running its
 stages in order, so every user ends in set A.
 
 Map. Subcarrier c (0 to 1,595) is IFFT bin b = (c + 1248) mod 2048, so DC is
-c = 800, two subcarriers above the carrier's centre at k = 798 in 3GPP TS
-38.211 (OFDM baseband signal generation). The output therefore lies 60 kHz
+c = 800, two subcarriers above the carrier's centre at k = 798 in the 3GPP NR
+specification Physical channels and modulation, section OFDM baseband signal
+generation. The output therefore lies 60 kHz
 below that placement, which the top's upconversion corrects (integration
 notes, Sample rate); the offset keeps the four-bin words aligned. For c = 0, 2, ..., 1594, the IFFT input word b/2 (type A layout,
 bins b and b+1) is written with user u's DFT outputs k = c − 12 · rb0_u and
