@@ -8,14 +8,10 @@ interface to the south edge at a 52% budget, the metal revision, which
 adds ``STATUS.CLIPPED`` on the base's spare cells, and the compact
 derivative, revision 2 in a 16% smaller outline, and the fast speed grade,
 revision 2 at 1.2 GHz in the base's outline. The ports and registers are in
-the interface specification. Layout figures come from the layout that
-``make signoff`` builds from this repository, and sign-off figures from the
-release 1.3 run recorded in the run records (Operating point and release
-1.3), which the release 1.4 run repeated for the three earlier revisions;
-the derivative's are from the release 1.4 run (Compact derivative and
-release 1.4), and the fast grade's from the release 1.5 run of commit
-f6bb4f5 (Fast speed grade and release 1.5), which repeated every figure of
-the grade's own earlier sign-off run and of the release 1.4 run.
+the interface specification. Every layout and sign-off figure here comes from
+the release 1.6 run of commit 09d297a (run records, release 1.6), which
+built every layout that ``make signoff`` builds from this repository, with
+an empty build folder, and signed off all five configurations on them.
 
 Outline
 -------
@@ -27,8 +23,8 @@ Item                     Value
 =======================  ==================================================
 Die                      262.926 x 166.050 um (43,659 um2)
 Core                     258.606 x 161.730 um (1.60:1), 2.16 um inside the die
-Utilization              52.0% at the floorplan (cells after scan and the 17
-                         SRAMs, 21,734 um2 in 41,824 um2), 54% routed
+Utilization              51.7% at the floorplan (cells after scan and the 17
+                         SRAMs, 21,618 um2 in 41,824 um2), 54% routed
 Signal layers            M2 to M7
 Supply pins              VDD and VSS on M7, one strap pair every 10.8 um
 =======================  ==================================================
@@ -42,18 +38,19 @@ Pins, base revision
 =====================  ==================================  =======  ============================
 Interface              Edge                                Layer    Span (um)
 =====================  ==================================  =======  ============================
-``sym_*`` (67 pins)    west, between the macro rows        M4       y 50.412 to 116.940
-``smp_*`` (34 pins)    east, lower half                    M4       y 33.276 to 66.540
-``ahb_*`` (90 pins)    north, west half                    M5       x 22.188 to 111.900
+``sym_*`` (67 pins)    west, between the macro rows        M4       y 48.396 to 114.924
+``smp_*`` (34 pins)    east, lower half                    M4       y 28.236 to 61.500
+``ahb_*`` (90 pins)    north, west half                    M5       x 8.076 to 97.788
 clocks and resets      north, centre                       M5       x 123.996 to 127.020
 test (36 pins)         north, east of the centre           M5       x 144.156 to 179.436
 =====================  ==================================  =======  ============================
 
 The clock and reset pins are, from west to east, ``hclk``, ``hresetn``,
 ``clk`` and ``rst_n``. Every interface keeps its pins together and in bit
-order. On the east edge the sample pins run from ``smp_valid`` and
-``smp_ready`` in the south to ``smp_data[0]`` up to ``smp_data[31]``. The
-hand-off views give every pin's position (pin placement file).
+order, 1.008 um apart. On the east edge the sample pins run from
+``smp_valid`` and ``smp_ready`` in the south to ``smp_data[0]`` up to
+``smp_data[31]``. The hand-off views give every pin's position (pin
+placement file).
 
 Pins, ECO revision
 ------------------
@@ -157,9 +154,10 @@ replacement for it: the outline, the pin positions and the M7 bands differ.
 =======================  ==================================================
 Item                     Value
 =======================  ==================================================
-Die                      241.164 x 152.280 um (36,725 um2)
+Die                      241.164 x 152.280 um (36,724 um2)
 Core                     236.844 x 147.960 um (1.60:1), 2.16 um inside the die
-Utilization              62% at the floorplan, 63% routed
+Utilization              61.1% at the floorplan (cells after scan and the 17
+                         SRAMs, 21,412 um2 in 35,043 um2), 63% routed
 Signal layers            M2 to M7
 Supply pins              VDD and VSS on M7, one strap pair every 10.8 um
 ``ID``                   0x43465202, ``STATUS.CLIPPED`` at bit 13
@@ -175,11 +173,11 @@ clocks and resets      north, centre                       M5       x 113.388 to
 test (36 pins)         north, east of the centre           M5       x 132.972 to 161.532
 =====================  ==================================  =======  ============================
 
-The symbol input pins stand 0.816 um apart (0.8 um on the M4 track grid),
-because the west edge between the macro rows is shorter than in the base;
-every other group keeps at least 1 um. The order within each group is the
-base's. The south edge east of 160 um is free of macros, as in the base,
-so the sample interface can move there by the same kind of ECO.
+The pins stand 0.816 um apart (at least 0.8 um, on the track grid), because
+the west edge between the macro rows is shorter than in the base. The order
+within each group is the base's. The south edge east of 160 um is free of
+macros, as in the base, so the sample interface can move there by the same
+kind of ECO.
 
 The M7 bands of the derivative, generated by ``flow/m7_bands.py`` from its
 floorplan's DEF (um from the die's west edge):
@@ -208,18 +206,17 @@ All                          79.116    1238
 
 1238 of the core's 3701 M7 tracks (33.5%) lie in the bands.
 
-Its power and drop at the workload (release 1.4 run, same feed-point rule
-as below, which gives it 66 VDD and 66 VSS points) and its clock insertion
-on extracted wires:
+Its power and drop at the workload (the feed-point rule below, which gives
+it 66 VDD and 66 VSS points) and its clock insertion on extracted wires:
 
 ==============================  =============  =============  =============
 Figure                          SS             TT             FF
 ==============================  =============  =============  =============
-``clk`` mean insertion          327 ps         234 ps         181 ps
-``hclk`` mean insertion         151 ps         106 ps         80 ps
-Power, workload                                105.9 mW
-of which standard cells                        23.04 mW
-IR drop, VDD / VSS                             1.97% / 2.71%
+``clk`` mean insertion          325 ps         231 ps         178 ps
+``hclk`` mean insertion         107 ps         75 ps          58 ps
+Power, workload                                106.3 mW
+of which standard cells                        23.39 mW
+IR drop, VDD / VSS                             1.96% / 2.73%
 ==============================  =============  =============  =============
 
 The VSS drop is the larger one here: the top's last M8 VSS strap lies 44 um
@@ -234,7 +231,7 @@ The fast speed grade (release 1.5) is revision 2's function with ``clk`` at
 replacement for the base as the top sees it: its abstract equals the base's
 in footprint, pins and M7 bands, and it takes the same feed points. ``make
 check-fast-lef`` compares the two abstracts that ``make views-base`` and
-``make views-fast`` write (the release 1.5 run, commit f6bb4f5):
+``make views-fast`` write:
 
 .. code-block:: text
 
@@ -262,17 +259,17 @@ AHB-Lite                 50% of ``hclk`` (1.25 ns), unchanged
 Scan shift               100 MHz, unchanged
 =======================  ==================================================
 
-Its power and drop at the workload (the release 1.5 run, the base's 72
-VDD and 96 VSS feed points) and its clock insertion on extracted wires:
+Its power and drop at the workload (the base's 72 VDD and 96 VSS feed
+points) and its clock insertion on extracted wires:
 
 ==============================  =============  =============  =============
 Figure                          SS             TT             FF
 ==============================  =============  =============  =============
-``clk`` mean insertion          321 ps         228 ps         176 ps
-``hclk`` mean insertion         129 ps
-Power, workload                                120.5 mW
-of which standard cells                        26.88 mW
-IR drop, VDD / VSS                             2.19% / 1.96%
+``clk`` mean insertion          329 ps         234 ps         181 ps
+``hclk`` mean insertion         161 ps         113 ps         86 ps
+Power, workload                                121.1 mW
+of which standard cells                        27.52 mW
+IR drop, VDD / VSS                             2.02% / 1.95%
 ==============================  =============  =============  =============
 
 A top that carries both grades sees about 14% more current from the fast
@@ -296,15 +293,14 @@ signed-off clocks and at TT. The SRAMs add 2 mW per 256x64 and 1 mW per
 256x32 to their Liberty power, as the specification assumes, since their
 models carry none, so power and drop are estimates. The drop is the block's
 share of the specification's 3% per rail; the top's own drop adds to it.
-The figures are those of the release 1.3 run (run records, release 1.3).
 
 =============================  ================  ================  ================
 Figure                         Base              ECO               Metal
 =============================  ================  ================  ================
-Power, workload at TT          105.7 mW          105.7 mW          105.7 mW
-of which standard cells        22.85 mW          22.85 mW          22.85 mW
-IR drop, VDD                   1.91% (13.3 mV)   1.91% (13.3 mV)   1.91% (13.3 mV)
-IR drop, VSS                   1.72% (12.1 mV)   1.72% (12.1 mV)   1.72% (12.1 mV)
+Power, workload at TT          106.1 mW          106.1 mW          106.1 mW
+of which standard cells        23.23 mW          23.24 mW          23.24 mW
+IR drop, VDD                   1.93% (13.5 mV)   1.93% (13.5 mV)   1.93% (13.5 mV)
+IR drop, VSS                   1.73% (12.1 mV)   1.73% (12.1 mV)   1.73% (12.1 mV)
 =============================  ================  ================  ================
 
 Clocks and resets
@@ -314,14 +310,15 @@ Clocks and resets
 only crossing is the register mailbox. Each clock has its own tree, built as
 the specification describes (Clock trees). The port budgets are counted from
 the mean clock arrival at the registers, which the table gives per corner
-(extracted wires, the signed-off layouts; the ECO revision's differs from
-the base's by under 0.01 ps), so the top can align its own tree to it:
+(extracted wires; the ECO revision's differs from the base's by under
+0.01 ps and the metal revision's by under 0.1 ps), so the top can align its
+own tree to it:
 
 ==========================  =============  =============  =============
 Mean insertion delay        SS             TT             FF
 ==========================  =============  =============  =============
-``clk``                     326 ps         233 ps         181 ps
-``hclk``                    106 ps         75 ps          58 ps
+``clk``                     349 ps         247 ps         190 ps
+``hclk``                    140 ps         100 ps         78 ps
 ==========================  =============  =============  =============
 
 ``rst_n`` may be asserted at any time and is released inside the block;
@@ -410,9 +407,8 @@ Hand-off views
 by ``make signoff``) write the views of each revision from its own routed
 database into ``build/views/base``, ``build/views/eco`` and
 ``build/views/metal``. A README in each folder names the commit and database
-it came from. For release 1.2 all three were built by the release run, since
-the spare cells, the clock tree and the metal change alter the netlist, the
-tree and the timing models.
+it came from. Each revision has views of its own, since the ECO and the
+metal change alter the netlist and the timing models.
 
 ==============  ===============================  ==============================================
 View            File                             Notes
