@@ -625,7 +625,7 @@ map table 0                 653        the checker writes table 0: a new user's 
                                        a closed run's length and size code, or the user
                                        count and RB total at the end of the check
 map table 1                 653        the same for table 1                                  99.94%
-map checker                 124        a check starts, a map entry is read, fetched or        99.8%
+map checker                 148        a check starts, a map entry is read, fetched or        99.8%
                                        processed, a run is closed, the result is formed
 mailbox                     286        a request is captured, decoded, served or fetched,    97.4%
                                        or the checker reads a map
@@ -662,15 +662,15 @@ In the layout each gate stands at the mean position of its registers (Clock
 trees). The enable of a gate must arrive before the gate's own clock, which
 is earlier than its registers' clock by the subtree behind it; the flow
 reports the enable slack of every gate at each stage. In the release layout
-the worst is the segment setup's gate, 60.6 ps at SS, from the sequencer's
-user register; the new gates' enables have 175 to 282 ps otherwise.
+the worst is the segment setup's gate, 151.3 ps at SS, from the sequencer's
+user register, and every other gate's enable has 164.5 to 341.7 ps.
 
 Clock trees
 -----------
 
 ``clk`` enters at the north centre. Its root, a BUFx24, stands in the middle
 band at the centre of the core, and the net from the pin, the first trunk
-level, runs about 90 um south to it. From the root the tree builder grows the
+level, runs about 80 um south to it. From the root the tree builder grows the
 tree to every register, with one subtree behind each clock gate, balanced
 against the free branches. It may use plain RVT buffers only (BUFx4, BUFx6f,
 BUFx8 and BUFx12f) and no inverters, so both edges see the same cells. With
@@ -720,14 +720,14 @@ a BUFx24 root next to the AHB logic in the north-west.
 The port budgets count from the mean clock arrival at the registers, so the
 registers on port paths must stay near that mean (within 5% of the period,
 47.2 ps, at every corner, and within 20 ps by our own aim). The table gives
-the tree as routed and extracted (release 1.2 sign-off run, see the run
+the base's tree as routed and extracted (release 1.6 run, see the run
 records):
 
 =========================  ==========  ==========  ==========
 Figure                     SS          TT          FF
 =========================  ==========  ==========  ==========
-``clk`` mean insertion     326 ps      233 ps      181 ps
-``hclk`` mean insertion    106 ps      75 ps       58 ps
+``clk`` mean insertion     349 ps      247 ps      190 ps
+``hclk`` mean insertion    140 ps      100 ps      78 ps
 =========================  ==========  ==========  ==========
 
 The builder balances gated branches against free ones only coarsely, and
@@ -743,10 +743,10 @@ corner's spread most, a leaf at a time, and the resized cells are routed
 again. The trim adds no cell and comes after every hold repair. It reads the
 sign-off's extraction and runs in up to three rounds, as the compact
 derivative's section describes, where it was first needed. The run records
-give each layout's spread. The port register farthest
-from the mean is a spare register that heads a scan chain, 10.9 ps from the
-mean at TT (6.9 ps at 1.1). Every SRAM leads the registers of its leaf by 18
-to 52 ps at SS.
+give each layout's spread. In the base every port register lies within
+6.0 ps of the mean at each corner, the farthest being a symbol input
+register at SS and a sample output register at TT and FF. Once the tree is
+built, every SRAM leads the registers of its leaf by 30 to 54 ps at SS.
 
 ECO revision
 ------------
@@ -767,11 +767,11 @@ the base revision, and changes the sample interface alone:
 
 The ECO is a script on the base revision's routed database. It places the
 pins, moves the 34 port buffers to them with every other cell locked,
-repairs only the interface's own logic (190 cells, from ``smp_ready`` to the
+repairs only the interface's own logic (206 cells, from ``smp_ready`` to the
 registers it reaches and from each output register to its pin), and routes
 again only the nets that it touched. The output registers stay where they
-are, because the outputs keep over 100 ps of setup slack at the new budget
-with them there. At most 1,500 cells may be added or moved.
+are, because the outputs keep at least 88 ps of setup slack at the new
+budget with them there. At most 1,500 cells may be added or moved.
 
 Revisions
 ---------
@@ -857,7 +857,7 @@ count: one cluster holds a register with reset, a multiplexer, two levels
 of two-input logic and a buffer, and a larger change takes the clusters
 around it, which stand about 27 um apart. The change of the metal revision,
 a sticky status bit with a set, a clear and a read term, took 22 gates and
-the register from clusters around the register file and the clipper.
+the register, and 19 further spares as repeaters on its long nets.
 
 The pool is created after the first global placement, before the scan chains
 are stitched, at fixed places (placement status FIRM), so that neither the
@@ -950,9 +950,10 @@ Outline. The frozen netlist's 21,734 um2 of cells and SRAMs at 62%
 utilization asks for 35,055 um2 of core, which at 1.6:1 is 236.8 x 148.0
 um. On the site and row grid that is 4,386 sites by 548 rows, a core of
 236.844 x 147.960 um (35,043 um2, 62.02%), and with the same 2.16 um ring a
-die of 241.164 x 152.280 um (36,725 um2), 15.9% smaller than the base's
-43,659 um2. The 62% holds at the floorplan, for the netlist's cells and the
-SRAMs; the flow's floorplan check reads it from the derivative's settings.
+die of 241.164 x 152.280 um (36,724 um2), 15.9% smaller than the base's
+43,659 um2. The flow's floorplan check reads the 62% from the derivative's
+settings. The present netlist's cells and the SRAMs fill 61.1% of the core
+at the floorplan (21,412 um2, release 1.6 run).
 The routed base has 11,015 um2 of standard cells (release 1.6 candidate's
 run), which with the SRAMs give 63.5% of this core, and would fill 46% of
 the core outside the SRAMs (36% in the base).
@@ -983,7 +984,7 @@ the one at 49.4 um three (twiddle, A0, B0: 417 nets), the one at 148.3 um
 two (A3, B3), and the outgoing stack's channel at 204.1 um four, whose
 upper pair's 278 nets run 86 um down the channel to leave at its foot. A channel offers 444 M3, 333 M5 and 250 M7 tracks upright, less
 the supply straps, and no M7 band lies over a channel. The middle band
-between the rows is 64.0 um high (77.7 um in the base), 62.0 um of rows
+between the rows is 63.9 um high (77.7 um in the base), 61.9 um of rows
 inside the halos. Below the outgoing stack, in the east 49.4 um of the core,
 there is no south macro, so the rows there run from the core's south edge
 up to the stack's lower pair, 61.8 um.
@@ -1012,7 +1013,7 @@ between the M7 strap pairs (10.8 um pitch, a pair 1.9 um wide, 0.5 um
 margin), never over a channel mouth, and every window takes the same
 fraction. With the aligned rows the windows clear of mouths give 100 um,
 and the flow lays 16 bands (1,238 of the core's 3,701 M7 tracks, 33.5%),
-34 to 99 tracks each. The integration notes list them.
+14 to 99 tracks each. The integration notes list them.
 
 Power grid. The grid is the base's: M1 and M2 rails, M5 and M6 straps at
 5.4 um, M7 strap pairs at 10.8 um, SRAM rails joined from M5. The top feeds
@@ -1024,7 +1025,7 @@ the same and its density 1.19 times the base's, so a VSS point carries 1.45
 times the base's current, and the strip of the die north of the last VSS
 row (44 um) is fed from one side only. The drop along an M7 strap grows
 with the square of the distance to its feed, so the VSS drop can rise well
-past the ratio of the points, from the base's 1.72%; 1.45 times gives 2.5%,
+past the ratio of the points, from the base's 1.73%; 1.45 times gives 2.5%,
 and the one-sided strip can add more. The 3% limit is therefore at risk on
 VSS, and the sign-off ``ir`` check at the workload decides it. Where it
 fails, the block asks the top for an M8 offset that feeds each rail within
@@ -1037,7 +1038,7 @@ farthest site until none is beyond 27 um. On the smaller core this gives
 
 Clock structure. ``clk`` and ``hclk`` enter at the north centre as in the
 base. The ``clk`` root, a BUFx24, stands in the middle band at the centre
-of the core, about 76 um south of the pin. The tree is built by the same script:
+of the core, about 66 um south of the pin. The tree is built by the same script:
 plain RVT buffers up to BUFx12f, one subtree behind each clock gate placed at
 the mean of its registers, trunk levels on M5 and M6 at twice the spacing,
 every SRAM on a buffer chain of its own that leads the registers of its leaf
@@ -1143,7 +1144,7 @@ a chain of full adders and majority cells. On the multiply path the clock
 costs 24 ps beyond the reconvergence credit (launch at 352 ps, capture at
 296 ps plus 31 ps), of which 10.5 ps is skew between the two leaves and
 13.7 ps the derates; on the clipper's path it costs 9.1 ps, 5.4 ps of it
-skew. The capture register's setup takes 36 ps. Only 14% of the base's
+skew. The capture register's setup takes 36 ps. Only 14% of that layout's
 cells are SLVT and 56% are RVT, the flip-flops included (8,296 of 9,388
 synthesized RVT), because synthesis mapped to RVT and LVT at 943.4 ps. The
 worst paths themselves are LVT and SLVT but for one to five cells each, so
@@ -1197,7 +1198,8 @@ run records measures it before routing.
 * Sizing and buffering. Setup is repaired to 10 ps past zero after the
   clock tree and on global-route wires, as on the compact derivative, so
   that the step from estimated to extracted wires does not eat into the
-  sign-off slack. The base repaired to zero and lost up to 30 ps there.
+  sign-off slack. The base of release 1.4 repaired to zero and lost up to
+  30 ps there.
 * Placement. The macro rows, channels, regions and pins stay the base's.
   The SRAM read and write paths keep over 30 ps at 833.3 ps on the base's
   placement, so nothing moves for them. The input stage keeps its region
@@ -1211,8 +1213,8 @@ run records measures it before routing.
   and the data bits' hold do not share one window (see above), so no RTL
   change is held in reserve for it.
 
-Power. The base draws 22.85 mW of standard-cell power at the workload
-(release 1.4 run), of which 0.13 mW is leakage at TT. Dynamic power scales
+Power. At release 1.4 the base drew 22.85 mW of standard-cell power at the
+workload, of which 0.13 mW was leakage at TT. Dynamic power scales
 with the clock to 25.7 mW. With the workload's activity scaled to 1.2 GHz,
 the base's layout with every RVT cell made LVT draws 26.5 mW, and repaired
 at 833.3 ps about 27.2 mW, so with the hold buffers and the area still to
@@ -1222,11 +1224,13 @@ layout decides it. The threshold recovery above lowers the power too,
 since an LVT cell draws less internal power than its SLVT twin. The SRAMs' Liberty clock-pin power scales from
 50.9 to 57.6 mW and their fixed figures from 32.0 to 36.3 mW, so the
 block's total rises from 105.7 to about 120 mW, 14% more current through
-the same grid and feed points. The base's static drop (1.91% VDD, 1.72%
-VSS) then becomes about 2.2% and 2.0%, within the 3% limit.
+the same grid and feed points. The base's static drop of that run (1.91%
+VDD, 1.72% VSS) then becomes about 2.2% and 2.0%, within the 3% limit. The
+release 1.6 run gives the grade 27.52 mW of standard-cell power, 121.1 mW in
+all, and 2.02% and 1.95% of drop.
 
 Hold. Faster cells shorten the minimum paths, so hold needs more buffers at
-FF than the base's 1,472. The flow repairs hold 10 ps past zero after the
+FF than the base's 1,402 (the grade takes 2,007 in the release 1.6 run). The flow repairs hold 10 ps past zero after the
 tree, as in the base, and again after the trim on the extracted wires.
 
 The repair after the trim works on the trim's final extraction, which is the

@@ -116,7 +116,7 @@ Runs
 ----
 
 A symbol takes about 30,000 to 37,000 ``clk`` cycles, so each run holds only a
-few. The twelve runs take about 8 s together in Verilator on RTL. The last
+few. The twelve runs take about 10 s together in Verilator on RTL. The last
 column names the section of the Ittiri-CFR specification or the Ittiri-CFR
 interface that a run checks, and the design review findings (R1 to R14) that
 it covers.

@@ -46,7 +46,7 @@ release bars have run on the base alone, so release 1.6 is not released.
 | base | 1 | 0x43465201 | the present stepping | |
 | ECO (pin-moved) | 1 | 0x43465201 | the next stepping, predistortion farther away | sample interface pins and budget, 14 cells added and 70 moved |
 | metal | 2 | 0x43465202 | a change of function on the base's cells, with new masks for M1 to M4 and V1 to V3 only | `STATUS` bit 13 `CLIPPED`; 42 spare cells wired in on M1 to M4 (23 for the logic, 19 as repeaters); no cell added, removed, moved or resized |
-| compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,725 um2), set B under set A, symbol pins 0.816 um apart, its own M7 bands and feed points, synthesis at high effort for area, clock gates copied at 120 um; same pin edges and budgets |
+| compact | 2 | 0x43465202 | a new mask set in a smaller die | outline 241.2 x 152.3 um (36,724 um2), set B under set A, pins 0.816 um apart, its own M7 bands and feed points, synthesis at high effort for area, clock gates copied at 120 um; same pin edges and budgets |
 | fast | 2 | 0x43465202 | a 1.2 GHz speed grade, a new mask set in the base's outline | `clk` at 833.3 ps with the port budgets as shares of it; synthesized to LVT, at most 26% SLVT, clock gates copied at 120 um; outline, pins, M7 bands and feed points the base's |
 
 Releases: 1.0 is commit 28d5488, with the figures of its release run on
@@ -97,7 +97,7 @@ passes limit 16 to 29 samples each) on the final netlist.
 | New paths of the metal change (SS setup, FF hold) | >= 0 | | | setup +204.7 ps into the flag (from `u_regs.state[2]`), +59.9 ps into read data bit 13, +468.4 ps from the flag; hold at FF +33.2, +17.4 and +65.5 ps |  |  | `make metal-patch-timing` |
 | Sample interface budget | 40%, 52% after the ECO | 40% | 52%; `smp_ready` +30.8 ps, outputs +88.7 ps (flow reports, SS) | 40% | 40% | 40% of 833.3 ps | `make eco`, `make check-eco` |
 | Port budgets, drivers, loads, derates | limits file | pass | pass | pass | pass | pass | sign-off `sdc`, `constrained` |
-| Port registers near the mean clock arrival | 47.2 ps (5%) | 6.0 ps | 6.0 ps | 6.0 ps | 7.4 ps | 7.3 ps (limit 41.7) | sign-off `clocks` |
+| Port registers near the mean clock arrival | 47.2 ps (5%) | 6.0 ps | 6.0 ps | 6.1 ps | 7.4 ps | 7.3 ps (limit 41.7) | sign-off `clocks` |
 | Clock spread, `clk` insertion at SS, slew | 20 ps, the tree builder's target | 16.7 ps, 349 ps, 25.7 ps | 16.7 ps | 17.2 ps | 18.0 ps, 325 ps, 32.0 ps | 14.2 ps, 329 ps, 29.2 ps | sign-off `clocks`, `make clock-spread` |
 | SRAM clock lead at SS | about 40 ps | 30 to 54 ps at the tree stage, every SRAM leading | same | same | 25 to 55 ps, every SRAM leading | 29 to 51 ps, every SRAM leading | flow reports |
 | Hold buffers | | 1,402 | | | 1,167 | 2,007 | `make hold-breakdown` |
@@ -160,7 +160,7 @@ Open, and noticed:
 * the fast grade's standard cells draw 27.52 mW against the 27.7 mW limit;
 * the compact derivative's cells stand at 10,772 um2 against 10,900 um2
   only after synthesis at high effort for area; at the default effort the
-  mended RTL's netlist came out 200 um2 over, so the margin depends on the
+  mended RTL's routed layout came out 201.5 um2 over, so the margin depends on the
   synthesis draw;
 * the fast grade's `sym_valid` hold buffers and the nine overflow edges of
   release 1.5 were not read again on the new layout;
