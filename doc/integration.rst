@@ -353,10 +353,13 @@ low. In scan shift (``scan_en`` high, both resets released, 100 MHz), 17
 chains run from ``scan_in[n]`` to ``scan_out[n]``: 16 on ``clk`` of 586 or
 587 flops in the base's outline and 585 or 586 in the derivative's, the spare
 registers included, and one on ``hclk`` of 88 flops.
-The chains of the clk domain invert. ``scan_out[16]`` is on ``hclk``. In
-functional mode each ``scan_out`` pin follows the last register of its chain
-through a buffer, with no ``scan_en`` gate, so a top that shares or combines
-these pins gates them with ``scan_en``.
+A ``clk`` scan flop shifts its data inverted, so a chain of an odd number of
+flops inverts from ``scan_in`` to ``scan_out``: chain 0 in the base, ECO and
+metal revisions, chains 0 and 1 in the fast grade and chains 8 to 15 in the
+derivative. The other chains do not invert. ``scan_out[16]`` is on
+``hclk``. In functional mode each ``scan_out`` pin follows the last register
+of its chain through a buffer, with no ``scan_en`` gate, so a top that
+shares or combines these pins gates them with ``scan_en``.
 The ECO and metal revisions keep every chain as it is. The project holds no
 test pattern set: patterns for production test must be made for each
 revision, since a spare register in use captures its new function.
