@@ -954,9 +954,9 @@ die of 241.164 x 152.280 um (36,724 um2), 15.9% smaller than the base's
 43,659 um2. The flow's floorplan check reads the 62% from the derivative's
 settings. The present netlist's cells and the SRAMs fill 61.1% of the core
 at the floorplan (21,412 um2, release 1.6 run).
-The routed base has 11,015 um2 of standard cells (release 1.6 candidate's
-run), which with the SRAMs give 63.5% of this core, and would fill 46% of
-the core outside the SRAMs (36% in the base).
+The routed base has 11,015 um2 of standard cells (release 1.6 run), which
+with the SRAMs give 63.5% of this core, and would fill 46% of the core
+outside the SRAMs (36% in the base).
 
 Macro rows. The rows stay along the north and south core edges in the same
 order and orientations. The north row is unchanged relative to the core's

@@ -6,8 +6,8 @@ revision 1 and revision 2 alike, were mended in the RTL, and every
 configuration built from the RTL was laid out again. This record covers the
 two mends and their tests, the trial layouts that the new netlists needed,
 the first release run of all five configurations, in which the metal
-revision failed, the metal mapping's timing rule that mended it, and the
-second release run.
+revision failed, the metal mapping's timing rule that mended it, the
+second release run and its release bars.
 
 Stream handshakes at the core reset
 -----------------------------------
@@ -385,18 +385,35 @@ RELEASE_CONFIGS=ittiri_cfr``, 25.6 GB of memory at most):
 
    SIGNOFF PASS ittiri_cfr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The other four configurations' release bars were not run. The
-continuous-integration run of 99cbe62 on a clean clone with an empty HOME
-ran beside it and passed.
+The continuous-integration run of 99cbe62 on a clean clone with an empty
+HOME ran beside it and passed.
+
+Release bars of the other four
+------------------------------
+
+The release bars of the other four configurations ran in the same clone,
+brought to commit 3fca73e (which only records the base's bars), on the same
+build folder, from 04:10 to 06:17 (``make signoff-release
+RELEASE_CONFIGS="ittiri_cfr_eco ittiri_cfr_metal ittiri_cfr_compact
+ittiri_cfr_fast"``, exit status 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS ittiri_cfr-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ittiri_cfr-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ittiri_cfr-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ittiri_cfr-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+They took 31.2, 29.6, 25.6 and 25.0 GB of memory at most. With the base's,
+every configuration has passed its release bars, and this run is release
+1.6. The continuous-integration run of 841e015 on a clean clone with an
+empty HOME ran beside them, from 04:47 to 05:19, and passed.
 
 What failed or went unchecked
 -----------------------------
 
 * In the first release run the metal revision failed setup by 123.0 ps at
   SS, and its further DRC draws were stopped; the second run replaces it.
-* The release bars (``make signoff-release``) of the second candidate have
-  run on the base alone, not on the ECO, metal, compact and fast
-  configurations.
 * The metal mapping's delay estimate was compared with the flow's timing on
   three trial mappings only; it put the worst flag path about 30 ps later
   than the flow's timing on the first and about 180 ps later on the second,

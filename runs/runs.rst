@@ -359,9 +359,9 @@ ideal. Area is the placed design area with the SRAMs.
      - 
      - 
      - 
-   * - `Second release 1.6 candidate run, five configurations <release_1.6.rst>`_
+   * - `Release 1.6 run, five configurations, PASS <release_1.6.rst>`_
      - 09d297a, signed off at 5e7d7ea
-     - GDS, sign-off; release bars not run
+     - GDS, sign-off, release bars on all five
      - +32.6 base, +32.6 metal, +39.0 derivative, +20.8 fast
      - 0
      - +8.5 base, +8.5 metal, +7.6 derivative, +10.1 fast (FF)

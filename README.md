@@ -26,20 +26,9 @@ outline with the base's pins, M7 bands and feed points, so that the top can
 take either grade without a change to its floorplan (`make fast`,
 `runs/layout_fast_labelled.png`).
 
-Release 1.5 (commit f6bb4f5) is the released version of all five: its
+Release 1.6 (commit 5e7d7ea) is the released version of all five: its
 release run gave SIGNOFF PASS on each with every project script passing,
-and the release bars passed. The present RTL mends two faults of it at the
-ports: `sym_ready` and `smp_valid` were still high at the first `clk` edge at
-which the core reset acts, and the map check missed `REFUSAL` bit 2 for a
-user in several runs. Every configuration was laid out again from it, with
-the released pins kept, and the metal revision's mapping now chooses its
-spares, taps and repeaters by a delay estimate. Its release run (release
-1.6 candidate: one `make signoff SIGNOFF_ARGS=--record` with an empty build
-folder on a clean clone of commit 09d297a, brought to commit 5e7d7ea, which
-only removes the last row of `signoff/pending`, before its sign-off runs
-began) gave SIGNOFF PASS on all five configurations, with every project script
-passing and all four further DRC draws clean on each layout. The
-release bars have run on the base alone, so release 1.6 is not released.
+and the release bars passed on each.
 
 | Revision | `CFR_REVISION` | `ID` | For | Differs from the base in |
 |---|---|---|---|---|
@@ -73,11 +62,22 @@ grade's trim) has its release run on a clean clone of commit f6bb4f5: one
 `make signoff SIGNOFF_ARGS=--record` with an empty build folder built all
 five configurations and gave SIGNOFF PASS on each with every project script
 passing; `make signoff-release` then passed on all five configurations
-(run records, release 1.5).
+(run records, release 1.5). 1.6 (the stream handshakes held low from the
+first `clk` edge at which the core reset acts, the map check's `REFUSAL`
+bit 2 for a user in several runs, every configuration laid out again with
+the released pins kept, the metal revision's spares, taps and repeaters
+chosen by a delay estimate) has its release run on a clean clone of commit
+09d297a, brought to 5e7d7ea, which only removes the last row of
+`signoff/pending`, before the sign-off runs began: one `make signoff
+SIGNOFF_ARGS=--record` with an empty build folder built all five
+configurations and gave SIGNOFF PASS on each with every project script
+passing and all four further DRC draws clean on each layout; `make
+signoff-release` then passed on all five configurations (run records,
+release 1.6).
 
 ## Targets and results
 
-Figures are from the release 1.6 candidate's run (`make signoff
+Figures are from the release 1.6 run (`make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit 09d297a, signed off at
 5e7d7ea), recorded in
 `runs/signoff.csv`, on the layouts of the present RTL. The compact derivative's limits are the
@@ -144,14 +144,11 @@ repair after the fast grade's trim; the mends of the stream handshakes at
 the core reset and of the map check of split users, with their tests, and
 the layouts of all five configurations from the mended RTL with the
 released pins kept, and the metal mapping's choice of spares, taps and
-repeaters by a delay estimate; all five signed off by the release 1.6
-candidate's run.
+repeaters by a delay estimate; all five signed off by the release 1.6 run
+and their release bars.
 
 Open, and noticed:
 
-* the release bars of the release 1.6 candidate have run on the base alone
-  (SIGNOFF PASS, `make signoff-release RELEASE_CONFIGS=ittiri_cfr` at
-  commit 99cbe62, run records, release 1.6), not on the other four;
 * the metal mapping's delay estimate is rough: its figures were read off one
   layout's paths, and in its trials it put one path about 180 ps later
   than the flow's timing did, so only the timing reports judge a mapping; the
